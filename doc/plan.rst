@@ -1,0 +1,666 @@
+Gijon-DMAP specification
+========================
+
+Gijon-DMAP (level and top module ``dmap``) is the soft demapper of one demod
+channel of the satellite gateway demodulator. It takes two received copies of
+DVB-S2X superframe symbols per cycle, descrambles them, weights each copy by the
+pilot SNR of its carrier, adds up the copies of each symbol in a banked SRAM
+buffer, and turns every finished symbol into five 6-bit max-log LLRs for the
+LDPC decoder. The block is flat, in ASAP7, clocked at 1.0 GHz, with about
+50,000 placed cells and 16 SRAM macros. The chip places it four times.
+
+This document is the specification. The ports, handshakes and the outcome of
+every collision are in *Gijon-DMAP interface*. The Python reference model in
+``model/`` follows this document bit for bit.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``dmap_ingest``
+     - Input port registers and skid buffer, per-carrier frame position and
+       descrambler, pilot accumulation, SNR estimate, weight selection and the
+       weighted products.
+   * - ``dmap_combiner``
+     - Window check, pair merge, bank scoreboard and arbitration, in-flight
+       history and forwarding, read crossbar, accumulate and write-back.
+   * - ``dmap_bank_ram`` (16)
+     - One ``fakeram_256x64`` each, with its input mux.
+   * - ``dmap_release``
+     - Release pointer, look-ahead reads into a 16-entry reorder buffer,
+       finished-word detection, forced release, slot clearing, in-order
+       hand-off to the lanes.
+   * - ``dmap_llr_lane`` (``LLR_LANES``)
+     - Point estimate, ring zone and phase, candidate points, distances,
+       per-bit minima, scaling and saturation.
+   * - ``dmap_output``
+     - Output buffer, skid buffer and port registers.
+   * - ``dmap_apb``
+     - APB slave in ``apb_clk``, shadow registers, commit request and
+       counter snapshots.
+   * - ``dmap_config``
+     - Two configuration sets and two point tables in ``core_clk``, the
+       rotation engine and the status counters.
+
+``LLR_LANES`` in ``dmap_pkg`` is 2, so the block delivers up to two symbols
+per cycle (``OUT`` = 2). The RTL supports 1 and 2 lanes. A third lane would
+add no throughput because the output carries at most two symbols per cycle.
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the cycle in which a copy sits in its input register. Without
+contention every copy moves one stage per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - IN
+     - input register
+   * - 1
+     - DS
+     - frame position, descrambling, pilot split, weight select
+   * - 2
+     - MUL
+     - weight products, slot decode, pair merge
+   * - 3
+     - ISS
+     - window check, scoreboard, in-flight match, arbitration
+   * - 4
+     - FLY
+     - address and control flight to the bank, SRAM samples at the end
+   * - 5
+     - RD
+     - SRAM read, read crossbar, read register
+   * - 6
+     - ACC
+     - epoch check, forward select, accumulate (the sum is visible from here)
+   * - 7
+     - WB
+     - write data flight, SRAM write
+
+The sum of a copy is visible to the next copy of the same symbol at cycle 6,
+against the limit of 7 cycles. A testbench assertion holds this bound (see
+*Verification*).
+
+Ingest
+------
+
+Frame layout and descrambling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight carriers has its own frame position. A copy with its
+frame-start tag set is position 0 of a new frame on its carrier. Every other
+copy of that carrier takes the next position. When both copies of a cycle
+belong to one carrier, copy 0 comes first. Copies of a carrier that has not
+had a frame start since the core reset are dropped without a count, because
+they can't be descrambled.
+
+A frame is a run of blocks of 1,476 positions. Block offsets 0 to 1,439 are
+data and offsets 1,440 to 1,475 are the 36 pilots. The block offset restarts at
+every frame start.
+
+The scrambling sequence is the DVB-S2 physical layer sequence with code
+number 0. Its two m-sequences are
+
+* ``x(0) = 1``, ``x(1..17) = 0``, ``x(i+18) = x(i+7) xor x(i)``
+* ``y(0..17) = 1``, ``y(i+18) = y(i+10) xor y(i+7) xor y(i+5) xor y(i)``
+
+and ``z(i) = x(i) xor y(i)``. At frame position ``i`` the rotation is
+``R(i) = 2 z(i + 131072) + z(i)``. The descrambled copy is the received
+``(I, Q)`` turned by ``-R`` quarter turns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - descrambled (I', Q')
+   * - 0
+     - (I, Q)
+   * - 1
+     - (Q, -I)
+   * - 2
+     - (-I, -Q)
+   * - 3
+     - (-Q, I)
+
+I' and Q' are 13-bit signed, so -(-2048) stays exact.
+
+SNR estimate
+~~~~~~~~~~~~
+
+Over the 36 pilots of a block the ingest adds up, per carrier,
+``S = sum(I' + Q')`` and ``P = sum(I'^2 + Q'^2)``. An undisturbed pilot
+descrambles to ``(A, A)``. At the block's last pilot it forms
+
+* ``U = S^2`` (the block's signal energy times 72)
+* ``V = 72 P - S^2`` (its noise energy times 72, never negative)
+
+and the SNR index ``k`` (0 to 63) is the number of ``j`` in 1 to 63 for which
+``4096 U > TH[j] V``, with ``TH[j] = round(4096 * 10^((0.5 j - 10.25) / 10))``.
+Index ``k`` stands for an SNR of about ``-10 + 0.5 k`` dB. A block cut short by
+a frame start is discarded.
+
+The new index takes effect at the carrier's first data copy at block offset
+256 of a later block, and stays until the next one takes effect. Since a
+carrier delivers at most two copies per cycle, the estimate has at least 128
+cycles to finish, enough for one shared engine to serve all eight carriers in
+turn. Until its first estimate takes effect a carrier uses the default weight.
+
+Weights and products
+~~~~~~~~~~~~~~~~~~~~
+
+A data copy takes the weight ``w = weights[k]`` of the configuration set that
+applies to its symbol index (see *Configuration*), or that set's default
+weight when the carrier has no estimate yet. It leaves the ingest with
+``I' w`` and ``Q' w`` (20-bit signed), ``w`` (8 bits) and its symbol index.
+Pilot copies are not combined.
+
+Combine buffer
+--------------
+
+Word format
+~~~~~~~~~~~
+
+A symbol index is 16 bits. Bits 3:0 select the bank, bits 11:4 the word and
+bits 15:12 are the epoch stored in the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - derivation
+   * - 22:0
+     - I sum, signed
+     - 20-bit products, up to 8 copies of full scale
+   * - 45:23
+     - Q sum, signed
+     - as the I sum
+   * - 56:46
+     - weight sum
+     - 7 copies of weight 255 (1,785)
+   * - 59:57
+     - copy count
+     - saturates at 7
+   * - 63:60
+     - epoch
+     - index bits 15:12
+
+A word is empty when its count is 0 or its epoch differs from the epoch of
+the operation. The count saturates at 7. The sums wrap past eight copies of
+full-scale input, and nothing is promised for a symbol with more than seven
+copies. A symbol is finished when its count is at least the spreading factor
+that applies to its index.
+
+Release pointer and window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release pointer ``P`` is the index of the next symbol to leave. It has no
+value after a core reset and is loaded from the first copy that reaches the
+issue stage. A copy at distance ``d = (index - P) mod 65536`` is handled as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - outcome
+   * - d < 4,096
+     - admitted (it waits while its slot is still being cleared)
+   * - 4,096 to 8,191
+     - waits at issue, and starts forced release up to ``index - 4,095``
+   * - 8,192 to 32,767
+     - early: dropped and counted, unless nothing is in flight
+   * - 32,768 and above
+     - late: dropped and counted
+
+Nothing is in flight when every admitted symbol has left (``P`` is one past
+the newest admitted index, or no copy has been admitted since the last
+reload). An early copy then reloads ``P`` with its own index and is admitted.
+
+A symbol whose release has closed it takes no more copies: a later copy of
+it is dropped and counted late, even though its distance is below 4,096.
+
+Release
+~~~~~~~
+
+Symbols leave in index order, every index from the first value of ``P``
+onward, each exactly once, at most two per cycle. A symbol leaves when
+
+* it is finished, or
+* forced release has reached it, or
+* the idle time-out has forced it.
+
+A forced symbol with copies leaves with the sums it has. One without copies
+leaves as an erasure (every LLR 0). A symbol whose weight sum is 0 leaves as an
+erasure too.
+
+Forced release runs at the normal rate while any of these holds:
+
+* the newest admitted index ``N`` is within 64 of the window's end
+  (``N - P >= 4,032``),
+* a waiting copy needs room (``P <= index - 4,096``),
+* no copy has been admitted for ``IDLE_TIMEOUT`` cycles and ``P <= N``.
+
+So a dead carrier does not throttle a live one, an index jump of up to 8,191
+is absorbed by forced release, and the time-out never runs past the newest
+admitted index.
+
+The release reads up to 16 indices ahead of ``P`` in any order that the banks
+allow, into a 16-entry reorder buffer. A read of a word that is finished, or
+forced, closes its symbol. A read of a word that is not final leaves the
+symbol open and is repeated later. A copy of a symbol whose release read is
+outstanding waits at issue until the read returns. A release read or clear of
+a slot waits while an accumulate on that slot is in flight. After a symbol
+leaves, its slot is written empty, and the window's end moves only once that
+write is done.
+
+Bank access
+~~~~~~~~~~~
+
+Each bank does one access per cycle. An accumulate reads the word at the end
+of FLY and writes it at WB, three cycles later, and the scoreboard reserves
+both cycles at issue. The order of priority is: scheduled writes, combiner
+reads, release reads, slot clears.
+
+Every accumulate result is kept, with its slot and epoch, for the whole
+read-to-write distance. An operation whose slot has an earlier operation in
+flight skips its read, never uses read data (not even for the epoch check),
+and takes the newest matching sum at ACC. Two copies of one symbol in one
+cycle become one operation with the sum of both (pair merge).
+
+After a core reset the combiner writes all 4,096 words empty, one word per
+bank per cycle (256 cycles), before ``sym_ready`` rises.
+
+LLR computation
+---------------
+
+Each lane takes one symbol per cycle: the word (``SI``, ``SQ``, weight sum
+``W``, count) and the configuration set that applies to its index. All
+arithmetic is on integers, and ``>>>`` is an arithmetic shift right (floor).
+
+Point estimate
+~~~~~~~~~~~~~~
+
+For ``W > 0`` let ``e = floor(log2 W)``, ``n = W << (10 - e)`` (1,024 to
+2,047) and ``idx = n[9:3]``. With the table
+``RECIP[idx] = round(2^17 / (128.5 + idx))`` (1,020 down to 513)
+
+* ``x = clamp((SI * RECIP[idx]) >>> (e + 10), -2048, 2047)``
+* ``y = clamp((SQ * RECIP[idx]) >>> (e + 10), -2048, 2047)``
+
+For example ``W = 200`` gives ``e = 7``, ``n = 1600``, ``idx = 72``,
+``RECIP = 653`` and ``x = SI * 653 / 2^17``, which is ``SI / 200.7``.
+
+Ring zone
+~~~~~~~~~
+
+``r2 = x^2 + y^2``. The zone is 0 for QPSK and 8PSK, ``(r2 >= B1)`` for
+16APSK and ``(r2 >= B1) + (r2 >= B2)`` for 32APSK, with the boundaries
+``B1 = (R0 + R1)^2 >> 2`` and ``B2 = (R1 + R2)^2 >> 2`` from the ring radii.
+
+Phase
+~~~~~
+
+The phase ``theta`` is in units of ``2 pi / 12288`` (sixteenths of the
+point-angle unit below), from twelve vectoring CORDIC steps:
+
+* if ``x < 0``: ``X = -4x``, ``Y = -4y``, ``theta = 6144``; else ``X = 4x``,
+  ``Y = 4y``, ``theta = 0``
+* for ``i`` = 0 to 11: ``d = +1`` if ``Y >= 0`` else ``-1``;
+  ``X, Y = X + d (Y >>> i), Y - d (X >>> i)``; ``theta = theta + d A[i]``,
+  with ``A = 1536, 907, 479, 243, 122, 61, 31, 15, 8, 4, 2, 1``
+  (``round(atan(2^-i) * 12288 / 2 pi)``)
+* ``theta = theta mod 12288``
+
+Constellation
+~~~~~~~~~~~~~
+
+Points lie on up to three rings. Ring ``r`` has ``n_r`` points, spaced
+``s_r = 768 / n_r`` angle units (of ``2 pi / 768``) apart from its phase
+offset ``o_r``. Point ``k`` of ring ``r`` is at angle
+``a = (o_r + k s_r) mod 768`` and has coordinates
+
+* ``px = (R_r * COS[a] + 8192) >>> 14``, ``py = (R_r * SIN[a] + 8192) >>> 14``
+* ``COS[a] = round(16384 cos(2 pi a / 768))``,
+  ``SIN[a] = round(16384 sin(2 pi a / 768))``
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - bits B
+     - ring 0
+     - ring 1
+     - ring 2
+   * - QPSK
+     - 2
+     - 4 points
+     -
+     -
+   * - 8PSK
+     - 3
+     - 8 points
+     -
+     -
+   * - 16APSK
+     - 4
+     - 4 points
+     - 12 points
+     -
+   * - 32APSK
+     - 5
+     - 4 points
+     - 12 points
+     - 16 points
+
+The rotation engine in ``dmap_config`` computes the point table of a set from
+its radii and offsets. The labels (bit patterns, first bit most significant)
+follow the DVB-S2 mappings when every offset is at its default (ring 0 and
+ring 1 at 96, that is 45 degrees, ring 2 at 48):
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation, ring
+     - label of point k = 0, 1, 2, ...
+   * - QPSK, ring 0
+     - 0 2 3 1
+   * - 8PSK, ring 0
+     - 0 4 5 2 3 7 6 1
+   * - 16APSK, ring 0
+     - 12 14 15 13
+   * - 16APSK, ring 1
+     - 0 8 10 2 6 7 3 11 9 1 5 4
+   * - 32APSK, ring 0
+     - 17 21 23 19
+   * - 32APSK, ring 1
+     - 0 1 5 4 20 22 6 7 3 2 18 16
+   * - 32APSK, ring 2
+     - 8 25 9 13 29 12 28 30 14 31 15 11 27 10 26 24
+
+Candidate points
+~~~~~~~~~~~~~~~~
+
+Instead of all points, each lane compares the estimate with at most eight
+candidates. On ring ``r`` the point at or below the estimate's phase is
+``k0 = floor(((theta - 16 o_r) mod 12288) / (16 s_r))``, and ring ``r``
+contributes ``j`` points, ``k0 - j/2 + 1`` to ``k0 + j/2`` (modulo
+``n_r``). The counts ``j`` per ring depend on the zone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - zone 0
+     - zone 1
+     - zone 2
+   * - QPSK
+     - 4, 0, 0
+     -
+     -
+   * - 8PSK
+     - 8, 0, 0
+     -
+     -
+   * - 16APSK
+     - 4, 4, 0
+     - 2, 6, 0
+     -
+   * - 32APSK
+     - 4, 4, 0
+     - 2, 4, 2
+     - 0, 2, 6
+
+QPSK and 8PSK therefore compare with every point. The counts were chosen so
+that the nearest point of the estimate's own ring and its neighbours on the
+adjacent ring are always among the candidates.
+
+LLRs
+~~~~
+
+For each candidate ``c``, ``D_c = (x - px_c)^2 + (y - py_c)^2``. For each bit
+``b`` of ``B`` (bit 0 is the first, most significant bit of the label),
+``D0`` and ``D1`` are the least ``D_c`` over the candidates whose label has
+that bit 0 and 1. With ``G = W * LLR_SCALE``:
+
+* ``L_b = clamp(((D1 - D0) * G) >>> 28, -31, 31)``
+* ``L_b = +31`` when no candidate has the bit 1, ``-31`` when none has it 0
+* ``L_b = 0`` for ``b >= B``, and every ``L_b = 0`` for an erasure
+
+A positive LLR favours a 0 bit. ``L_b`` goes to ``llr_data`` bits
+``6b+5:6b`` of the symbol's lane, in two's complement.
+
+Because the sums carry the weights, ``G`` keeps the combined reliability:
+with weights proportional to SNR, the max-log LLR of the combined symbol is
+``W`` times the distance difference at the point estimate. For example at
+spreading factor 1 a copy of weight 200 gives LLRs ten times those of a copy
+of weight 20 at the same point.
+
+Configuration
+-------------
+
+The core holds two configuration sets and two point tables. One set is
+current, and the other is free or holds the next configuration. The APB side
+holds the shadow registers that software writes (see *Registers*). A commit
+copies every shadow register into the free set in one cycle, and the rotation
+engine then fills the free point table from its radii and offsets (36 points,
+about 40 cycles).
+
+A commit carries an activation index ``A``. While it is pending, a copy or
+symbol uses the next set when ``(index - A) mod 65536 < 32768``, and the
+current set otherwise. Ingest fields (weights, default weight) are selected
+by each copy's own index, and release and lane fields (spreading factor,
+modulation, LLR scale, points) by the index of the symbol. So every symbol is
+combined and demapped under one configuration, even when carriers are skewed.
+The next set becomes current when the release pointer passes ``A``, and the
+commit has then taken effect. The release holds symbol ``A`` until the point
+table is filled. A commit whose activation index is behind the release
+pointer, or made while the pointer has no value, takes effect at once.
+
+Software must choose ``A`` ahead of every copy already in the block (at least
+64 indices ahead of the newest copy sent is enough). A commit is refused, and
+``STATUS.COMMIT_REFUSED`` is set, while the previous one has not yet taken
+effect.
+
+Default values (after a core reset, and in the shadow registers after an APB
+reset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - default
+   * - spreading factor
+     - 1
+   * - modulation
+     - QPSK
+   * - LLR scale
+     - 16
+   * - default weight
+     - 64
+   * - weight table entry k
+     - 4k + 3
+   * - idle time-out
+     - 4,096 cycles
+   * - ring radii R0, R1, R2
+     - 400, 1,000, 1,700
+   * - ring phase offsets o0, o1, o2
+     - 96, 96, 48
+   * - activation index
+     - 0
+
+Registers
+---------
+
+APB addresses are byte addresses of 32-bit registers. Unused bits read 0. An
+access to an address not listed reads 0, ignores writes and sets
+``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 31:0 the constant 0x444D4150
+   * - 0x004
+     - COMMIT
+     - WO
+     - 0 write 1 to commit the shadow registers
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0 COMMIT_BUSY (RO), 1 COMMIT_REFUSED (W1C), 2 CORE_RESET (W1C),
+       3 CORE_READY (RO)
+   * - 0x010
+     - MODE
+     - RW
+     - 2:0 spreading factor (1, 2 or 5), 5:4 modulation (0 QPSK, 1 8PSK,
+       2 16APSK, 3 32APSK)
+   * - 0x014
+     - LLR_SCALE
+     - RW
+     - 7:0
+   * - 0x018
+     - DEFAULT_WEIGHT
+     - RW
+     - 7:0
+   * - 0x01C
+     - IDLE_TIMEOUT
+     - RW
+     - 15:0 cycles of core_clk
+   * - 0x020
+     - ACTIVATION
+     - RW
+     - 15:0 activation index
+   * - 0x030, 0x034, 0x038
+     - RADIUS0 to RADIUS2
+     - RW
+     - 10:0 ring radius
+   * - 0x040, 0x044, 0x048
+     - PHASE0 to PHASE2
+     - RW
+     - 9:0 ring phase offset, in units of 2 pi / 768
+   * - 0x100 to 0x1FC
+     - WEIGHT0 to WEIGHT63
+     - RW
+     - 7:0 weight of SNR index k, at 0x100 + 4k
+   * - 0x200
+     - LATE
+     - RO
+     - 31:0 copies dropped as late
+   * - 0x204
+     - EARLY
+     - RO
+     - 31:0 copies dropped as early
+   * - 0x208
+     - FORCED
+     - RO
+     - 31:0 symbols released before they were finished (erasures included)
+   * - 0x20C
+     - ERASED
+     - RO
+     - 31:0 symbols released as erasures
+   * - 0x210
+     - STALLS
+     - RO
+     - 31:0 cycles with ``sym_ready`` low after the buffer was cleared
+
+A spreading factor other than 1, 2 or 5 is stored as written and treated as 1.
+The counters count in ``core_clk``, wrap at 2^32 and are cleared by a core
+reset. The APB side reads a snapshot that is renewed continuously, at most 16
+``apb_clk`` cycles old.
+
+Clocks, resets and crossings
+----------------------------
+
+Both clocks come from ports without dividers. ``core_clk`` runs at 1.0 GHz and
+``apb_clk`` at 100 MHz, asynchronous to it. SRAM clock pins are sinks of the
+register tree, so one tree balances flops and macros.
+
+The resets ``core_rst_n`` and ``apb_rst_n`` are active low. Each passes a
+two-flop synchroniser in its own domain, and all flops use synchronous reset,
+since ASAP7's scan flops have no asynchronous reset. ``test_mode`` holds the
+synchronised resets inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Empties every pipeline, unsets the release pointer, returns both
+       configuration sets to the defaults, clears the counters, then clears
+       the 4,096 words (256 cycles) before ``sym_ready`` rises. Sets
+       ``STATUS.CORE_RESET`` in the APB domain.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - Resets the bus interface, the status bits and the shadow registers.
+       A commit in flight finishes with the values that were committed, and
+       the shadow registers are reset after it.
+
+Four cycles cover the two synchroniser stages and leave two cycles in which
+every flop sees its reset. The core's clearing and its flag to the APB side
+last at least 256 cycles, 25 ``apb_clk`` cycles, so the APB side can't miss a
+core reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - commit request (APB to core)
+     - ``dmap_sync``, four-phase with the acknowledge
+   * - commit acknowledge (core to APB)
+     - ``dmap_sync``
+   * - shadow registers (APB to core)
+     - qualified by the synchronised request: the core copies them in the one
+       cycle in which it sees the request rise, and APB writes to them are
+       refused from the request until the acknowledge falls
+   * - commit pending (core to APB)
+     - ``dmap_sync``, a level
+   * - snapshot request and acknowledge
+     - ``dmap_sync``, four-phase
+   * - counters (core to APB)
+     - qualified: the core copies them into a holding register when it sees
+       the snapshot request rise, and the APB side loads them when it sees
+       the acknowledge rise
+   * - core ready and core reset flag (core to APB)
+     - ``dmap_sync``, levels
+   * - raw resets
+     - ``dmap_sync`` in each domain
+
+After a core reset the request synchroniser starts at 0, so a request that
+is already high is taken as new, and the core copies the shadow registers,
+which are still held. Every crossing path has a ``set_max_delay`` of 1.0 ns
+with ``-ignore_clock_latency`` and a ``set_false_path -hold``.
+
+Test
+----
+
+Every flop is a scan flop (SDFH), swapped in by a script on the database and
+stitched by location into eight chains, one clock domain each. Chains 0 to 6
+are ``core_clk`` and chain 7 is ``apb_clk``. No chain ends on a synchroniser's
+first stage. SDFH has only QN, so the chains invert. Scan ports stand in the
+RTL, with ``scan_out`` tied low until stitching. Clock gates sit behind
+``dmap_clock_gate`` (an ASAP7 ICG cell, its test enable on ``scan_en``) and
+synchronisers behind ``dmap_sync``.
