@@ -201,8 +201,11 @@ When requests meet
        after ``core_rst_n`` falls. Copies and symbols in the block are lost.
        ``sym_ready`` rises at the earliest 256 cycles after the reset ends
    * - ``core_rst_n`` low in a commit
-     - the commit's values stay in the shadow registers; after the reset
-       the core takes the request as new and loads exactly those values
+     - if the register side has not yet seen the acknowledge, the request is
+       still high after the reset, and the core takes it as new and loads
+       exactly the committed values. A commit whose handshake had ended is
+       lost with the rest of the core's configuration, which returns to the
+       defaults. A mix of the two never occurs
    * - ``apb_rst_n`` low in mid-transfer
      - the transfer is abandoned and ``apb_pready`` stays low; a commit in
        flight completes with the committed values
@@ -211,8 +214,8 @@ When requests meet
    * - the first cycle after a reset ends
      - the port behind it accepts nothing in that cycle. ``sym_ready`` stays
        low through the 256-cycle clear. An APB transfer that is in its access
-       phase then is served, with ``apb_pready`` low until two cycles after
-       the synchronised reset ends
+       phase then is served, with up to three wait states, because its
+       setup phase can fall inside the reset synchroniser's delay
 
 A copy offered in the first cycle in which ``sym_ready`` is high after a
 reset is taken normally.

@@ -299,7 +299,7 @@ For ``W > 0`` let ``e = floor(log2 W)``, ``n = W << (10 - e)`` (1,024 to
 * ``y = clamp((SQ * RECIP[idx]) >>> (e + 10), -2048, 2047)``
 
 For example ``W = 200`` gives ``e = 7``, ``n = 1600``, ``idx = 72``,
-``RECIP = 653`` and ``x = SI * 653 / 2^17``, which is ``SI / 200.7``.
+``RECIP = 654`` and ``x = SI * 654 / 2^17``, which is ``SI / 200.4``.
 
 Ring zone
 ~~~~~~~~~

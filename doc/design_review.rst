@@ -1,0 +1,148 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding below was shown with a
+failing case, and the plan was fixed before the specification was written.
+A second reading of the plan added cases S1 to S5, which the specification
+now settles. The runs named in the last column are testbench runs
+(``+test=NAME``) unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two copies of one symbol 2 or 3 cycles apart at SF 2. The second skips
+       its read because the first is in flight, but the first has left the
+       pipeline by the second's accumulate stage, so the second adds to
+       nothing and the first copy is lost.
+     - high
+     - Every accumulate result is kept with its slot and epoch for the whole
+       read-to-write distance, and an operation that skipped its read takes
+       the newest matching sum.
+     - pipeline model (``murphi/``), ``forward``, ``sf2``, ``sf5``
+   * - R2
+     - SF 1 with two carriers in blocks of 32 to 1,000 symbols. Strictly
+       in-order release reads lose their bank to a carrier's writes, and
+       delivery settles at about 1.35 symbols per cycle against 2.
+     - high
+     - Look-ahead release reads, up to 16 indices ahead, into a 16-entry
+       reorder buffer that hands symbols on in order.
+     - ``workload`` (``sf1_symbols_per_cycle``)
+   * - R3
+     - The platform's SRAM model ORs each write into the old word and starts
+       unknown, so a clear leaves the old sum and a count of 1 then 2 reads
+       back as 3.
+     - high
+     - The project's own model of ``fakeram_256x64``: a write replaces the
+       word, and the read data is unknown after a cycle without chip enable.
+     - ``fakeram_tb`` (reset, write, read back), every run after its reset
+   * - R4
+     - No start rule for the release pointer. After a core reset in
+       mid-traffic at index 30,000 a pointer restarting at 0 floods 25,905
+       erasures, and at index 40,000 every copy reads as late. An idle
+       time-out at the end of a burst releases erasures ahead of the next
+       burst.
+     - high
+     - The pointer has no value after reset and is loaded by the first copy.
+       Distance ranges admit, force, drop as early or drop as late. An early
+       copy reloads the pointer when nothing is in flight. The time-out stops
+       at the newest admitted index.
+     - ``resets`` (new stream at 40,000), ``windows``
+   * - R5
+     - A commit in mid-traffic: finished QPSK symbols leave as 8PSK, the
+       point table is rewritten while lanes read it, and SF 5 to 2 with a
+       count of 3 stalls the output.
+     - high
+     - Commit at an activation index, two configuration sets and two point
+       tables, finished means a count of at least the factor, and the count
+       saturates.
+     - ``commits``, ``modulations``, operations model
+   * - R6
+     - A dead carrier at SF 1 throttles the live one to one copy in four
+       cycles, and a forced release racing an admitted copy loses that copy.
+     - medium
+     - Forced release 64 symbols before the window's end at the normal rate.
+       A release read or clear waits for an operation in flight on its slot,
+       and forwarding matches slot and epoch.
+     - ``dead_carrier``, operations model
+   * - R7
+     - Dividing by the weight sum before the distances discards the combined
+       reliability, so a 10 dB and a 0 dB carrier give equal LLRs.
+     - medium
+     - The point estimate uses the reciprocal of the weight sum, and the LLR
+       is scaled by the weight sum times the LLR scale.
+     - reference model, ``modulations``, ``sf2``, ``workload``
+   * - R8
+     - Bank group B and two LLR lanes do not fit together in the south leg.
+     - high
+     - Both bank groups in the west leg, the combiner between them at the
+       inner corner's height, lanes in the south leg.
+     - floorplan run, ``scripts/check_floorplan.tcl``
+   * - R9
+     - Far banks lie 160 to 200 um of wire from the combiner, which leaves
+       about 400 ps for the issue logic.
+     - medium
+     - An address flight cycle for every bank, so the sum is visible at
+       cycle 6 of 7.
+     - placed timing at the slow corner, ``forward``
+   * - R10
+     - Two lanes of about 20,000 cells and the rest give about 64,000 cells,
+       not 50,000.
+     - medium
+     - A per-unit budget, and ``LLR_LANES`` set from the first synthesis to
+       the count nearest 50,000 placed cells.
+     - first synthesis and placement (run record)
+   * - R11
+     - With every APB input registered, read data can't be loaded in the
+       setup phase.
+     - low
+     - One wait state in every transfer, read data from a register.
+     - ``apb``, every register access
+   * - S1
+     - SF 1, pointer 1,001, next copy at 6,000 after a fade. The copy waits
+       for room, but forced release starts only near the newest admitted
+       index, which is 1,000, so the input stalls until a core reset.
+     - high
+     - A copy at distance 4,096 to 8,191 starts forced release itself, up to
+       its own index less 4,095.
+     - ``windows`` (index jump of 6,000)
+   * - S2
+     - SF 2 under forced release. The release reads symbol P+5 with one copy,
+       then its second copy is admitted into the bank and cleared with the
+       slot, so it is lost without a count.
+     - high
+     - A release read of a final or forced word closes the symbol. A copy of
+       a closed symbol is dropped and counted late, and a copy that meets an
+       outstanding release read waits for its result.
+     - ``windows`` (late copy of a forced symbol), operations model
+   * - S3
+     - SF 5, carriers on symbols 0, 1, 2 and 512, 513, 514. Every cycle both
+       copies need one bank, so input falls to one copy per cycle.
+     - high
+     - An issue queue per copy stream, bypassed when empty, deep enough for
+       the streams to slip eight copies apart.
+     - ``sf5`` (aligned carriers, bank offset 0)
+   * - S4
+     - SF 2 with carrier A 300 symbols ahead of B. A switch of weights as the
+       ingest passes the activation index weights B's copies of the 300
+       symbols before it with the new table.
+     - high
+     - Each copy selects its configuration set by its own index against the
+       activation index, and both sets stay until the release passes it.
+     - ``commits`` (carrier 1 at least 60 symbols behind)
+   * - S5
+     - A commit during a core reset. Shadow writes after the request can
+       change the data the core copies, and a request seen during reset is
+       missed.
+     - medium
+     - Shadow writes are refused from the request until the acknowledge
+       falls, and the core takes a request that is high after its reset as
+       new.
+     - ``resets`` (a core reset in each cycle after a commit)

@@ -1,0 +1,899 @@
+// Combine buffer: adds the weighted copies of each symbol into its word in
+// one of 16 banks, and releases finished words to the lanes (dmap_release).
+// Each copy stream has a short issue queue, bypassed while empty, so a head
+// that waits for its bank does not hold up the other stream. An operation
+// reads its word at the end of FLY and writes the sum at WB, three cycles
+// later; every sum stays in a three-deep history, and an operation whose
+// slot is still in flight skips its read and takes the newest sum from there.
+module dmap_combiner
+  import dmap_pkg::*;
+(
+  input  logic clock,
+  input  logic reset,
+  input  logic test_enable,
+
+  // copy stream from the ingest
+  input  logic [1:0] copy_valid,
+  input  logic [1:0][15:0] copy_index,
+  input  logic [1:0][PRODUCT_BITS-1:0] copy_product_i,
+  input  logic [1:0][PRODUCT_BITS-1:0] copy_product_q,
+  input  logic [1:0][7:0] copy_weight,
+  output logic copy_ready,
+  output logic buffer_ready,
+
+  // configuration
+  input  config_t config_set [2],
+  input  logic current_set,
+  input  logic commit_armed,
+  input  logic [15:0] activation_index,
+  input  logic [15:0] idle_timeout,
+  input  logic next_points_ready,
+  input  logic points_ready,
+  output logic activation_passed,
+
+  // lanes
+  input  logic output_room,
+  output logic [LLR_LANES-1:0] lane_valid,
+  output word_t [LLR_LANES-1:0] lane_word,
+  output logic [LLR_LANES-1:0][15:0] lane_index,
+  output logic [LLR_LANES-1:0] lane_set,
+
+  // event counters
+  output logic [1:0] late_count,
+  output logic [1:0] early_count,
+  output logic [1:0] forced_count,
+  output logic [1:0] erased_count
+);
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int COPY_BITS = 16 + 2 * PRODUCT_BITS + 8;
+  localparam int PAIR_BITS = PRODUCT_BITS + 1;
+  localparam int SOURCES = 6;
+
+  typedef struct packed {
+    logic [7:0] weight;
+    logic [PRODUCT_BITS-1:0] product_q;
+    logic [PRODUCT_BITS-1:0] product_i;
+    logic [15:0] index;
+  } copy_t;
+
+  // ---------------------------------------------------------------------
+  // clear after reset
+
+  logic clearing;
+  logic [7:0] clear_address;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      clearing <= 1'b1;
+      clear_address <= '0;
+      buffer_ready <= 1'b0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 8'd1;
+      if (clear_address == 8'hff) begin
+        clearing <= 1'b0;
+        buffer_ready <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // pipeline stage registers
+
+  logic [1:0] fly_valid;
+  logic [1:0][15:0] fly_index;
+  logic [1:0] fly_skip;
+  logic [1:0][SOURCES-1:0] fly_source;
+  logic [1:0][PRODUCT_BITS-1:0] fly_first_i;
+  logic [1:0][PRODUCT_BITS-1:0] fly_first_q;
+  logic [1:0][7:0] fly_first_weight;
+  logic [1:0][PRODUCT_BITS-1:0] fly_second_i;
+  logic [1:0][PRODUCT_BITS-1:0] fly_second_q;
+  logic [1:0][7:0] fly_second_weight;
+  logic [1:0] fly_pair;
+
+  logic [1:0] read_valid;
+  logic [1:0][15:0] read_index;
+  logic [1:0] read_skip;
+  logic [1:0][SOURCES-1:0] read_source;
+  logic [1:0][PAIR_BITS-1:0] read_add_i;
+  logic [1:0][PAIR_BITS-1:0] read_add_q;
+  logic [1:0][8:0] read_add_weight;
+  logic [1:0] read_pair;
+  logic [1:0] read_superseded;
+
+  logic [1:0] acc_valid;
+  logic [1:0][15:0] acc_index;
+  logic [1:0] acc_skip;
+  logic [1:0][SOURCES-1:0] acc_source;
+  logic [1:0][PAIR_BITS-1:0] acc_add_i;
+  logic [1:0][PAIR_BITS-1:0] acc_add_q;
+  logic [1:0][8:0] acc_add_weight;
+  logic [1:0] acc_pair;
+  logic [1:0] acc_superseded;
+  word_t [1:0] acc_read_word;
+
+  // history: sum of last cycle (also the write data), then two older ones
+  logic [1:0] sum_valid;
+  logic [1:0][15:0] sum_index;
+  word_t [1:0] sum_word;
+  logic [1:0] older_valid;
+  logic [1:0][15:0] older_index;
+  word_t [1:0] older_word;
+  logic [1:0] oldest_valid;
+  logic [1:0][15:0] oldest_index;
+  word_t [1:0] oldest_word;
+
+  // banks in flight: an operation between FLY and ACC
+  logic [1:0][BANKS-1:0] read_bank;
+  logic [1:0][BANKS-1:0] acc_bank;
+  logic [BANKS-1:0] write_reserved;
+
+  for (genvar l = 0; l < 2; l++) begin : gen_stage_bank
+    assign read_bank[l] = read_valid[l] ? (BANKS'(1) << read_index[l][3:0]) : '0;
+    assign acc_bank[l] = acc_valid[l] ? (BANKS'(1) << acc_index[l][3:0]) : '0;
+  end
+
+  // A sum whose slot has a younger operation in flight is never written,
+  // because that operation writes the newer sum. The bank then stays free
+  // for reads, which keeps two streams on one bank from locking each other.
+  logic [1:0] acc_write;
+  logic [1:0][BANKS-1:0] write_bank;
+
+  assign acc_write = acc_valid & ~acc_superseded;
+  assign write_bank[0] = acc_write[0] ? acc_bank[0] : '0;
+  assign write_bank[1] = acc_write[1] ? acc_bank[1] : '0;
+  assign write_reserved = write_bank[0] | write_bank[1];
+
+  // ---------------------------------------------------------------------
+  // issue queues
+
+  logic [1:0] accept;
+  logic [1:0] queue_push;
+  logic [1:0] queue_pop;
+  logic [1:0] queue_not_empty;
+  logic [1:0] queue_full_next;
+  logic [1:0][$clog2(QUEUE_DEPTH):0] queue_count;
+  copy_t [1:0] incoming;
+  copy_t [1:0] queue_head;
+  copy_t [1:0] candidate;
+  logic [1:0] candidate_valid;
+  logic [1:0] consumed;
+
+  for (genvar q = 0; q < 2; q++) begin : gen_queue
+    assign accept[q] = copy_valid[q] && copy_ready;
+    assign incoming[q].index = copy_index[q];
+    assign incoming[q].product_i = copy_product_i[q];
+    assign incoming[q].product_q = copy_product_q[q];
+    assign incoming[q].weight = copy_weight[q];
+
+    assign candidate_valid[q] = queue_not_empty[q] || accept[q];
+    assign candidate[q] = queue_not_empty[q] ? queue_head[q] : incoming[q];
+    assign queue_push[q] = accept[q] && (queue_not_empty[q] || !consumed[q]);
+    assign queue_pop[q] = queue_not_empty[q] && consumed[q];
+
+    dmap_combiner_queue #(
+      .DEPTH(QUEUE_DEPTH),
+      .WIDTH(COPY_BITS)
+    ) u_queue (
+      .clock(clock),
+      .reset(reset),
+      .test_enable(test_enable),
+      .push(queue_push[q]),
+      .push_data(incoming[q]),
+      .pop(queue_pop[q]),
+      .not_empty(queue_not_empty[q]),
+      .head_data(queue_head[q]),
+      .count(queue_count[q]),
+      .full_next(queue_full_next[q])
+    );
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      copy_ready <= 1'b0;
+    end else begin
+      copy_ready <= !clearing && !queue_full_next[0] && !queue_full_next[1];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // ISS: window check against the release pointer
+
+  logic pointer_valid;
+  logic [15:0] pointer;
+  logic [15:0] base;
+  logic [11:0] base_high_next;
+  logic drained;
+  logic [BANKS-1:0] entry_reading;
+  logic [BANKS-1:0] entry_closed;
+
+  logic [1:0][15:0] pointer_distance;
+  logic [1:0] slot_pending;
+  logic [1:0] in_window;
+  logic [1:0] is_late;
+  logic [1:0] is_early;
+  logic [1:0] is_far;
+  logic [1:0] near_admit;
+  logic [1:0] near_late;
+  logic [1:0][4:0] far_depth;
+
+  assign base_high_next = base[15:4] + 12'd1;
+
+  for (genvar q = 0; q < 2; q++) begin : gen_window
+    logic is_near;
+    logic rob_reading;
+    logic rob_closed;
+
+    // The class depends on the top four bits of the distance only. They are
+    // taken from a 4-bit difference and a 12-bit compare, which is shallower
+    // than a 16-bit subtract on this path.
+    logic [3:0] high_difference;
+    logic low_borrow;
+    logic [3:0] distance_high;
+
+    assign high_difference = candidate[q].index[15:12] - pointer[15:12];
+    assign low_borrow = (candidate[q].index[11:0] < pointer[11:0]);
+    assign distance_high = low_borrow ? (high_difference - 4'd1) : high_difference;
+    assign pointer_distance[q] = {distance_high, candidate[q].index[11:0] - pointer[11:0]};
+    // window of the release entries, and the slot still held by the index
+    // 4096 below, both from compares against the base
+    logic window_borrow;
+    logic slot_borrow;
+    logic [3:0] slot_high;
+
+    assign window_borrow = (candidate[q].index[3:0] < base[3:0]);
+    assign in_window[q] = (candidate[q].index[15:4] == (window_borrow ? base_high_next : base[15:4]));
+    assign slot_borrow = (candidate[q].index[11:0] < base[11:0]);
+    assign slot_high = candidate[q].index[15:12] - base[15:12];
+    assign slot_pending[q] = slot_borrow ? (slot_high != 4'd1) : (slot_high != 4'd0);
+    assign is_late[q] = pointer_valid && pointer_distance[q][15];
+    assign is_early[q] = pointer_valid && !pointer_distance[q][15]
+                         && (pointer_distance[q][14:13] != '0);
+    assign is_far[q] = pointer_valid && (pointer_distance[q][15:12] == 4'b0001);
+    assign is_near = pointer_valid && (pointer_distance[q][15:12] == 4'b0000);
+    assign rob_reading = in_window[q] && entry_reading[candidate[q].index[3:0]];
+    assign rob_closed = in_window[q] && entry_closed[candidate[q].index[3:0]];
+    assign near_admit[q] = is_near && !slot_pending[q] && !rob_reading && !rob_closed;
+    assign near_late[q] = is_near && !slot_pending[q] && !rob_reading && rob_closed;
+    assign far_depth[q] = (pointer_distance[q][11:0] >= 12'd15) ? 5'd16
+                          : 5'(pointer_distance[q][3:0]) + 5'd1;
+  end
+
+  // ---------------------------------------------------------------------
+  // ISS: in-flight match, the newest earlier operation on the slot
+
+  logic [SOURCES-1:0] source_valid;
+  logic [SOURCES-1:0][11:0] source_slot;
+  logic [1:0][SOURCES-1:0] hit;
+  logic [1:0][SOURCES-1:0] issue_source;
+  logic [1:0] issue_skip;
+
+  // sources in age order at the operation's ACC: sum, older, oldest
+  assign source_valid = {acc_valid, read_valid, fly_valid};
+  assign source_slot = {acc_index[1][11:0], acc_index[0][11:0],
+                        read_index[1][11:0], read_index[0][11:0],
+                        fly_index[1][11:0], fly_index[0][11:0]};
+
+  for (genvar q = 0; q < 2; q++) begin : gen_match
+    for (genvar s = 0; s < SOURCES; s++) begin : gen_source
+      assign hit[q][s] = source_valid[s] && (source_slot[s] == candidate[q].index[11:0]);
+    end
+    assign issue_skip[q] = (hit[q] != '0);
+    assign issue_source[q][1:0] = hit[q][1:0];
+    assign issue_source[q][3:2] = (hit[q][1:0] == '0) ? hit[q][3:2] : 2'b00;
+    assign issue_source[q][5:4] = (hit[q][3:0] == '0) ? hit[q][5:4] : 2'b00;
+  end
+
+  // ---------------------------------------------------------------------
+  // ISS: issue decision
+
+  logic pair;
+  logic same_bank;
+  logic [1:0] port_free;
+  logic [1:0] wants_load;
+  logic [1:0] issue;
+  logic [1:0] drop_late;
+  logic [1:0] drop_early;
+  logic load_first;
+  logic load_second;
+
+  assign pair = candidate_valid[0] && candidate_valid[1]
+                && (candidate[0].index == candidate[1].index);
+  assign same_bank = (candidate[0].index[3:0] == candidate[1].index[3:0]);
+
+  for (genvar q = 0; q < 2; q++) begin : gen_port
+    assign port_free[q] = issue_skip[q] || !write_reserved[candidate[q].index[3:0]];
+    assign wants_load[q] = candidate_valid[q] && (!pointer_valid || (is_early[q] && drained));
+  end
+
+  // The first stream is older. A load or reload moves the pointer, so the
+  // second stream waits that cycle and is classified again afterwards.
+  logic [1:0] ready;
+  logic first_alive;
+  logic conflict;
+  logic second_wins;
+
+  assign load_first = wants_load[0];
+  assign ready[0] = candidate_valid[0] && (load_first || near_admit[0]) && port_free[0];
+  assign drop_late[0] = candidate_valid[0] && (is_late[0] || near_late[0]);
+  assign drop_early[0] = candidate_valid[0] && is_early[0] && !drained;
+  assign first_alive = candidate_valid[0] && !drop_late[0] && !drop_early[0];
+
+  always_comb begin
+    load_second = 1'b0;
+    ready[1] = 1'b0;
+    drop_late[1] = 1'b0;
+    drop_early[1] = 1'b0;
+    if (!pair && !load_first) begin
+      load_second = wants_load[1] && !first_alive;
+      ready[1] = candidate_valid[1] && port_free[1] && (load_second || near_admit[1]);
+      drop_late[1] = candidate_valid[1] && (is_late[1] || near_late[1]);
+      drop_early[1] = candidate_valid[1] && is_early[1] && (!drained || ready[0]);
+    end
+  end
+
+  // Two operations on one bank: the one that continues a run on its slot
+  // (it skips its read) goes first, else the stream with the longer queue,
+  // else the first stream. A newcomer then slips behind the run, and the
+  // slip lands on the queue that has room, so the streams do not lock step.
+  assign conflict = ready[0] && ready[1] && same_bank;
+  assign second_wins = (issue_skip[1] && !issue_skip[0])
+                       || ((issue_skip[1] == issue_skip[0]) && (queue_count[1] > queue_count[0]));
+  assign issue[0] = ready[0] && !(conflict && second_wins);
+  assign issue[1] = ready[1] && !(conflict && !second_wins);
+  assign consumed[0] = issue[0] || drop_late[0] || drop_early[0];
+  assign consumed[1] = pair ? consumed[0] : (issue[1] || drop_late[1] || drop_early[1]);
+
+  // late and early events
+  logic [1:0] late_next;
+  logic [1:0] early_next;
+
+  always_comb begin
+    late_next = '0;
+    early_next = '0;
+    if (drop_late[0]) begin
+      late_next = pair ? 2'd2 : 2'd1;
+    end
+    if (drop_early[0]) begin
+      early_next = pair ? 2'd2 : 2'd1;
+    end
+    late_next = late_next + 2'(drop_late[1]);
+    early_next = early_next + 2'(drop_early[1]);
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      late_count <= '0;
+      early_count <= '0;
+    end else begin
+      late_count <= late_next;
+      early_count <= early_next;
+    end
+  end
+
+  // operations in FLY and RD that an issuing operation supersedes
+  logic [1:0] superseded_fly;
+  logic [1:0] superseded_read;
+
+  assign superseded_fly = ({2{issue[0]}} & hit[0][1:0]) | ({2{issue[1]}} & hit[1][1:0]);
+  assign superseded_read = ({2{issue[0]}} & hit[0][3:2]) | ({2{issue[1]}} & hit[1][3:2]);
+
+  // ---------------------------------------------------------------------
+  // FLY: operation registers; the bank sees its registered inputs
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fly_valid <= '0;
+      read_valid <= '0;
+      acc_valid <= '0;
+      read_superseded <= '0;
+      acc_superseded <= '0;
+      sum_valid <= '0;
+      older_valid <= '0;
+      oldest_valid <= '0;
+    end else begin
+      fly_valid <= issue;
+      read_valid <= fly_valid;
+      acc_valid <= read_valid;
+      read_superseded <= fly_valid & superseded_fly;
+      acc_superseded <= read_valid & (read_superseded | superseded_read);
+      sum_valid <= acc_valid;
+      older_valid <= sum_valid;
+      oldest_valid <= older_valid;
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : gen_fly
+    logic fly_clock;
+
+    dmap_clock_gate u_gate (
+      .clock(clock),
+      .enable(issue[l]),
+      .test_enable(test_enable),
+      .gated_clock(fly_clock)
+    );
+
+    logic [15:0] fly_index_reg;
+    logic fly_skip_reg;
+    logic [SOURCES-1:0] fly_source_reg;
+    logic [PRODUCT_BITS-1:0] fly_first_i_reg;
+    logic [PRODUCT_BITS-1:0] fly_first_q_reg;
+    logic [7:0] fly_first_weight_reg;
+    logic fly_pair_reg;
+    logic [PRODUCT_BITS-1:0] fly_second_i_reg;
+    logic [PRODUCT_BITS-1:0] fly_second_q_reg;
+    logic [7:0] fly_second_weight_reg;
+
+    always_ff @(posedge fly_clock) begin
+      fly_index_reg <= candidate[l].index;
+      fly_skip_reg <= issue_skip[l];
+      fly_source_reg <= issue_source[l];
+      fly_first_i_reg <= candidate[l].product_i;
+      fly_first_q_reg <= candidate[l].product_q;
+      fly_first_weight_reg <= candidate[l].weight;
+      fly_pair_reg <= 1'b0;
+      fly_second_i_reg <= '0;
+      fly_second_q_reg <= '0;
+      fly_second_weight_reg <= '0;
+      if (l == 0 && pair) begin
+        fly_pair_reg <= 1'b1;
+        fly_second_i_reg <= candidate[1].product_i;
+        fly_second_q_reg <= candidate[1].product_q;
+        fly_second_weight_reg <= candidate[1].weight;
+      end
+    end
+
+    assign fly_index[l] = fly_index_reg;
+    assign fly_skip[l] = fly_skip_reg;
+    assign fly_source[l] = fly_source_reg;
+    assign fly_first_i[l] = fly_first_i_reg;
+    assign fly_first_q[l] = fly_first_q_reg;
+    assign fly_first_weight[l] = fly_first_weight_reg;
+    assign fly_pair[l] = fly_pair_reg;
+    assign fly_second_i[l] = fly_second_i_reg;
+    assign fly_second_q[l] = fly_second_q_reg;
+    assign fly_second_weight[l] = fly_second_weight_reg;
+  end
+
+  // ---------------------------------------------------------------------
+  // RD: pair sum, read crossbar
+
+  logic [BANKS-1:0][63:0] bank_data;
+
+  for (genvar l = 0; l < 2; l++) begin : gen_read
+    logic read_clock;
+    logic data_clock;
+    word_t crossbar;
+
+    dmap_clock_gate u_gate (
+      .clock(clock),
+      .enable(fly_valid[l]),
+      .test_enable(test_enable),
+      .gated_clock(read_clock)
+    );
+
+    logic [15:0] read_index_reg;
+    logic read_skip_reg;
+    logic [SOURCES-1:0] read_source_reg;
+    logic read_pair_reg;
+    logic [PAIR_BITS-1:0] read_add_i_reg;
+    logic [PAIR_BITS-1:0] read_add_q_reg;
+    logic [8:0] read_add_weight_reg;
+
+    always_ff @(posedge read_clock) begin
+      read_index_reg <= fly_index[l];
+      read_skip_reg <= fly_skip[l];
+      read_source_reg <= fly_source[l];
+      read_pair_reg <= fly_pair[l];
+      read_add_i_reg <= PAIR_BITS'(signed'(fly_first_i[l])) + PAIR_BITS'(signed'(fly_second_i[l]));
+      read_add_q_reg <= PAIR_BITS'(signed'(fly_first_q[l])) + PAIR_BITS'(signed'(fly_second_q[l]));
+      read_add_weight_reg <= 9'(fly_first_weight[l]) + 9'(fly_second_weight[l]);
+    end
+
+    assign read_index[l] = read_index_reg;
+    assign read_skip[l] = read_skip_reg;
+    assign read_source[l] = read_source_reg;
+    assign read_pair[l] = read_pair_reg;
+    assign read_add_i[l] = read_add_i_reg;
+    assign read_add_q[l] = read_add_q_reg;
+    assign read_add_weight[l] = read_add_weight_reg;
+
+    always_comb begin
+      crossbar = '0;
+      for (int k = 0; k < BANKS; k++) begin
+        crossbar = crossbar | (read_bank[l][k] ? word_t'(bank_data[k]) : '0);
+      end
+    end
+
+    dmap_clock_gate u_data_gate (
+      .clock(clock),
+      .enable(read_valid[l] && !read_skip[l]),
+      .test_enable(test_enable),
+      .gated_clock(data_clock)
+    );
+
+    word_t acc_read_word_reg;
+
+    always_ff @(posedge data_clock) begin
+      acc_read_word_reg <= crossbar;
+    end
+
+    assign acc_read_word[l] = acc_read_word_reg;
+  end
+
+  // ---------------------------------------------------------------------
+  // ACC: forward select, epoch check, accumulate
+
+  word_t [SOURCES-1:0] source_word;
+  word_t [1:0] acc_base;
+  word_t [1:0] acc_result;
+
+  assign source_word = {oldest_word[1], oldest_word[0], older_word[1], older_word[0],
+                        sum_word[1], sum_word[0]};
+
+  for (genvar l = 0; l < 2; l++) begin : gen_acc
+    logic acc_clock;
+    logic sum_clock;
+    logic older_clock;
+    logic oldest_clock;
+    word_t forward;
+    logic [COUNT_BITS-1:0] start_count;
+    logic [WEIGHT_SUM_BITS-1:0] start_weight;
+    logic [SUM_BITS-1:0] start_i;
+    logic [SUM_BITS-1:0] start_q;
+    logic empty;
+    logic [COUNT_BITS:0] count_sum;
+
+    dmap_clock_gate u_gate (
+      .clock(clock),
+      .enable(read_valid[l]),
+      .test_enable(test_enable),
+      .gated_clock(acc_clock)
+    );
+
+    logic [15:0] acc_index_reg;
+    logic acc_skip_reg;
+    logic [SOURCES-1:0] acc_source_reg;
+    logic acc_pair_reg;
+    logic [PAIR_BITS-1:0] acc_add_i_reg;
+    logic [PAIR_BITS-1:0] acc_add_q_reg;
+    logic [8:0] acc_add_weight_reg;
+
+    always_ff @(posedge acc_clock) begin
+      acc_index_reg <= read_index[l];
+      acc_skip_reg <= read_skip[l];
+      acc_source_reg <= read_source[l];
+      acc_pair_reg <= read_pair[l];
+      acc_add_i_reg <= read_add_i[l];
+      acc_add_q_reg <= read_add_q[l];
+      acc_add_weight_reg <= read_add_weight[l];
+    end
+
+    assign acc_index[l] = acc_index_reg;
+    assign acc_skip[l] = acc_skip_reg;
+    assign acc_source[l] = acc_source_reg;
+    assign acc_pair[l] = acc_pair_reg;
+    assign acc_add_i[l] = acc_add_i_reg;
+    assign acc_add_q[l] = acc_add_q_reg;
+    assign acc_add_weight[l] = acc_add_weight_reg;
+
+    always_comb begin
+      forward = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        forward = forward | (acc_source[l][s] ? source_word[s] : '0);
+      end
+    end
+
+    assign acc_base[l] = acc_skip[l] ? forward : acc_read_word[l];
+    assign empty = (acc_base[l].count == '0) || (acc_base[l].epoch != acc_index[l][15:12]);
+    assign start_count = empty ? '0 : acc_base[l].count;
+    assign start_weight = empty ? '0 : acc_base[l].weight_sum;
+    assign start_i = empty ? '0 : acc_base[l].sum_i;
+    assign start_q = empty ? '0 : acc_base[l].sum_q;
+    assign count_sum = {1'b0, start_count} + (acc_pair[l] ? 4'd2 : 4'd1);
+
+    assign acc_result[l].epoch = acc_index[l][15:12];
+    assign acc_result[l].count = count_sum[COUNT_BITS] ? 3'd7 : count_sum[COUNT_BITS-1:0];
+    assign acc_result[l].weight_sum = start_weight + WEIGHT_SUM_BITS'(acc_add_weight[l]);
+    assign acc_result[l].sum_q = start_q + SUM_BITS'(signed'(acc_add_q[l]));
+    assign acc_result[l].sum_i = start_i + SUM_BITS'(signed'(acc_add_i[l]));
+
+    // history
+    dmap_clock_gate u_sum_gate (
+      .clock(clock),
+      .enable(acc_valid[l]),
+      .test_enable(test_enable),
+      .gated_clock(sum_clock)
+    );
+
+    word_t sum_word_reg;
+    logic [15:0] sum_index_reg;
+
+    always_ff @(posedge sum_clock) begin
+      sum_word_reg <= acc_result[l];
+      sum_index_reg <= acc_index[l];
+    end
+
+    assign sum_word[l] = sum_word_reg;
+    assign sum_index[l] = sum_index_reg;
+
+    dmap_clock_gate u_older_gate (
+      .clock(clock),
+      .enable(sum_valid[l]),
+      .test_enable(test_enable),
+      .gated_clock(older_clock)
+    );
+
+    word_t older_word_reg;
+    logic [15:0] older_index_reg;
+
+    always_ff @(posedge older_clock) begin
+      older_word_reg <= sum_word[l];
+      older_index_reg <= sum_index[l];
+    end
+
+    assign older_word[l] = older_word_reg;
+    assign older_index[l] = older_index_reg;
+
+    dmap_clock_gate u_oldest_gate (
+      .clock(clock),
+      .enable(older_valid[l]),
+      .test_enable(test_enable),
+      .gated_clock(oldest_clock)
+    );
+
+    word_t oldest_word_reg;
+    logic [15:0] oldest_index_reg;
+
+    always_ff @(posedge oldest_clock) begin
+      oldest_word_reg <= older_word[l];
+      oldest_index_reg <= older_index[l];
+    end
+
+    assign oldest_word[l] = oldest_word_reg;
+    assign oldest_index[l] = oldest_index_reg;
+  end
+
+  // ---------------------------------------------------------------------
+  // bank arbitration: scheduled writes, combiner reads, release reads, clears
+
+  logic [1:0][BANKS-1:0] issue_bank;
+  logic [BANKS-1:0] issue_any;
+  logic [BANKS-1:0] read_request;
+  logic [BANKS-1:0] clear_request;
+  logic [BANKS-1:0][7:0] entry_address;
+  logic [BANKS-1:0] read_grant;
+  logic [BANKS-1:0] clear_grant;
+
+  for (genvar l = 0; l < 2; l++) begin : gen_issue_bank
+    assign issue_bank[l] = issue[l] ? (BANKS'(1) << candidate[l].index[3:0]) : '0;
+  end
+
+  assign issue_any = issue_bank[0] | issue_bank[1];
+
+  // Slots in flight among the release entries. Entry k holds the index with
+  // low bits k in [base, base + 15], so its word is base[11:4] or the next.
+  logic [7:0] base_word;
+  logic [7:0] base_word_next;
+  logic [SOURCES-1:0][BANKS-1:0] source_entry;
+  logic [BANKS-1:0] slot_in_flight;
+
+  assign base_word = base[11:4];
+  assign base_word_next = base[11:4] + 8'd1;
+
+  for (genvar s = 0; s < SOURCES; s++) begin : gen_source_entry
+    logic [3:0] source_bank;
+    logic [7:0] entry_word;
+
+    assign source_bank = source_slot[s][3:0];
+    assign entry_word = (source_bank < base[3:0]) ? base_word_next : base_word;
+    assign source_entry[s] = (source_valid[s] && (source_slot[s][11:4] == entry_word))
+                             ? (BANKS'(1) << source_bank) : '0;
+  end
+
+  always_comb begin
+    slot_in_flight = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      slot_in_flight = slot_in_flight | source_entry[s];
+    end
+  end
+  assign read_grant = read_request & ~slot_in_flight & ~write_reserved & ~issue_any
+                      & {BANKS{!clearing}};
+  assign clear_grant = clear_request & ~write_reserved & ~issue_any & {BANKS{!clearing}};
+
+  // ---------------------------------------------------------------------
+  // banks
+
+  logic [BANKS-1:0] bank_enable;
+  logic [BANKS-1:0] bank_write;
+  logic [BANKS-1:0][1:0] bank_select;
+  logic [BANKS-1:0][7:0] bank_address;
+
+  for (genvar k = 0; k < BANKS; k++) begin : gen_bank
+    logic enable_next;
+    logic write_next;
+    logic [1:0] select_next;
+    logic [7:0] address_next;
+    logic [63:0] write_data;
+
+    always_comb begin
+      enable_next = 1'b1;
+      write_next = 1'b0;
+      select_next = 2'b00;
+      address_next = entry_address[k];
+      if (clearing) begin
+        write_next = 1'b1;
+        address_next = clear_address;
+      end else if (write_bank[0][k]) begin
+        write_next = 1'b1;
+        select_next = 2'b01;
+        address_next = acc_index[0][11:4];
+      end else if (write_bank[1][k]) begin
+        write_next = 1'b1;
+        select_next = 2'b10;
+        address_next = acc_index[1][11:4];
+      end else if (issue_bank[0][k]) begin
+        enable_next = !issue_skip[0];
+        address_next = candidate[0].index[11:4];
+      end else if (issue_bank[1][k]) begin
+        enable_next = !issue_skip[1];
+        address_next = candidate[1].index[11:4];
+      end else if (read_grant[k]) begin
+        address_next = entry_address[k];
+      end else if (clear_grant[k]) begin
+        write_next = 1'b1;
+      end else begin
+        enable_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        bank_enable[k] <= 1'b0;
+        bank_write[k] <= 1'b0;
+        bank_select[k] <= '0;
+      end else begin
+        bank_enable[k] <= enable_next;
+        bank_write[k] <= write_next;
+        bank_select[k] <= select_next;
+      end
+    end
+
+    // The address is loaded in every cycle: it is don't-care while the bank
+    // is idle, and a clock gate here would sit on the issue path.
+    always_ff @(posedge clock) begin
+      bank_address[k] <= address_next;
+    end
+
+    // input mux at the bank: sum of either lane, or zero for a clear
+    assign write_data = ({64{bank_select[k][0]}} & sum_word[0])
+                        | ({64{bank_select[k][1]}} & sum_word[1]);
+
+    dmap_bank_ram u_bank (
+      .clock(clock),
+      .chip_enable(bank_enable[k]),
+      .write_enable(bank_write[k]),
+      .address(bank_address[k]),
+      .write_data(write_data),
+      .read_data(bank_data[k])
+    );
+  end
+
+  // ---------------------------------------------------------------------
+  // checks: every issued operation reaches ACC three cycles after ISS, its
+  // sum stays in the history until it is written, and an operation whose
+  // slot has an earlier sum in the history takes the newest of those
+
+  logic [1:0] check_forward;
+  word_t [1:0] check_word;
+
+  for (genvar l = 0; l < 2; l++) begin : gen_check
+    logic [SOURCES-1:0] match;
+
+    assign match[0] = sum_valid[0] && (sum_index[0][11:0] == acc_index[l][11:0]);
+    assign match[1] = sum_valid[1] && (sum_index[1][11:0] == acc_index[l][11:0]);
+    assign match[2] = older_valid[0] && (older_index[0][11:0] == acc_index[l][11:0]);
+    assign match[3] = older_valid[1] && (older_index[1][11:0] == acc_index[l][11:0]);
+    assign match[4] = oldest_valid[0] && (oldest_index[0][11:0] == acc_index[l][11:0]);
+    assign match[5] = oldest_valid[1] && (oldest_index[1][11:0] == acc_index[l][11:0]);
+    assign check_forward[l] = (match != '0);
+
+    always_comb begin
+      check_word[l] = '0;
+      if (match[5]) begin
+        check_word[l] = oldest_word[1];
+      end
+      if (match[4]) begin
+        check_word[l] = oldest_word[0];
+      end
+      if (match[3]) begin
+        check_word[l] = older_word[1];
+      end
+      if (match[2]) begin
+        check_word[l] = older_word[0];
+      end
+      if (match[1]) begin
+        check_word[l] = sum_word[1];
+      end
+      if (match[0]) begin
+        check_word[l] = sum_word[0];
+      end
+    end
+
+    a_acc_latency: assert property (@(posedge clock) disable iff (reset)
+      acc_valid[l] == $past(issue[l], 3));
+    a_acc_index: assert property (@(posedge clock) disable iff (reset)
+      !acc_valid[l] || (acc_index[l] == $past(candidate[l].index, 3)));
+    a_sum_kept: assert property (@(posedge clock) disable iff (reset)
+      (sum_valid[l] == $past(acc_valid[l])) && (older_valid[l] == $past(sum_valid[l]))
+      && (oldest_valid[l] == $past(older_valid[l])));
+    a_sum_written: assert property (@(posedge clock) disable iff (reset)
+      !$past(acc_write[l]) || (bank_enable[sum_index[l][3:0]] && bank_write[sum_index[l][3:0]]
+      && bank_select[sum_index[l][3:0]][l] && (bank_address[sum_index[l][3:0]] == sum_index[l][11:4])));
+    a_forward_skip: assert property (@(posedge clock) disable iff (reset)
+      !acc_valid[l] || (acc_skip[l] == check_forward[l]));
+    a_forward_word: assert property (@(posedge clock) disable iff (reset)
+      !acc_valid[l] || !check_forward[l] || (acc_base[l] == check_word[l]));
+  end
+
+  a_write_first: assert property (@(posedge clock) disable iff (reset)
+    ((issue_bank[0] & ~{BANKS{issue_skip[0]}}) & write_reserved) == '0
+    && ((issue_bank[1] & ~{BANKS{issue_skip[1]}}) & write_reserved) == '0);
+  a_one_bank: assert property (@(posedge clock) disable iff (reset)
+    (issue_bank[0] & issue_bank[1]) == '0);
+
+  // ---------------------------------------------------------------------
+  // release
+
+  logic load_valid;
+  logic [15:0] load_index;
+  logic [1:0][4:0] wait_depth;
+
+  assign load_valid = (issue[0] && load_first) || (issue[1] && load_second);
+  assign load_index = (issue[0] && load_first) ? candidate[0].index : candidate[1].index;
+  assign wait_depth[0] = (candidate_valid[0] && is_far[0]) ? far_depth[0] : '0;
+  assign wait_depth[1] = (candidate_valid[1] && is_far[1] && !load_first) ? far_depth[1] : '0;
+
+  dmap_release u_release (
+    .clock(clock),
+    .reset(reset),
+    .test_enable(test_enable),
+    .config_set(config_set),
+    .current_set(current_set),
+    .commit_armed(commit_armed),
+    .activation_index(activation_index),
+    .idle_timeout(idle_timeout),
+    .next_points_ready(next_points_ready),
+    .points_ready(points_ready),
+    .activation_passed(activation_passed),
+    .load_valid(load_valid),
+    .load_index(load_index),
+    .admit_valid(issue),
+    .admit_index({candidate[1].index, candidate[0].index}),
+    .admit_window(in_window),
+    .stream_admit({issue[1] || (pair && issue[0]), issue[0]}),
+    .wait_depth(wait_depth),
+    .streams_empty(candidate_valid == '0),
+    .pointer_valid(pointer_valid),
+    .pointer(pointer),
+    .base(base),
+    .drained(drained),
+    .entry_reading(entry_reading),
+    .entry_closed(entry_closed),
+    .read_request(read_request),
+    .clear_request(clear_request),
+    .entry_address(entry_address),
+    .read_grant(read_grant),
+    .clear_grant(clear_grant),
+    .bank_data(bank_data),
+    .output_room(output_room),
+    .lane_valid(lane_valid),
+    .lane_word(lane_word),
+    .lane_index(lane_index),
+    .lane_set(lane_set),
+    .forced_count(forced_count),
+    .erased_count(erased_count)
+  );
+
+endmodule

@@ -1,0 +1,71 @@
+// Issue queue of one copy stream; the combiner bypasses it while it is empty
+module dmap_combiner_queue #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 64
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic test_enable,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic not_empty,
+  output logic [WIDTH-1:0] head_data,
+  output logic [$clog2(DEPTH):0] count,
+  output logic full_next
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0] count_next;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+
+  // pointers
+  assign count_next = count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+  assign full_next = (count_next == (POINTER_BITS + 1)'(DEPTH));
+  assign not_empty = (count != '0);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      count <= count_next;
+    end
+  end
+
+  // storage
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic entry_clock;
+    logic entry_write;
+
+    assign entry_write = push && (write_pointer == POINTER_BITS'(i));
+
+    dmap_clock_gate u_gate (
+      .clock(clock),
+      .enable(entry_write),
+      .test_enable(test_enable),
+      .gated_clock(entry_clock)
+    );
+
+    logic [WIDTH-1:0] entry_reg;
+
+    always_ff @(posedge entry_clock) begin
+      entry_reg <= push_data;
+    end
+
+    assign entry[i] = entry_reg;
+  end
+
+  assign head_data = entry[read_pointer];
+
+endmodule

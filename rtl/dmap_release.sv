@@ -1,0 +1,544 @@
+// Release of finished symbols from the combine buffer.
+// Sixteen consecutive indices fall in sixteen different banks, so the reorder
+// buffer keeps one entry per bank and entry k always holds the index with low
+// bits k in the range [base, base + 15]. An entry at or past the release
+// pointer is read whenever its bank is free; a read of a finished or forced
+// word closes the symbol, which is then cleared in its bank and handed to the
+// lanes in index order. The base moves on once an entry has been handed off
+// and cleared, and with it the end of the admission window.
+module dmap_release
+  import dmap_pkg::*;
+(
+  input  logic clock,
+  input  logic reset,
+  input  logic test_enable,
+
+  // configuration
+  input  config_t config_set [2],
+  input  logic current_set,
+  input  logic commit_armed,
+  input  logic [15:0] activation_index,
+  input  logic [15:0] idle_timeout,
+  input  logic next_points_ready,
+  input  logic points_ready,
+  output logic activation_passed,
+
+  // issue stage
+  input  logic load_valid,
+  input  logic [15:0] load_index,
+  input  logic [1:0] admit_valid,
+  input  logic [1:0][15:0] admit_index,
+  input  logic [1:0] admit_window,
+  input  logic [1:0] stream_admit,
+  input  logic [1:0][4:0] wait_depth,
+  input  logic streams_empty,
+  output logic pointer_valid,
+  output logic [15:0] pointer,
+  output logic [15:0] base,
+  output logic drained,
+  output logic [15:0] entry_reading,
+  output logic [15:0] entry_closed,
+
+  // bank access
+  output logic [15:0] read_request,
+  output logic [15:0] clear_request,
+  output logic [15:0][7:0] entry_address,
+  input  logic [15:0] read_grant,
+  input  logic [15:0] clear_grant,
+  input  logic [15:0][63:0] bank_data,
+
+  // lanes
+  input  logic output_room,
+  output logic [LLR_LANES-1:0] lane_valid,
+  output word_t [LLR_LANES-1:0] lane_word,
+  output logic [LLR_LANES-1:0][15:0] lane_index,
+  output logic [LLR_LANES-1:0] lane_set,
+  output logic [1:0] forced_count,
+  output logic [1:0] erased_count
+);
+
+  localparam int ENTRIES = BANKS;
+  localparam int STORED_BITS = 2 * SUM_BITS + WEIGHT_SUM_BITS + COUNT_BITS;
+
+  logic [15:0] newest;
+  logic [15:0] newest_distance;
+  logic newest_behind;
+
+  // entry state
+  logic [ENTRIES-1:0] read_flight;
+  logic [ENTRIES-1:0] read_return;
+  logic [ENTRIES-1:0] closed;
+  logic [ENTRIES-1:0] left;
+  logic [ENTRIES-1:0] cleared;
+  logic [ENTRIES-1:0] need_poll;
+  logic [ENTRIES-1:0] dirty;
+  logic [ENTRIES-1:0] entry_set;
+  logic [ENTRIES-1:0] forced_mask;
+  logic [ENTRIES-1:0] read_forced;
+  logic [ENTRIES-1:0] empty_flag;
+  logic [ENTRIES-1:0] unfinished_flag;
+  logic [ENTRIES-1:0] erased_flag;
+  logic [ENTRIES-1:0][STORED_BITS-1:0] stored_word;
+
+  // index of each entry
+  logic [11:0] base_high_next;
+  logic [ENTRIES-1:0][11:0] entry_high;
+  logic [ENTRIES-1:0][3:0] base_offset;
+  logic [ENTRIES-1:0][3:0] pointer_offset;
+
+  assign base_high_next = base[15:4] + 12'd1;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_entry_index
+    logic [4:0] from_base;
+
+    assign from_base = 5'(k) - {1'b0, base[3:0]};
+    assign entry_high[k] = from_base[4] ? base_high_next : base[15:4];
+    assign entry_address[k] = entry_high[k][7:0];
+    assign base_offset[k] = from_base[3:0];
+    assign pointer_offset[k] = 4'(k) - pointer[3:0];
+  end
+
+  assign entry_reading = read_flight | read_return;
+  assign entry_closed = closed | left;
+
+  // Reads. An entry that took a copy in the window (dirty) is read once the
+  // copy has left the pipeline. An entry that may hold copies from before it
+  // came into the window is polled once, but not while it lies just ahead of
+  // a stream's last copy, where that stream is likely to write it next: a
+  // copy that meets the poll would have to wait. Past the newest admitted
+  // index there is nothing to poll.
+  logic [ENTRIES-1:0] admitted_range;
+  logic [ENTRIES-1:0] near_front;
+  logic [1:0] front_valid;
+  logic [1:0][15:0] front;
+  logic [1:0][15:0] front_ahead;
+  logic [1:0] front_close;
+
+  for (genvar q = 0; q < 2; q++) begin : gen_front
+    assign front_ahead[q] = front[q] - pointer;
+    assign front_close[q] = front_valid[q]
+                            && ((front_ahead[q][15:4] == 12'hfff) || (front_ahead[q][15:4] == 12'h000));
+  end
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_read_filter
+    logic [1:0] ahead_of_front;
+
+    assign admitted_range[k] = !newest_behind
+                               && ((newest_distance[15:4] != '0) || (pointer_offset[k] <= newest_distance[3:0]));
+
+    for (genvar q = 0; q < 2; q++) begin : gen_stream
+      logic [5:0] lead;
+      assign lead = {2'b00, pointer_offset[k]} - front_ahead[q][5:0];
+      assign ahead_of_front[q] = front_close[q] && (lead != '0) && (lead <= 6'd16);
+    end
+
+    assign near_front[k] = (ahead_of_front != '0) && (pointer_offset[k] != '0);
+  end
+
+  assign read_request = {ENTRIES{pointer_valid}} & ~entry_reading & ~closed & ~left
+                        & ((need_poll & admitted_range & ~near_front) | dirty | forced_mask);
+  assign clear_request = {ENTRIES{pointer_valid}} & (closed | left) & ~cleared;
+
+  always_ff @(posedge clock) begin
+    if (reset || load_valid) begin
+      front_valid <= '0;
+    end else begin
+      front_valid <= front_valid | stream_admit;
+    end
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : gen_front_register
+    always_ff @(posedge clock) begin
+      if (stream_admit[q]) begin
+        front[q] <= admit_index[q];
+      end
+    end
+  end
+
+  // newest admitted index
+  assign newest_distance = newest - pointer;
+  assign newest_behind = newest_distance[15];
+  assign drained = pointer_valid && newest_behind && (base == pointer)
+                   && (entry_reading == '0) && (closed == '0);
+
+  logic [15:0] admit_ahead_0;
+  logic [15:0] admit_ahead_1;
+  logic second_after_first;
+  logic newer_0;
+  logic newer_1;
+  logic [15:0] newest_next;
+
+  assign admit_ahead_0 = admit_index[0] - newest;
+  assign admit_ahead_1 = admit_index[1] - newest;
+  assign second_after_first = (admit_index[1] - admit_index[0]) < 16'h8000;
+  assign newer_0 = admit_valid[0] && !admit_ahead_0[15] && (admit_ahead_0 != '0);
+  assign newer_1 = admit_valid[1] && !admit_ahead_1[15] && (admit_ahead_1 != '0);
+
+  always_comb begin
+    newest_next = newest;
+    if (newer_0 && newer_1) begin
+      newest_next = second_after_first ? admit_index[1] : admit_index[0];
+    end else if (newer_0) begin
+      newest_next = admit_index[0];
+    end else if (newer_1) begin
+      newest_next = admit_index[1];
+    end
+  end
+
+  // idle time-out
+  logic [15:0] idle_count;
+  logic idle_expired;
+
+  always_ff @(posedge clock) begin
+    if (reset || load_valid || (admit_valid != '0)) begin
+      idle_count <= '0;
+    end else if (idle_count != 16'hffff) begin
+      idle_count <= idle_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      idle_expired <= 1'b0;
+    end else begin
+      idle_expired <= (idle_count >= idle_timeout);
+    end
+  end
+
+  // forced release depth, from the window end, waiting copies and time-out
+  logic [15:0] window_excess;
+  logic [4:0] depth_window;
+  logic [4:0] depth_idle;
+  logic [4:0] depth_wait;
+  logic [4:0] depth_all;
+  logic [4:0] force_depth;
+  logic [4:0] force_snapshot;
+  logic [4:0] force_left;
+  logic [4:0] force_reach;
+
+  assign window_excess = newest_distance - 16'd4031;
+
+  always_comb begin
+    depth_window = '0;
+    if (pointer_valid && !newest_behind && (newest_distance >= 16'd4032)) begin
+      depth_window = (window_excess >= 16'd16) ? 5'd16 : window_excess[4:0];
+    end
+    depth_idle = '0;
+    if (pointer_valid && idle_expired && streams_empty && !newest_behind) begin
+      depth_idle = (newest_distance >= 16'd15) ? 5'd16 : newest_distance[4:0] + 5'd1;
+    end
+    depth_wait = (wait_depth[0] > wait_depth[1]) ? wait_depth[0] : wait_depth[1];
+    depth_all = (depth_window > depth_idle) ? depth_window : depth_idle;
+    if (depth_wait > depth_all) begin
+      depth_all = depth_wait;
+    end
+  end
+
+  // The depth was taken against last cycle's pointer; subtract the
+  // symbols handed off since, so an entry is never forced by a stale depth.
+  assign force_left = force_depth - (pointer[4:0] - force_snapshot);
+  assign force_reach = (force_left > 5'd16) ? 5'd0 : force_left;
+
+  always_ff @(posedge clock) begin
+    if (reset || load_valid) begin
+      force_depth <= '0;
+      forced_mask <= '0;
+    end else begin
+      force_depth <= depth_all;
+      for (int k = 0; k < ENTRIES; k++) begin
+        forced_mask[k] <= ({1'b0, pointer_offset[k]} < force_reach);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    force_snapshot <= pointer[4:0];
+  end
+
+  // configuration set of each entry's index
+  logic [15:0] base_activation;
+  logic activation_high_ones;
+
+  assign base_activation = base - activation_index;
+  assign activation_high_ones = &base_activation[14:4];
+
+  logic [ENTRIES-1:0] entry_set_next;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_entry_set
+    logic low_carry;
+    logic past_activation;
+
+    assign low_carry = ({1'b0, base_activation[3:0]} + {1'b0, base_offset[k]}) >= 5'd16;
+    assign past_activation = !(base_activation[15] ^ (activation_high_ones && low_carry));
+    assign entry_set_next[k] = (commit_armed && past_activation) ? !current_set : current_set;
+  end
+
+  always_ff @(posedge clock) begin
+    entry_set <= entry_set_next;
+  end
+
+  // spreading factor that finishes each entry
+  logic [1:0][2:0] set_spread;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_spread
+    always_comb begin
+      case (config_set[s].spread)
+        3'd2: set_spread[s] = 3'd2;
+        3'd5: set_spread[s] = 3'd5;
+        default: set_spread[s] = 3'd1;
+      endcase
+    end
+  end
+
+  // read return
+  logic [ENTRIES-1:0] return_empty;
+  logic [ENTRIES-1:0] return_finished;
+  logic [ENTRIES-1:0] return_close;
+  logic [ENTRIES-1:0] return_erased;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_return
+    word_t returned;
+    logic [2:0] spread;
+    logic word_clock;
+
+    assign returned = bank_data[k];
+    assign spread = set_spread[entry_set[k]];
+    assign return_empty[k] = (returned.count == '0) || (returned.epoch != entry_high[k][11:8]);
+    assign return_finished[k] = !return_empty[k] && (returned.count >= spread);
+    assign return_close[k] = return_finished[k] || read_forced[k];
+    assign return_erased[k] = return_empty[k] || (returned.weight_sum == '0);
+
+    dmap_clock_gate u_gate (
+      .clock(clock),
+      .enable(read_return[k]),
+      .test_enable(test_enable),
+      .gated_clock(word_clock)
+    );
+
+    logic [STORED_BITS-1:0] stored_word_reg;
+    logic empty_flag_reg;
+    logic unfinished_flag_reg;
+    logic erased_flag_reg;
+
+    always_ff @(posedge word_clock) begin
+      stored_word_reg <= returned[STORED_BITS-1:0];
+      empty_flag_reg <= return_empty[k];
+      unfinished_flag_reg <= !return_finished[k];
+      erased_flag_reg <= return_erased[k];
+    end
+
+    assign stored_word[k] = stored_word_reg;
+    assign empty_flag[k] = empty_flag_reg;
+    assign unfinished_flag[k] = unfinished_flag_reg;
+    assign erased_flag[k] = erased_flag_reg;
+  end
+
+  // hand-off in index order
+  logic [LLR_LANES-1:0] handoff;
+  logic [LLR_LANES-1:0][3:0] handoff_entry;
+  logic [LLR_LANES-1:0] handoff_hold;
+  logic [15:0] activation_ahead;
+  logic [2:0] handoff_count;
+
+  assign activation_ahead = activation_index - pointer;
+
+  always_comb begin
+    logic open_path;
+    open_path = pointer_valid && points_ready && output_room;
+    handoff_count = '0;
+    for (int l = 0; l < LLR_LANES; l++) begin
+      handoff_entry[l] = pointer[3:0] + 4'(l);
+      handoff_hold[l] = commit_armed && !next_points_ready && (activation_ahead == 16'(l));
+      open_path = open_path && closed[handoff_entry[l]] && !handoff_hold[l];
+      handoff[l] = open_path;
+      handoff_count = handoff_count + 3'(open_path);
+    end
+  end
+
+  // base advance over entries handed off and cleared
+  logic [ENTRIES-1:0] done;
+  logic [3:0] done_run;
+  logic [2:0] base_step;
+
+  assign done = left & cleared;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      done_run[i] = done[base[3:0] + 4'(i)];
+    end
+    base_step = 3'd0;
+    if (done_run[0]) begin
+      base_step = 3'd1;
+      if (done_run[1]) begin
+        base_step = 3'd2;
+        if (done_run[2]) begin
+          base_step = 3'd3;
+          if (done_run[3]) begin
+            base_step = 3'd4;
+          end
+        end
+      end
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_flight <= '0;
+      read_return <= '0;
+      read_forced <= '0;
+      closed <= '0;
+      left <= '0;
+      cleared <= '0;
+      need_poll <= '0;
+      dirty <= '0;
+    end else if (load_valid) begin
+      read_flight <= '0;
+      read_return <= '0;
+      read_forced <= '0;
+      closed <= '0;
+      left <= '0;
+      cleared <= '0;
+      need_poll <= '1;
+      dirty <= '0;
+    end else begin
+      read_flight <= read_grant;
+      read_return <= read_flight;
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (read_grant[k]) begin
+          read_forced[k] <= forced_mask[k];
+        end
+      end
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (read_grant[k]) begin
+          need_poll[k] <= 1'b0;
+          dirty[k] <= 1'b0;
+        end
+        if (read_return[k] && return_close[k]) begin
+          closed[k] <= 1'b1;
+        end
+        if (clear_grant[k]) begin
+          cleared[k] <= 1'b1;
+        end
+        for (int l = 0; l < LLR_LANES; l++) begin
+          if (handoff[l] && (handoff_entry[l] == 4'(k))) begin
+            closed[k] <= 1'b0;
+            left[k] <= 1'b1;
+          end
+        end
+        for (int q = 0; q < 2; q++) begin
+          if (admit_valid[q] && admit_window[q] && (admit_index[q][3:0] == 4'(k))) begin
+            dirty[k] <= 1'b1;
+          end
+        end
+        if ({1'b0, base_offset[k]} < 5'(base_step)) begin
+          left[k] <= 1'b0;
+          cleared[k] <= 1'b0;
+          need_poll[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // pointers
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pointer_valid <= 1'b0;
+      pointer <= '0;
+      base <= '0;
+      newest <= '0;
+    end else if (load_valid) begin
+      pointer_valid <= 1'b1;
+      pointer <= load_index;
+      base <= load_index;
+      newest <= load_index;
+    end else begin
+      pointer <= pointer + 16'(handoff_count);
+      base <= base + 16'(base_step);
+      newest <= newest_next;
+    end
+  end
+
+  // lane outputs
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= handoff;
+    end
+  end
+
+  for (genvar l = 0; l < LLR_LANES; l++) begin : gen_lane
+    logic lane_clock;
+    logic [3:0] entry;
+
+    assign entry = handoff_entry[l];
+
+    dmap_clock_gate u_gate (
+      .clock(clock),
+      .enable(handoff[l]),
+      .test_enable(test_enable),
+      .gated_clock(lane_clock)
+    );
+
+    word_t lane_word_reg;
+    logic [15:0] lane_index_reg;
+    logic lane_set_reg;
+
+    always_ff @(posedge lane_clock) begin
+      lane_word_reg <= '0;
+      if (!empty_flag[entry]) begin
+        lane_word_reg[STORED_BITS-1:0] <= stored_word[entry];
+      end
+      lane_index_reg <= pointer + 16'(l);
+      lane_set_reg <= entry_set[entry];
+    end
+
+    assign lane_word[l] = lane_word_reg;
+    assign lane_index[l] = lane_index_reg;
+    assign lane_set[l] = lane_set_reg;
+  end
+
+  // event counters
+  logic [1:0] forced_next;
+  logic [1:0] erased_next;
+
+  always_comb begin
+    forced_next = '0;
+    erased_next = '0;
+    for (int l = 0; l < LLR_LANES; l++) begin
+      if (handoff[l]) begin
+        forced_next = forced_next + 2'(unfinished_flag[handoff_entry[l]]);
+        erased_next = erased_next + 2'(erased_flag[handoff_entry[l]]);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      forced_count <= '0;
+      erased_count <= '0;
+    end else begin
+      forced_count <= forced_next;
+      erased_count <= erased_next;
+    end
+  end
+
+  // activation
+  logic activation_sent;
+  logic activation_pulse;
+
+  assign activation_pulse = commit_armed && !activation_sent
+                            && (!pointer_valid || activation_ahead[15]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      activation_passed <= 1'b0;
+      activation_sent <= 1'b0;
+    end else begin
+      activation_passed <= activation_pulse;
+      activation_sent <= commit_armed && (activation_sent || activation_pulse);
+    end
+  end
+
+endmodule
