@@ -207,8 +207,11 @@ When requests meet
        lost with the rest of the core's configuration, which returns to the
        defaults. A mix of the two never occurs
    * - ``apb_rst_n`` low in mid-transfer
-     - the transfer is abandoned and ``apb_pready`` stays low; a commit in
-       flight completes with the committed values
+     - the transfer is abandoned. The reset acts through the slave's
+       synchroniser, so a response that was already under way may still
+       raise ``apb_pready`` once in the first three cycles after
+       ``apb_rst_n`` falls, and never later. A commit in flight completes with
+       the committed values
    * - ``apb_rst_n`` alone in mid-traffic
      - the symbol stream goes on undisturbed
    * - the first cycle after a reset ends

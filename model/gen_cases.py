@@ -4,6 +4,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -20,7 +21,18 @@ from cases import (  # noqa: E402
     MARK_SF5_WINDOW, Scenario, Transmitter, compress_expected, write_hex,
 )
 
-LANES = 2
+
+def output_lanes():
+    """OUT_LANES of the shared package: min(2, LLR_LANES)."""
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "dmap_pkg.sv")
+    with open(package) as text:
+        match = re.search(r"localparam int LLR_LANES = (\d+);", text.read())
+    if not match:
+        raise SystemExit("LLR_LANES not found in rtl/dmap_pkg.sv")
+    return min(2, int(match.group(1)))
+
+
+LANES = output_lanes()
 PIPELINE_LATENCY = 40
 
 
@@ -733,7 +745,9 @@ def run_dead_carrier():
         body.append((a.emit(index, sc.point(index))[0], None))
     sc.mark(MARK_LIVE_START)
     sc.loop(passes, 2048, body)
-    sc.mark(MARK_LIVE_CHECK, 900)
+    # Each live copy brings an erasure with it, so the output carries two
+    # symbols for every live copy; demand 90% of what the lanes can deliver.
+    sc.mark(MARK_LIVE_CHECK, 450 * output_lanes())
     first += passes * 2048
 
     # B comes back

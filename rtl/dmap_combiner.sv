@@ -236,6 +236,7 @@ module dmap_combiner
     assign low_borrow = (candidate[q].index[11:0] < pointer[11:0]);
     assign distance_high = low_borrow ? (high_difference - 4'd1) : high_difference;
     assign pointer_distance[q] = {distance_high, candidate[q].index[11:0] - pointer[11:0]};
+
     // window of the release entries, and the slot still held by the index
     // 4096 below, both from compares against the base
     logic window_borrow;

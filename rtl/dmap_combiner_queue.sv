@@ -25,14 +25,15 @@ module dmap_combiner_queue #(
   // pointers
   assign count_next = count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
   assign full_next = (count_next == (POINTER_BITS + 1)'(DEPTH));
-  assign not_empty = (count != '0);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      not_empty <= 1'b0;
     end else begin
+      not_empty <= (count_next != '0);
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
@@ -66,6 +67,24 @@ module dmap_combiner_queue #(
     assign entry[i] = entry_reg;
   end
 
-  assign head_data = entry[read_pointer];
+  // The head sits in its own register, so the issue stage sees a flop
+  // rather than a read mux behind the pointer.
+  logic head_load;
+  logic head_clock;
+  logic [WIDTH-1:0] head_next;
+
+  assign head_load = pop || (push && !not_empty);
+  assign head_next = (pop && (count > (POINTER_BITS + 1)'(1))) ? entry[read_pointer + 1'b1] : push_data;
+
+  dmap_clock_gate u_head_gate (
+    .clock(clock),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .gated_clock(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= head_next;
+  end
 
 endmodule

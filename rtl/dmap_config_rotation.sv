@@ -229,13 +229,11 @@ module dmap_config_rotation
     end
   end
 
-  // partial products, six factor bits each
+  // partial products, three factor bits each
   logic valid_partial;
   logic [5:0] slot_partial;
-  logic signed [22:0] low_x;
-  logic signed [22:0] high_x;
-  logic signed [22:0] low_y;
-  logic signed [22:0] high_y;
+  logic [3:0][19:0] partial_x;
+  logic [3:0][19:0] partial_y;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -245,16 +243,30 @@ module dmap_config_rotation
     end
   end
 
+  // The slice products are written as shifted rows rather than a multiply,
+  // which maps to a shallower adder tree.
+  function automatic logic [19:0] slice_product(input logic [2:0] factor, input logic signed [15:0] multiplicand);
+    logic signed [19:0] sum;
+    sum = '0;
+    for (int b = 0; b < 3; b++) begin
+      if (factor[b]) begin
+        sum = sum + (20'(multiplicand) <<< b);
+      end
+    end
+    return sum;
+  endfunction
+
   always_ff @(posedge clock) begin
     slot_partial <= slot_operand;
-    low_x <= $signed({1'b0, factor_x[5:0]}) * multiplicand_x;
-    high_x <= $signed({1'b0, factor_x[11:6]}) * multiplicand_x;
-    low_y <= $signed({1'b0, factor_y[5:0]}) * multiplicand_y;
-    high_y <= $signed({1'b0, factor_y[11:6]}) * multiplicand_y;
+    for (int p = 0; p < 4; p++) begin
+      partial_x[p] <= slice_product(factor_x[3 * p +: 3], multiplicand_x);
+      partial_y[p] <= slice_product(factor_y[3 * p +: 3], multiplicand_y);
+    end
   end
 
-  // Sum with rounding, none for the boundaries. The high partial product can
-  // pass 26 bits, but every result fits, so the sum wraps to the right value.
+  // Sum with rounding, none for the boundaries. The upper partial products
+  // can pass 26 bits, but every result fits, so the sum wraps to the right
+  // value.
   logic signed [25:0] rounding;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [25:0] sum_x;
@@ -273,8 +285,8 @@ module dmap_config_rotation
 
   always_ff @(posedge clock) begin
     write_slot <= slot_partial;
-    sum_x <= 26'(low_x) + (26'(high_x) <<< 6) + rounding;
-    sum_y <= 26'(low_y) + (26'(high_y) <<< 6) + rounding;
+    sum_x <= 26'($signed(partial_x[0])) + (26'($signed(partial_x[1])) <<< 3) + (26'($signed(partial_x[2])) <<< 6) + (26'($signed(partial_x[3])) <<< 9) + rounding;
+    sum_y <= 26'($signed(partial_y[0])) + (26'($signed(partial_y[1])) <<< 3) + (26'($signed(partial_y[2])) <<< 6) + (26'($signed(partial_y[3])) <<< 9) + rounding;
   end
 
   assign write_x = sum_x[25:14];

@@ -45,6 +45,7 @@ module dmap_output
   logic write_lap;
   logic [POINTER_BITS-1:0] read_pointer;
   logic read_lap;
+  logic [DEPTH-1:0] read_select;
   logic [POINTER_BITS:0] used;
   logic [POINTER_BITS:0] used_after;
   logic filled;
@@ -114,7 +115,15 @@ module dmap_output
   logic control_clock;
   logic data_clock;
 
-  assign head = entry[read_pointer];
+  // A one-hot copy of the read pointer selects the head, so the wide
+  // selection needs no decoder behind the pointer flops.
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head = head | (entry[e] & {$bits(beat_t){read_select[e]}});
+    end
+  end
+
   assign advance = llr_ready | ~llr_valid[0];
 
   dmap_clock_gate u_control_gate (
@@ -136,8 +145,10 @@ module dmap_output
       llr_valid <= '0;
       read_pointer <= '0;
       read_lap <= 1'b0;
+      read_select <= DEPTH'(1);
     end else if (filled) begin
       llr_valid <= head.valid;
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       if (read_pointer == POINTER_BITS'(DEPTH - 1)) begin
         read_pointer <= '0;
         read_lap <= ~read_lap;

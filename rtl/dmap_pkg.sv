@@ -2,7 +2,7 @@
 package dmap_pkg;
 
   // sizing
-  localparam int LLR_LANES = 2;
+  localparam int LLR_LANES = 1;
   localparam int OUT_LANES = (LLR_LANES < 2) ? LLR_LANES : 2;
   localparam int SCAN_CHAINS = 8;
   localparam int CORE_CHAINS = 7;

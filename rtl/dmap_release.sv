@@ -188,9 +188,14 @@ module dmap_release
   // idle time-out
   logic [15:0] idle_count;
   logic idle_expired;
+  logic admitted_now;
+  logic admitted_last;
 
+  assign admitted_now = load_valid || (admit_valid != '0);
+
+  // cleared a cycle late, to keep the issue decision off this counter
   always_ff @(posedge clock) begin
-    if (reset || load_valid || (admit_valid != '0)) begin
+    if (reset || admitted_last) begin
       idle_count <= '0;
     end else if (idle_count != 16'hffff) begin
       idle_count <= idle_count + 16'd1;
@@ -200,21 +205,28 @@ module dmap_release
   always_ff @(posedge clock) begin
     if (reset) begin
       idle_expired <= 1'b0;
+      admitted_last <= 1'b0;
     end else begin
-      idle_expired <= (idle_count >= idle_timeout);
+      idle_expired <= !admitted_now && (idle_count >= idle_timeout);
+      admitted_last <= admitted_now;
     end
   end
 
-  // forced release depth, from the window end, waiting copies and time-out
+  // forced release depth, from the window end and waiting copies, and
+  // separately from the time-out, which an admitted copy cancels at once
   logic [15:0] window_excess;
   logic [4:0] depth_window;
   logic [4:0] depth_idle;
   logic [4:0] depth_wait;
-  logic [4:0] depth_all;
+  logic [4:0] depth_need;
   logic [4:0] force_depth;
+  logic [4:0] idle_depth;
   logic [4:0] force_snapshot;
+  logic [4:0] handed_since;
   logic [4:0] force_left;
   logic [4:0] force_reach;
+  logic [4:0] idle_left;
+  logic [4:0] idle_reach;
 
   assign window_excess = newest_distance - 16'd4031;
 
@@ -228,31 +240,34 @@ module dmap_release
       depth_idle = (newest_distance >= 16'd15) ? 5'd16 : newest_distance[4:0] + 5'd1;
     end
     depth_wait = (wait_depth[0] > wait_depth[1]) ? wait_depth[0] : wait_depth[1];
-    depth_all = (depth_window > depth_idle) ? depth_window : depth_idle;
-    if (depth_wait > depth_all) begin
-      depth_all = depth_wait;
-    end
+    depth_need = (depth_window > depth_wait) ? depth_window : depth_wait;
   end
 
-  // The depth was taken against last cycle's pointer; subtract the
+  // The depths were taken against last cycle's pointer; subtract the
   // symbols handed off since, so an entry is never forced by a stale depth.
-  assign force_left = force_depth - (pointer[4:0] - force_snapshot);
+  assign handed_since = pointer[4:0] - force_snapshot;
+  assign force_left = force_depth - handed_since;
   assign force_reach = (force_left > 5'd16) ? 5'd0 : force_left;
+  assign idle_left = idle_depth - handed_since;
+  assign idle_reach = ((idle_left > 5'd16) || admitted_last || admitted_now) ? 5'd0 : idle_left;
 
   always_ff @(posedge clock) begin
     if (reset || load_valid) begin
       force_depth <= '0;
+      idle_depth <= '0;
       forced_mask <= '0;
     end else begin
-      force_depth <= depth_all;
+      force_depth <= depth_need;
+      idle_depth <= depth_idle;
       for (int k = 0; k < ENTRIES; k++) begin
-        forced_mask[k] <= ({1'b0, pointer_offset[k]} < force_reach);
+        forced_mask[k] <= ({1'b0, pointer_offset[k]} < force_reach)
+                          || ({1'b0, pointer_offset[k]} < idle_reach);
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    force_snapshot <= pointer[4:0];
+    force_snapshot <= load_valid ? load_index[4:0] : pointer[4:0];
   end
 
   // configuration set of each entry's index
@@ -281,8 +296,16 @@ module dmap_release
   logic [1:0][2:0] set_spread;
 
   for (genvar s = 0; s < 2; s++) begin : gen_spread
+    // Only the spread field is used; the whole set is copied because Icarus
+    // cannot select a field of an unpacked port element.
+    /* verilator lint_off UNUSEDSIGNAL */
+    config_t settings;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign settings = config_set[s];
+
     always_comb begin
-      case (config_set[s].spread)
+      case (settings.spread)
         3'd2: set_spread[s] = 3'd2;
         3'd5: set_spread[s] = 3'd5;
         default: set_spread[s] = 3'd1;
@@ -349,7 +372,8 @@ module dmap_release
     for (int l = 0; l < LLR_LANES; l++) begin
       handoff_entry[l] = pointer[3:0] + 4'(l);
       handoff_hold[l] = commit_armed && !next_points_ready && (activation_ahead == 16'(l));
-      open_path = open_path && closed[handoff_entry[l]] && !handoff_hold[l];
+      open_path = open_path && closed[handoff_entry[l]] && cleared[handoff_entry[l]]
+                  && !handoff_hold[l];
       handoff[l] = open_path;
       handoff_count = handoff_count + 3'(open_path);
     end
@@ -379,6 +403,19 @@ module dmap_release
         end
       end
     end
+  end
+
+  // copies admitted to an entry's own index
+  logic [ENTRIES-1:0] admit_hit;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_admit_hit
+    logic [1:0] lane_hit;
+
+    for (genvar q = 0; q < 2; q++) begin : gen_lane_hit
+      assign lane_hit[q] = admit_valid[q] && admit_window[q] && (admit_index[q][3:0] == 4'(k));
+    end
+
+    assign admit_hit[k] = (lane_hit != '0);
   end
 
   // entry state
@@ -426,10 +463,8 @@ module dmap_release
             left[k] <= 1'b1;
           end
         end
-        for (int q = 0; q < 2; q++) begin
-          if (admit_valid[q] && admit_window[q] && (admit_index[q][3:0] == 4'(k))) begin
-            dirty[k] <= 1'b1;
-          end
+        if (admit_hit[k]) begin
+          dirty[k] <= 1'b1;
         end
         if ({1'b0, base_offset[k]} < 5'(base_step)) begin
           left[k] <= 1'b0;

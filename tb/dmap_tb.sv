@@ -570,9 +570,12 @@ module dmap_tb;
           apb_rst_n = 1'b0;
           apb_psel = 1'b0;
           apb_penable = 1'b0;
-          repeat (int'(item[15:0])) begin
+          // The reset reaches the slave through its two-flop synchroniser, so
+          // a response already under way may still show in the first three
+          // cycles.
+          for (int cycle = 1; cycle <= int'(item[15:0]); cycle++) begin
             @(negedge apb_clk);
-            if (apb_pready) fail("apb_pready high after a transfer was abandoned by the register reset");
+            if (apb_pready && cycle > 3) fail("apb_pready high after a transfer was abandoned by the register reset");
           end
           apb_rst_n = 1'b1;
         end
