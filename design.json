@@ -12,8 +12,6 @@
     "rtl/dmap_ingest_carrier.sv",
     "rtl/dmap_ingest_snr.sv",
     "rtl/dmap_ingest.sv",
-    "rtl/dmap_llr_booth.sv",
-    "rtl/dmap_llr_compress.sv",
     "rtl/dmap_llr_lane.sv",
     "rtl/dmap_output.sv",
     "rtl/dmap_config_counter.sv",
@@ -81,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/dmap_func.sdc",
-      "constraints/dmap_shift.sdc"
+      "constraints/dmap_func.sdc"
     ]
   },
   "goal": {

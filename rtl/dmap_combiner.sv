@@ -46,11 +46,12 @@ module dmap_combiner
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int COPY_BITS = 16 + 2 * PRODUCT_BITS + 8;
+  localparam int COPY_BITS = 16 + 2 * PRODUCT_BITS + 8 + BANKS;
   localparam int PAIR_BITS = PRODUCT_BITS + 1;
   localparam int SOURCES = 6;
 
   typedef struct packed {
+    logic [BANKS-1:0] bank;
     logic [7:0] weight;
     logic [PRODUCT_BITS-1:0] product_q;
     logic [PRODUCT_BITS-1:0] product_i;
@@ -166,6 +167,7 @@ module dmap_combiner
     assign incoming[q].product_i = copy_product_i[q];
     assign incoming[q].product_q = copy_product_q[q];
     assign incoming[q].weight = copy_weight[q];
+    assign incoming[q].bank = BANKS'(1) << copy_index[q][3:0];
 
     assign candidate_valid[q] = queue_not_empty[q] || accept[q];
     assign candidate[q] = queue_not_empty[q] ? queue_head[q] : incoming[q];
@@ -198,8 +200,12 @@ module dmap_combiner
   end
 
   // ---------------------------------------------------------------------
-  // ISS: window check against the release pointer
+  // ISS: window check and in-flight match
 
+  // Every check below is made twice per stream, on the queue head and on the
+  // incoming copy, and the queue's not_empty flag only picks the result at
+  // the end. The flag then stays off the compare logic, which is the longest
+  // path into the bank controls.
   logic pointer_valid;
   logic [15:0] pointer;
   logic [15:0] base;
@@ -208,67 +214,8 @@ module dmap_combiner
   logic [BANKS-1:0] entry_reading;
   logic [BANKS-1:0] entry_closed;
 
-  logic [1:0][15:0] pointer_distance;
-  logic [1:0] slot_pending;
-  logic [1:0] in_window;
-  logic [1:0] is_late;
-  logic [1:0] is_early;
-  logic [1:0] is_far;
-  logic [1:0] near_admit;
-  logic [1:0] near_late;
-  logic [1:0][4:0] far_depth;
-
-  assign base_high_next = base[15:4] + 12'd1;
-
-  for (genvar q = 0; q < 2; q++) begin : gen_window
-    logic is_near;
-    logic rob_reading;
-    logic rob_closed;
-
-    // The class depends on the top four bits of the distance only. They are
-    // taken from a 4-bit difference and a 12-bit compare, which is shallower
-    // than a 16-bit subtract on this path.
-    logic [3:0] high_difference;
-    logic low_borrow;
-    logic [3:0] distance_high;
-
-    assign high_difference = candidate[q].index[15:12] - pointer[15:12];
-    assign low_borrow = (candidate[q].index[11:0] < pointer[11:0]);
-    assign distance_high = low_borrow ? (high_difference - 4'd1) : high_difference;
-    assign pointer_distance[q] = {distance_high, candidate[q].index[11:0] - pointer[11:0]};
-
-    // window of the release entries, and the slot still held by the index
-    // 4096 below, both from compares against the base
-    logic window_borrow;
-    logic slot_borrow;
-    logic [3:0] slot_high;
-
-    assign window_borrow = (candidate[q].index[3:0] < base[3:0]);
-    assign in_window[q] = (candidate[q].index[15:4] == (window_borrow ? base_high_next : base[15:4]));
-    assign slot_borrow = (candidate[q].index[11:0] < base[11:0]);
-    assign slot_high = candidate[q].index[15:12] - base[15:12];
-    assign slot_pending[q] = slot_borrow ? (slot_high != 4'd1) : (slot_high != 4'd0);
-    assign is_late[q] = pointer_valid && pointer_distance[q][15];
-    assign is_early[q] = pointer_valid && !pointer_distance[q][15]
-                         && (pointer_distance[q][14:13] != '0);
-    assign is_far[q] = pointer_valid && (pointer_distance[q][15:12] == 4'b0001);
-    assign is_near = pointer_valid && (pointer_distance[q][15:12] == 4'b0000);
-    assign rob_reading = in_window[q] && entry_reading[candidate[q].index[3:0]];
-    assign rob_closed = in_window[q] && entry_closed[candidate[q].index[3:0]];
-    assign near_admit[q] = is_near && !slot_pending[q] && !rob_reading && !rob_closed;
-    assign near_late[q] = is_near && !slot_pending[q] && !rob_reading && rob_closed;
-    assign far_depth[q] = (pointer_distance[q][11:0] >= 12'd15) ? 5'd16
-                          : 5'(pointer_distance[q][3:0]) + 5'd1;
-  end
-
-  // ---------------------------------------------------------------------
-  // ISS: in-flight match, the newest earlier operation on the slot
-
   logic [SOURCES-1:0] source_valid;
   logic [SOURCES-1:0][11:0] source_slot;
-  logic [1:0][SOURCES-1:0] hit;
-  logic [1:0][SOURCES-1:0] issue_source;
-  logic [1:0] issue_skip;
 
   // sources in age order at the operation's ACC: sum, older, oldest
   assign source_valid = {acc_valid, read_valid, fly_valid};
@@ -276,10 +223,105 @@ module dmap_combiner
                         read_index[1][11:0], read_index[0][11:0],
                         fly_index[1][11:0], fly_index[0][11:0]};
 
-  for (genvar q = 0; q < 2; q++) begin : gen_match
-    for (genvar s = 0; s < SOURCES; s++) begin : gen_source
-      assign hit[q][s] = source_valid[s] && (source_slot[s] == candidate[q].index[11:0]);
+  assign base_high_next = base[15:4] + 12'd1;
+
+  copy_t [1:0][1:0] choice;
+  logic [1:0][1:0] choice_window;
+  logic [1:0][1:0] choice_late;
+  logic [1:0][1:0] choice_early;
+  logic [1:0][1:0] choice_far;
+  logic [1:0][1:0] choice_admit;
+  logic [1:0][1:0] choice_closed;
+  logic [1:0][1:0] choice_busy;
+  logic [1:0][1:0][4:0] choice_depth;
+  logic [1:0][1:0][SOURCES-1:0] choice_hit;
+
+  for (genvar q = 0; q < 2; q++) begin : gen_choice
+    assign choice[q][0] = queue_head[q];
+    assign choice[q][1] = incoming[q];
+
+    for (genvar c = 0; c < 2; c++) begin : gen_check
+      logic [15:0] index;
+      logic [BANKS-1:0] bank;
+      logic is_near;
+      logic slot_pending;
+      logic rob_reading;
+      logic rob_closed;
+
+      assign index = choice[q][c].index;
+      assign bank = choice[q][c].bank;
+
+      // The class depends on the top four bits of the distance only. Both
+      // values of them, with and without a borrow from the low twelve bits,
+      // are ready before the 12-bit compare picks one.
+      logic [3:0] high_difference;
+      logic [3:0] high_borrowed;
+      logic low_borrow;
+      logic [3:0] distance_high;
+      logic [11:0] distance_low;
+
+      assign high_difference = index[15:12] - pointer[15:12];
+      assign high_borrowed = index[15:12] + ~pointer[15:12];
+      assign low_borrow = (index[11:0] < pointer[11:0]);
+      assign distance_high = low_borrow ? high_borrowed : high_difference;
+      assign distance_low = index[11:0] - pointer[11:0];
+
+      // window of the release entries, and the slot still held by the index
+      // 4096 below, both from compares against the base
+      logic window_borrow;
+      logic slot_borrow;
+      logic [3:0] slot_high;
+
+      assign window_borrow = (index[3:0] < base[3:0]);
+      assign choice_window[q][c] = (index[15:4] == (window_borrow ? base_high_next : base[15:4]));
+      assign slot_borrow = (index[11:0] < base[11:0]);
+      assign slot_high = index[15:12] - base[15:12];
+      assign slot_pending = slot_borrow ? (slot_high != 4'd1) : (slot_high != 4'd0);
+
+      assign choice_late[q][c] = pointer_valid && distance_high[3];
+      assign choice_early[q][c] = pointer_valid && !distance_high[3] && (distance_high[2:1] != '0);
+      assign choice_far[q][c] = pointer_valid && (distance_high == 4'b0001);
+      assign is_near = pointer_valid && (distance_high == 4'b0000);
+      assign rob_reading = choice_window[q][c] && ((entry_reading & bank) != '0);
+      assign rob_closed = choice_window[q][c] && ((entry_closed & bank) != '0);
+      assign choice_admit[q][c] = is_near && !slot_pending && !rob_reading && !rob_closed;
+      assign choice_closed[q][c] = is_near && !slot_pending && !rob_reading && rob_closed;
+      assign choice_busy[q][c] = ((write_reserved & bank) != '0);
+      assign choice_depth[q][c] = (distance_low >= 12'd15) ? 5'd16 : 5'(distance_low[3:0]) + 5'd1;
+
+      for (genvar s = 0; s < SOURCES; s++) begin : gen_source
+        assign choice_hit[q][c][s] = source_valid[s] && (source_slot[s] == index[11:0]);
+      end
     end
+  end
+
+  // late select by the queue state
+  logic [1:0] in_window;
+  logic [1:0] is_late;
+  logic [1:0] is_early;
+  logic [1:0] is_far;
+  logic [1:0] near_admit;
+  logic [1:0] near_late;
+  logic [1:0] bank_busy;
+  logic [1:0][4:0] far_depth;
+  logic [1:0][SOURCES-1:0] hit;
+  logic [1:0][SOURCES-1:0] issue_source;
+  logic [1:0] issue_skip;
+
+  for (genvar q = 0; q < 2; q++) begin : gen_select
+    logic pick;
+
+    assign pick = !queue_not_empty[q];
+    assign in_window[q] = choice_window[q][pick];
+    assign is_late[q] = choice_late[q][pick];
+    assign is_early[q] = choice_early[q][pick];
+    assign is_far[q] = choice_far[q][pick];
+    assign near_admit[q] = choice_admit[q][pick];
+    assign near_late[q] = choice_closed[q][pick];
+    assign bank_busy[q] = choice_busy[q][pick];
+    assign far_depth[q] = choice_depth[q][pick];
+    assign hit[q] = choice_hit[q][pick];
+
     assign issue_skip[q] = (hit[q] != '0);
     assign issue_source[q][1:0] = hit[q][1:0];
     assign issue_source[q][3:2] = (hit[q][1:0] == '0) ? hit[q][3:2] : 2'b00;
@@ -299,12 +341,23 @@ module dmap_combiner
   logic load_first;
   logic load_second;
 
+  // both compares for each pair of choices, picked late as above
+  logic [1:0][1:0] pair_match;
+  logic [1:0][1:0] bank_match;
+
+  for (genvar a = 0; a < 2; a++) begin : gen_pair_first
+    for (genvar b = 0; b < 2; b++) begin : gen_pair_second
+      assign pair_match[a][b] = (choice[0][a].index == choice[1][b].index);
+      assign bank_match[a][b] = ((choice[0][a].bank & choice[1][b].bank) != '0);
+    end
+  end
+
   assign pair = candidate_valid[0] && candidate_valid[1]
-                && (candidate[0].index == candidate[1].index);
-  assign same_bank = (candidate[0].index[3:0] == candidate[1].index[3:0]);
+                && pair_match[!queue_not_empty[0]][!queue_not_empty[1]];
+  assign same_bank = bank_match[!queue_not_empty[0]][!queue_not_empty[1]];
 
   for (genvar q = 0; q < 2; q++) begin : gen_port
-    assign port_free[q] = issue_skip[q] || !write_reserved[candidate[q].index[3:0]];
+    assign port_free[q] = issue_skip[q] || !bank_busy[q];
     assign wants_load[q] = candidate_valid[q] && (!pointer_valid || (is_early[q] && drained));
   end
 
@@ -667,11 +720,20 @@ module dmap_combiner
   logic [BANKS-1:0] read_grant;
   logic [BANKS-1:0] clear_grant;
 
+  logic [1:0][BANKS-1:0] ready_bank;
+  logic [BANKS-1:0] first_on_bank;
+  logic [BANKS-1:0] second_on_bank;
+
   for (genvar l = 0; l < 2; l++) begin : gen_issue_bank
-    assign issue_bank[l] = issue[l] ? (BANKS'(1) << candidate[l].index[3:0]) : '0;
+    assign issue_bank[l] = issue[l] ? candidate[l].bank : '0;
+    assign ready_bank[l] = ready[l] ? candidate[l].bank : '0;
   end
 
-  assign issue_any = issue_bank[0] | issue_bank[1];
+  // A bank with a ready operation always issues one of them, so the bank
+  // side is decided from ready and second_wins, a step ahead of issue.
+  assign issue_any = ready_bank[0] | ready_bank[1];
+  assign first_on_bank = ready_bank[0] & ~(ready_bank[1] & {BANKS{second_wins}});
+  assign second_on_bank = ready_bank[1] & ~first_on_bank;
 
   // Slots in flight among the release entries. Entry k holds the index with
   // low bits k in [base, base + 15], so its word is base[11:4] or the next.
@@ -699,9 +761,15 @@ module dmap_combiner
       slot_in_flight = slot_in_flight | source_entry[s];
     end
   end
-  assign read_grant = read_request & ~slot_in_flight & ~write_reserved & ~issue_any
-                      & {BANKS{!clearing}};
-  assign clear_grant = clear_request & ~write_reserved & ~issue_any & {BANKS{!clearing}};
+  // The grants leave out this cycle's issue until the last gate, because
+  // the issue decision arrives late.
+  logic [BANKS-1:0] read_open;
+  logic [BANKS-1:0] clear_open;
+
+  assign read_open = read_request & ~slot_in_flight & ~write_reserved & {BANKS{!clearing}};
+  assign clear_open = clear_request & ~write_reserved & {BANKS{!clearing}};
+  assign read_grant = read_open & ~issue_any;
+  assign clear_grant = clear_open & ~issue_any;
 
   // ---------------------------------------------------------------------
   // banks
@@ -718,34 +786,57 @@ module dmap_combiner
     logic [7:0] address_next;
     logic [63:0] write_data;
 
+    // Controls without this cycle's issue first, and the issue on top of
+    // them in the last mux, to keep it short behind the issue decision.
+    // A scheduled write or the reset clear keeps the bank either way.
+    logic open_enable;
+    logic open_write;
+    logic [1:0] open_select;
+    logic [7:0] open_address;
+    logic bank_taken;
+
     always_comb begin
-      enable_next = 1'b1;
-      write_next = 1'b0;
-      select_next = 2'b00;
-      address_next = entry_address[k];
+      open_enable = 1'b1;
+      open_write = 1'b0;
+      open_select = 2'b00;
+      open_address = entry_address[k];
       if (clearing) begin
-        write_next = 1'b1;
-        address_next = clear_address;
+        open_write = 1'b1;
+        open_address = clear_address;
       end else if (write_bank[0][k]) begin
-        write_next = 1'b1;
-        select_next = 2'b01;
-        address_next = acc_index[0][11:4];
+        open_write = 1'b1;
+        open_select = 2'b01;
+        open_address = acc_index[0][11:4];
       end else if (write_bank[1][k]) begin
-        write_next = 1'b1;
-        select_next = 2'b10;
-        address_next = acc_index[1][11:4];
-      end else if (issue_bank[0][k]) begin
-        enable_next = !issue_skip[0];
-        address_next = candidate[0].index[11:4];
-      end else if (issue_bank[1][k]) begin
-        enable_next = !issue_skip[1];
-        address_next = candidate[1].index[11:4];
-      end else if (read_grant[k]) begin
-        address_next = entry_address[k];
-      end else if (clear_grant[k]) begin
-        write_next = 1'b1;
+        open_write = 1'b1;
+        open_select = 2'b10;
+        open_address = acc_index[1][11:4];
+      end else if (read_open[k]) begin
+        open_address = entry_address[k];
+      end else if (clear_open[k]) begin
+        open_write = 1'b1;
       end else begin
-        enable_next = 1'b0;
+        open_enable = 1'b0;
+      end
+    end
+
+    assign bank_taken = clearing || write_reserved[k];
+
+    always_comb begin
+      enable_next = open_enable;
+      write_next = open_write;
+      select_next = open_select;
+      address_next = open_address;
+      if (!bank_taken && first_on_bank[k]) begin
+        enable_next = !issue_skip[0];
+        write_next = 1'b0;
+        select_next = 2'b00;
+        address_next = candidate[0].index[11:4];
+      end else if (!bank_taken && second_on_bank[k]) begin
+        enable_next = !issue_skip[1];
+        write_next = 1'b0;
+        select_next = 2'b00;
+        address_next = candidate[1].index[11:4];
       end
     end
 
@@ -843,16 +934,23 @@ module dmap_combiner
     && ((issue_bank[1] & ~{BANKS{issue_skip[1]}}) & write_reserved) == '0);
   a_one_bank: assert property (@(posedge clock) disable iff (reset)
     (issue_bank[0] & issue_bank[1]) == '0);
+  a_bank_issue: assert property (@(posedge clock) disable iff (reset)
+    (first_on_bank == issue_bank[0]) && (second_on_bank == issue_bank[1])
+    && (issue_any == (issue_bank[0] | issue_bank[1])));
 
   // ---------------------------------------------------------------------
   // release
 
   logic load_valid;
   logic [15:0] load_index;
+  logic [15:0] load_index_next;
   logic [1:0][4:0] wait_depth;
 
-  assign load_valid = (issue[0] && load_first) || (issue[1] && load_second);
-  assign load_index = (issue[0] && load_first) ? candidate[0].index : candidate[1].index;
+  // A load never meets a bank conflict (the other stream waits or is
+  // dropped), so it is taken before the arbitration.
+  assign load_valid = (load_first && port_free[0]) || (load_second && port_free[1]);
+  assign load_index = load_first ? candidate[0].index : candidate[1].index;
+  assign load_index_next = load_first ? (candidate[0].index + 16'd1) : (candidate[1].index + 16'd1);
   assign wait_depth[0] = (candidate_valid[0] && is_far[0]) ? far_depth[0] : '0;
   assign wait_depth[1] = (candidate_valid[1] && is_far[1] && !load_first) ? far_depth[1] : '0;
 
@@ -870,6 +968,7 @@ module dmap_combiner
     .activation_passed(activation_passed),
     .load_valid(load_valid),
     .load_index(load_index),
+    .load_index_next(load_index_next),
     .admit_valid(issue),
     .admit_index({candidate[1].index, candidate[0].index}),
     .admit_window(in_window),

@@ -22,9 +22,19 @@ module dmap_combiner_queue #(
   logic [POINTER_BITS:0] count_next;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
 
-  // pointers
-  assign count_next = count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
-  assign full_next = (count_next == (POINTER_BITS + 1)'(DEPTH));
+  // Count and flags are decoded from the current count, and push and pop,
+  // which arrive late from the issue decision, only select among them.
+  logic grow;
+  logic shrink;
+  logic empty_next;
+
+  assign grow = push && !pop;
+  assign shrink = pop && !push;
+  assign count_next = grow ? (count + 1'b1) : (shrink ? (count - 1'b1) : count);
+  assign full_next = ((count == (POINTER_BITS + 1)'(DEPTH)) && !grow && !shrink)
+                     || ((count == (POINTER_BITS + 1)'(DEPTH - 1)) && grow);
+  assign empty_next = ((count == '0) && !grow && !shrink)
+                      || ((count == (POINTER_BITS + 1)'(1)) && shrink);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -33,7 +43,7 @@ module dmap_combiner_queue #(
       count <= '0;
       not_empty <= 1'b0;
     end else begin
-      not_empty <= (count_next != '0);
+      not_empty <= !empty_next;
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
@@ -68,13 +78,15 @@ module dmap_combiner_queue #(
   end
 
   // The head sits in its own register, so the issue stage sees a flop
-  // rather than a read mux behind the pointer.
+  // rather than a read mux behind the pointer. Its data select looks at the
+  // count only, not at the late pop: with one entry or none the head can
+  // only be loaded from the push.
   logic head_load;
   logic head_clock;
   logic [WIDTH-1:0] head_next;
 
   assign head_load = pop || (push && !not_empty);
-  assign head_next = (pop && (count > (POINTER_BITS + 1)'(1))) ? entry[read_pointer + 1'b1] : push_data;
+  assign head_next = (count > (POINTER_BITS + 1)'(1)) ? entry[read_pointer + 1'b1] : push_data;
 
   dmap_clock_gate u_head_gate (
     .clock(clock),

@@ -2,7 +2,9 @@
 //
 // Beats (both copies of one input cycle) pass the port registers and move on
 // in every cycle with copy_ready high, else they wait in a two-beat skid
-// buffer, and sym_ready falls early enough that it never overflows. In DS each
+// buffer, and sym_ready falls early enough that it never overflows. The IN
+// register behind the skid buffer also holds each copy's carrier decode and
+// configuration set, so the weight select in DS starts from flops. In DS each
 // copy takes its carrier's frame position and rotation, pilots go off to the
 // per-carrier sums and the SNR engine, and data copies pick their weight. MUL
 // forms the products in the output register.
@@ -169,34 +171,95 @@ module dmap_ingest
 
   assign stall_count = {1'b0, ~sym_ready & buffer_ready};
 
-  // DS: beat at the head of the skid buffer
+  // IN: beat at the head of the skid buffer
   beat_t head;
+  logic [1:0][CARRIERS-1:0] head_select;
+  logic [1:0] head_set;
 
   assign head = (skid_count != 2'd0) ? skid[skid_read] : incoming;
 
-  logic [2:0] carrier0;
-  logic [2:0] carrier1;
+  // We decode the carrier and pick the configuration set on the way into IN,
+  // so that DS only selects carrier state and weights. The weights are read a
+  // cycle after the set is picked, which is safe because a set is never
+  // rewritten within 64 cycles after it stopped being current.
+  for (genvar copy = 0; copy < 2; copy++) begin : gen_head
+    logic [INDEX_BITS-1:0] distance;
+
+    assign distance = head.index[copy] - activation_index;
+    assign head_set[copy] = current_set ^ (commit_armed & ~distance[INDEX_BITS-1]);
+
+    for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : gen_select
+      assign head_select[copy][carrier] = head.carrier[copy] == 3'(carrier);
+    end
+  end
+
+  logic [1:0] in_valid;
+  logic [1:0] in_frame_start;
+  logic [1:0][INDEX_BITS-1:0] in_index;
+  logic [1:0][2:0] in_carrier;
+  logic [1:0][SAMPLE_BITS-1:0] in_q;
+  logic [1:0][SAMPLE_BITS-1:0] in_i;
+  logic [1:0][CARRIERS-1:0] in_select;
+  logic [1:0] in_set;
+  logic in_same;
+  logic in_clock;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      in_valid <= '0;
+    end else if (advance) begin
+      in_valid <= head.valid;
+    end
+  end
+
+  dmap_clock_gate u_in_gate (
+    .clock(clock),
+    .enable(advance & (|head.valid)),
+    .test_enable(test_enable),
+    .gated_clock(in_clock)
+  );
+
+  always_ff @(posedge in_clock) begin
+    in_frame_start <= head.frame_start;
+    in_index <= head.index;
+    in_carrier <= head.carrier;
+    in_q <= head.q;
+    in_i <= head.i;
+    in_select <= head_select;
+    in_set <= head_set;
+    in_same <= head.carrier[1] == head.carrier[0];
+  end
+
+  // DS: carrier state of each copy
+  typedef struct packed {
+    logic started;
+    logic [10:0] offset;
+    logic at_switch;
+    logic before_switch;
+    logic [3:0] scramble;
+    logic [5:0] index_current;
+    logic index_valid;
+    logic [5:0] index_pending;
+    logic pending;
+  } state_t;
+
+  state_t [CARRIERS-1:0] state;
+  state_t [1:0] here;
+
+  always_comb begin
+    for (int copy = 0; copy < 2; copy++) begin
+      here[copy] = '0;
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+        here[copy] = here[copy] | ({$bits(state_t){in_select[copy][carrier]}} & state[carrier]);
+      end
+    end
+  end
+
   logic start0;
   logic start1;
 
-  assign carrier0 = head.carrier[0];
-  assign carrier1 = head.carrier[1];
-  assign start0 = head.frame_start[0];
-  assign start1 = head.frame_start[1];
-
-  // carrier state
-  logic [CARRIERS-1:0] started;
-  logic [CARRIERS-1:0][10:0] offset;
-  logic [CARRIERS-1:0] at_switch;
-  logic [CARRIERS-1:0] before_switch;
-  logic [CARRIERS-1:0][3:0] scramble;
-  logic [CARRIERS-1:0][5:0] index_current;
-  logic [CARRIERS-1:0] index_valid;
-  logic [CARRIERS-1:0][5:0] index_pending;
-  logic [CARRIERS-1:0] pending;
-  logic [CARRIERS-1:0][18:0] sum_signal;
-  logic [CARRIERS-1:0][28:0] sum_power;
-  logic [CARRIERS-1:0] block_done;
+  assign start0 = in_frame_start[0];
+  assign start1 = in_frame_start[1];
 
   // pilot sums per port and the engine's estimates
   logic [1:0][CARRIERS-1:0] sum_hit;
@@ -204,6 +267,9 @@ module dmap_ingest
   logic [1:0] sum_last;
   logic [1:0][14:0] sum_amplitude;
   logic [1:0][24:0] sum_energy;
+  logic [CARRIERS-1:0][18:0] sum_signal;
+  logic [CARRIERS-1:0][28:0] sum_power;
+  logic [CARRIERS-1:0] block_done;
   logic estimate_valid;
   logic [2:0] estimate_carrier;
   logic [5:0] estimate;
@@ -213,10 +279,10 @@ module dmap_ingest
   logic [3:0] scramble0;
   logic [1:0] scramble1;
 
-  assign offset0 = offset[carrier0];
-  assign offset1 = offset[carrier1];
-  assign scramble0 = scramble[carrier0];
-  assign scramble1 = scramble[carrier1][1:0];
+  assign offset0 = here[0].offset;
+  assign offset1 = here[1].offset;
+  assign scramble0 = here[0].scramble;
+  assign scramble1 = here[1].scramble[1:0];
 
   // copy 0
   logic kept0;
@@ -226,12 +292,12 @@ module dmap_ingest
   logic [1:0] rotation0;
   logic use_pending0;
 
-  assign kept0 = head.valid[0] & (start0 | started[carrier0]);
+  assign kept0 = in_valid[0] & (start0 | here[0].started);
   assign pilot0 = kept0 & ~start0 & (offset0 >= PILOT_FIRST);
   assign first0 = offset0 == PILOT_FIRST;
   assign last0 = offset0 == PILOT_LAST;
   assign rotation0 = start0 ? ROTATION_AT_ZERO : scramble0[1:0];
-  assign use_pending0 = kept0 & ~start0 & at_switch[carrier0] & pending[carrier0];
+  assign use_pending0 = kept0 & ~start0 & here[0].at_switch & here[0].pending;
 
   // copy 1, which follows copy 0 when both are on one carrier
   logic follow;
@@ -242,8 +308,8 @@ module dmap_ingest
   logic [1:0] rotation1;
   logic use_pending1;
 
-  assign follow = head.valid[1] & kept0 & (carrier1 == carrier0);
-  assign kept1 = head.valid[1] & (start1 | follow | started[carrier1]);
+  assign follow = in_valid[1] & kept0 & in_same;
+  assign kept1 = in_valid[1] & (start1 | follow | here[1].started);
 
   always_comb begin
     if (start1) begin
@@ -263,13 +329,13 @@ module dmap_ingest
       first1 = offset0 == PILOT_FIRST - 11'd1;
       last1 = offset0 == PILOT_LAST - 11'd1;
       rotation1 = scramble0[3:2];
-      use_pending1 = use_pending0 | (pending[carrier0] & before_switch[carrier0]);
+      use_pending1 = use_pending0 | (here[0].pending & here[0].before_switch);
     end else begin
       pilot1 = offset1 >= PILOT_FIRST;
       first1 = offset1 == PILOT_FIRST;
       last1 = offset1 == PILOT_LAST;
       rotation1 = scramble1;
-      use_pending1 = kept1 & at_switch[carrier1] & pending[carrier1];
+      use_pending1 = kept1 & here[1].at_switch & here[1].pending;
     end
   end
 
@@ -291,10 +357,10 @@ module dmap_ingest
     logic estimate_here;
     logic [1:0] pilot_here;
 
-    assign hit0 = advance & kept0 & (carrier0 == 3'(carrier));
-    assign hit1 = advance & kept1 & (carrier1 == 3'(carrier));
-    assign switch_index = advance & ((use_pending0 & (carrier0 == 3'(carrier))) |
-                                     (use_pending1 & (carrier1 == 3'(carrier))));
+    assign hit0 = advance & kept0 & in_select[0][carrier];
+    assign hit1 = advance & kept1 & in_select[1][carrier];
+    assign switch_index = advance & ((use_pending0 & in_select[0][carrier]) |
+                                     (use_pending1 & in_select[1][carrier]));
     assign estimate_here = estimate_valid & (estimate_carrier == 3'(carrier));
     assign pilot_here[0] = sum_hit[0][carrier];
     assign pilot_here[1] = sum_hit[1][carrier];
@@ -315,15 +381,15 @@ module dmap_ingest
       .pilot_last(sum_last),
       .pilot_sum(sum_amplitude),
       .pilot_power(sum_energy),
-      .started(started[carrier]),
-      .offset(offset[carrier]),
-      .at_switch(at_switch[carrier]),
-      .before_switch(before_switch[carrier]),
-      .scramble(scramble[carrier]),
-      .index_current(index_current[carrier]),
-      .index_valid(index_valid[carrier]),
-      .index_pending(index_pending[carrier]),
-      .pending(pending[carrier]),
+      .started(state[carrier].started),
+      .offset(state[carrier].offset),
+      .at_switch(state[carrier].at_switch),
+      .before_switch(state[carrier].before_switch),
+      .scramble(state[carrier].scramble),
+      .index_current(state[carrier].index_current),
+      .index_valid(state[carrier].index_valid),
+      .index_pending(state[carrier].index_pending),
+      .pending(state[carrier].pending),
       .sum_signal(sum_signal[carrier]),
       .sum_power(sum_power[carrier]),
       .block_done(block_done[carrier])
@@ -333,44 +399,37 @@ module dmap_ingest
   // weight select
   logic [1:0][5:0] snr_index;
   logic [1:0] estimated;
-  logic [1:0] set;
   logic [1:0][7:0] weight;
   logic [1:0][25:0] rotated;
 
-  assign snr_index[0] = use_pending0 ? index_pending[carrier0] : index_current[carrier0];
-  assign snr_index[1] = use_pending1 ? index_pending[carrier1] : index_current[carrier1];
-  assign estimated[0] = use_pending0 | index_valid[carrier0];
-  assign estimated[1] = use_pending1 | index_valid[carrier1];
-  assign rotated[0] = descramble(rotation0, head.i[0], head.q[0]);
-  assign rotated[1] = descramble(rotation1, head.i[1], head.q[1]);
+  assign snr_index[0] = use_pending0 ? here[0].index_pending : here[0].index_current;
+  assign snr_index[1] = use_pending1 ? here[1].index_pending : here[1].index_current;
+  assign estimated[0] = use_pending0 | here[0].index_valid;
+  assign estimated[1] = use_pending1 | here[1].index_valid;
+  assign rotated[0] = descramble(rotation0, in_i[0], in_q[0]);
+  assign rotated[1] = descramble(rotation1, in_i[1], in_q[1]);
 
+  // set chosen first, off the index path
   for (genvar copy = 0; copy < 2; copy++) begin : gen_weight
-    logic [INDEX_BITS-1:0] distance;
-
-    assign distance = head.index[copy] - activation_index;
-    assign set[copy] = current_set ^ (commit_armed & ~distance[INDEX_BITS-1]);
-    logic [7:0] table_weight;
+    logic [63:0][7:0] table_set;
     logic [7:0] default_weight;
 
-    // one-hot AND-OR over both tables, smaller than a mux tree here
-    always_comb begin
-      table_weight = '0;
-      for (int entry = 0; entry < 64; entry++) begin
-        table_weight = table_weight |
-                       ({8{snr_index[copy] == 6'(entry) && set[copy]}} & config_set[1].weights[entry]) |
-                       ({8{snr_index[copy] == 6'(entry) && !set[copy]}} & config_set[0].weights[entry]);
-      end
-    end
-
-    assign default_weight = set[copy] ? config_set[1].default_weight : config_set[0].default_weight;
-    assign weight[copy] = estimated[copy] ? table_weight : default_weight;
+    assign table_set = in_set[copy] ? config_set[1].weights : config_set[0].weights;
+    assign default_weight = in_set[copy] ? config_set[1].default_weight : config_set[0].default_weight;
+    assign weight[copy] = estimated[copy] ? table_set[snr_index[copy]] : default_weight;
   end
+
+  function automatic logic [14:0] triple(input logic [12:0] value);
+    return 15'(signed'(value)) + (15'(signed'(value)) << 1);
+  endfunction
 
   // DS register
   logic [1:0] ds_data;
   logic [1:0] ds_pilot;
   logic [1:0][12:0] ds_i;
   logic [1:0][12:0] ds_q;
+  logic [1:0][14:0] ds_triple_i;
+  logic [1:0][14:0] ds_triple_q;
   logic [1:0][7:0] ds_weight;
   logic [1:0][INDEX_BITS-1:0] ds_index;
   logic [1:0][2:0] ds_carrier;
@@ -391,7 +450,7 @@ module dmap_ingest
 
   dmap_clock_gate u_ds_gate (
     .clock(clock),
-    .enable(advance & (|head.valid)),
+    .enable(advance & (|in_valid)),
     .test_enable(test_enable),
     .gated_clock(ds_clock)
   );
@@ -401,15 +460,40 @@ module dmap_ingest
     ds_q[0] <= rotated[0][12:0];
     ds_i[1] <= rotated[1][25:13];
     ds_q[1] <= rotated[1][12:0];
+    for (int copy = 0; copy < 2; copy++) begin
+      ds_triple_i[copy] <= triple(rotated[copy][25:13]);
+      ds_triple_q[copy] <= triple(rotated[copy][12:0]);
+    end
     ds_weight <= weight;
-    ds_index <= head.index;
-    ds_carrier <= head.carrier;
+    ds_index <= in_index;
+    ds_carrier <= in_carrier;
     ds_first <= {first1, first0};
     ds_last <= {last1, last0};
     ds_merge <= merge;
   end
 
   // MUL: weighted products into the output register
+  //
+  // Radix 4 over the weight with 3x formed in DS, so the product is a sum of
+  // four multiples of the sample instead of eight.
+  function automatic logic [PRODUCT_BITS-1:0] weighted(input logic [12:0] value,
+                                                       input logic [14:0] value_triple,
+                                                       input logic [7:0] weight_value);
+    logic [PRODUCT_BITS-1:0] total;
+    logic [14:0] multiple;
+    total = '0;
+    for (int digit = 0; digit < 4; digit++) begin
+      case (weight_value[2 * digit +: 2])
+        2'd0: multiple = '0;
+        2'd1: multiple = 15'(signed'(value));
+        2'd2: multiple = 15'(signed'(value)) << 1;
+        default: multiple = value_triple;
+      endcase
+      total = total + (PRODUCT_BITS'(signed'(multiple)) << (2 * digit));
+    end
+    return total;
+  endfunction
+
   logic out_clock;
 
   always_ff @(posedge clock) begin
@@ -429,23 +513,26 @@ module dmap_ingest
 
   always_ff @(posedge out_clock) begin
     for (int copy = 0; copy < 2; copy++) begin
-      copy_product_i[copy] <= PRODUCT_BITS'(signed'(ds_i[copy]) * signed'({1'b0, ds_weight[copy]}));
-      copy_product_q[copy] <= PRODUCT_BITS'(signed'(ds_q[copy]) * signed'({1'b0, ds_weight[copy]}));
+      copy_product_i[copy] <= weighted(ds_i[copy], ds_triple_i[copy], ds_weight[copy]);
+      copy_product_q[copy] <= weighted(ds_q[copy], ds_triple_q[copy], ds_weight[copy]);
     end
     copy_weight <= ds_weight;
     copy_index <= ds_index;
   end
 
   // pilot terms: I'^2 from (64 h + l)^2 = 4096 h^2 + 128 h l + l^2
+  //
+  // With |I'| at most 2048, h^2 fits 11 bits and l^2 12 bits, so {h^2, l^2}
+  // needs no adder. The I and Q parts of a copy are added here to keep the
+  // merge of two pilots short.
   logic [1:0] term_valid;
   logic [1:0][2:0] term_carrier;
   logic [1:0] term_first;
   logic [1:0] term_last;
   logic term_merge;
   logic [1:0][13:0] term_sum;
-  logic [1:0][1:0][10:0] term_high;
-  logic [1:0][1:0][11:0] term_cross;
-  logic [1:0][1:0][11:0] term_low;
+  logic [1:0][23:0] term_square;
+  logic [1:0][12:0] term_cross;
   logic term_clock;
 
   always_ff @(posedge clock) begin
@@ -490,11 +577,9 @@ module dmap_ingest
   always_ff @(posedge term_clock) begin
     for (int copy = 0; copy < 2; copy++) begin
       term_sum[copy] <= 14'(signed'(ds_i[copy])) + 14'(signed'(ds_q[copy]));
-      for (int part = 0; part < 2; part++) begin
-        term_high[copy][part] <= parts[copy][part][34:24];
-        term_cross[copy][part] <= parts[copy][part][23:12];
-        term_low[copy][part] <= parts[copy][part][11:0];
-      end
+      term_square[copy] <= 24'({parts[copy][0][34:24], parts[copy][0][11:0]}) +
+                           24'({parts[copy][1][34:24], parts[copy][1][11:0]});
+      term_cross[copy] <= 13'(signed'(parts[copy][0][23:12])) + 13'(signed'(parts[copy][1][23:12]));
     end
     term_carrier <= ds_carrier;
     term_first <= ds_first;
@@ -503,21 +588,16 @@ module dmap_ingest
   end
 
   // pilot contributions per port, port 0 taking both pilots of one carrier
-  function automatic logic [24:0] pilot_energy(input logic [1:0][10:0] high,
-                                               input logic [1:0][11:0] middle,
-                                               input logic [1:0][11:0] low);
-    logic [24:0] total;
-    total = (25'(high[0]) << 12) + (25'(high[1]) << 12) +
-            (25'(signed'(middle[0])) << 7) + (25'(signed'(middle[1])) << 7) +
-            25'(low[0]) + 25'(low[1]);
-    return total;
+  function automatic logic [24:0] pilot_energy(input logic [23:0] square,
+                                               input logic [12:0] middle);
+    return 25'(square) + (25'(signed'(middle)) << 7);
   endfunction
 
   logic [1:0][24:0] copy_energy;
   logic sum_clock;
 
-  assign copy_energy[0] = pilot_energy(term_high[0], term_cross[0], term_low[0]);
-  assign copy_energy[1] = pilot_energy(term_high[1], term_cross[1], term_low[1]);
+  assign copy_energy[0] = pilot_energy(term_square[0], term_cross[0]);
+  assign copy_energy[1] = pilot_energy(term_square[1], term_cross[1]);
 
   // ports decoded to carriers here, to keep the decode off the accumulate path
   logic [1:0] port_valid;

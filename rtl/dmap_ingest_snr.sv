@@ -88,7 +88,7 @@ module dmap_ingest_snr
   logic [16:0] high_square;
   logic [17:0] product;
   logic [17:0] low_square;
-  logic [28:0] parts_power;
+  logic [34:0] parts_power;
   logic [34:0] energy_signal;
   logic [34:0] energy_noise;
 
@@ -103,8 +103,9 @@ module dmap_ingest_snr
   assign signal_magnitude = picked_signal[18] ? 18'(-picked_signal) : picked_signal[17:0];
   assign magnitude_high = magnitude[17:9];
   assign magnitude_low = magnitude[8:0];
-  assign signal_energy = ({18'd0, high_square} << 18) + ({17'd0, product} << 10) + {17'd0, low_square};
-  assign noise_energy = ({6'd0, parts_power} << 6) + ({6'd0, parts_power} << 3) - signal_energy;
+  // low_square is below 2^18, so it shares a word with high_square
+  assign signal_energy = {high_square, low_square} + ({17'd0, product} << 10);
+  assign noise_energy = parts_power - signal_energy;
 
   logic load_clock;
   logic magnitude_clock;
@@ -154,7 +155,8 @@ module dmap_ingest_snr
     high_square <= 17'(magnitude_high * magnitude_high);
     product <= 18'(magnitude_high * magnitude_low);
     low_square <= 18'(magnitude_low * magnitude_low);
-    parts_power <= magnitude_power;
+    // 72 P
+    parts_power <= ({6'd0, magnitude_power} << 6) + ({6'd0, magnitude_power} << 3);
   end
 
   always_ff @(posedge energy_clock) begin

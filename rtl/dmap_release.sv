@@ -26,6 +26,10 @@ module dmap_release
   // issue stage
   input  logic load_valid,
   input  logic [15:0] load_index,
+  // load_index + 1, for the second lane only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] load_index_next,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0] admit_valid,
   input  logic [1:0][15:0] admit_index,
   input  logic [1:0] admit_window,
@@ -171,18 +175,32 @@ module dmap_release
   assign admit_ahead_0 = admit_index[0] - newest;
   assign admit_ahead_1 = admit_index[1] - newest;
   assign second_after_first = (admit_index[1] - admit_index[0]) < 16'h8000;
-  assign newer_0 = admit_valid[0] && !admit_ahead_0[15] && (admit_ahead_0 != '0);
-  assign newer_1 = admit_valid[1] && !admit_ahead_1[15] && (admit_ahead_1 != '0);
+  assign newer_0 = !admit_ahead_0[15] && (admit_ahead_0 != '0);
+  assign newer_1 = !admit_ahead_1[15] && (admit_ahead_1 != '0);
+
+  // The choice for each pair of admissions is made first, and the late
+  // admit_valid only selects among them.
+  logic [15:0] newest_both;
+  logic [15:0] newest_first;
+  logic [15:0] newest_second;
 
   always_comb begin
-    newest_next = newest;
+    newest_both = newest;
     if (newer_0 && newer_1) begin
-      newest_next = second_after_first ? admit_index[1] : admit_index[0];
+      newest_both = second_after_first ? admit_index[1] : admit_index[0];
     end else if (newer_0) begin
-      newest_next = admit_index[0];
+      newest_both = admit_index[0];
     end else if (newer_1) begin
-      newest_next = admit_index[1];
+      newest_both = admit_index[1];
     end
+    newest_first = newer_0 ? admit_index[0] : newest;
+    newest_second = newer_1 ? admit_index[1] : newest;
+    case (admit_valid)
+      2'b11: newest_next = newest_both;
+      2'b01: newest_next = newest_first;
+      2'b10: newest_next = newest_second;
+      default: newest_next = newest;
+    endcase
   end
 
   // idle time-out
@@ -304,12 +322,20 @@ module dmap_release
 
     assign settings = config_set[s];
 
+    logic [2:0] spread_next;
+
     always_comb begin
       case (settings.spread)
-        3'd2: set_spread[s] = 3'd2;
-        3'd5: set_spread[s] = 3'd5;
-        default: set_spread[s] = 3'd1;
+        3'd2: spread_next = 3'd2;
+        3'd5: spread_next = 3'd5;
+        default: spread_next = 3'd1;
       endcase
+    end
+
+    // Registered to keep the configuration wires off the read return. It
+    // lags the set by one cycle, as entry_set does.
+    always_ff @(posedge clock) begin
+      set_spread[s] <= spread_next;
     end
   end
 
@@ -360,18 +386,22 @@ module dmap_release
   logic [LLR_LANES-1:0] handoff;
   logic [LLR_LANES-1:0][3:0] handoff_entry;
   logic [LLR_LANES-1:0] handoff_hold;
-  logic [15:0] activation_ahead;
+  logic activation_behind;
   logic [2:0] handoff_count;
+  logic [LLR_LANES-1:0][15:0] pointer_lane;
 
-  assign activation_ahead = activation_index - pointer;
+  assign activation_behind = ((activation_index - pointer) >= 16'h8000);
 
+  // The hold compares the activation index for equality with the index of
+  // each lane, kept in its own register, rather than subtracting: the index
+  // comes from the configuration and the subtract was too slow.
   always_comb begin
     logic open_path;
     open_path = pointer_valid && points_ready && output_room;
     handoff_count = '0;
     for (int l = 0; l < LLR_LANES; l++) begin
       handoff_entry[l] = pointer[3:0] + 4'(l);
-      handoff_hold[l] = commit_armed && !next_points_ready && (activation_ahead == 16'(l));
+      handoff_hold[l] = commit_armed && !next_points_ready && (activation_index == pointer_lane[l]);
       open_path = open_path && closed[handoff_entry[l]] && cleared[handoff_entry[l]]
                   && !handoff_hold[l];
       handoff[l] = open_path;
@@ -494,6 +524,25 @@ module dmap_release
     end
   end
 
+  // index of each later lane
+  assign pointer_lane[0] = pointer;
+
+  for (genvar l = 1; l < LLR_LANES; l++) begin : gen_pointer_lane
+    logic [15:0] lane_pointer;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        lane_pointer <= 16'(l);
+      end else if (load_valid) begin
+        lane_pointer <= load_index_next;
+      end else begin
+        lane_pointer <= lane_pointer + 16'(handoff_count);
+      end
+    end
+
+    assign pointer_lane[l] = lane_pointer;
+  end
+
   // lane outputs
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -564,7 +613,7 @@ module dmap_release
   logic activation_pulse;
 
   assign activation_pulse = commit_armed && !activation_sent
-                            && (!pointer_valid || activation_ahead[15]);
+                            && (!pointer_valid || activation_behind);
 
   always_ff @(posedge clock) begin
     if (reset) begin
