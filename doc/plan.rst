@@ -281,6 +281,33 @@ cycle become one operation with the sum of both (pair merge).
 After a core reset the combiner writes all 4,096 words empty, one word per
 bank per cycle (256 cycles), before ``sym_ready`` rises.
 
+Rules settled by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models in ``murphi/`` check these rules at two banks of two words,
+spreading factor 2 and two carriers. Writing them down settled a few points
+that the rules above leave open.
+
+* An operation is in flight from issue to its write. Only operations in FLY,
+  RD or ACC make a later one skip its read, and the history holds the last
+  three ACC results, of which the newest match on slot and epoch wins.
+* A release read or clear counts the combiner's issue of the same cycle as in
+  flight.
+* Whether a release read is forced is decided when it is issued and travels
+  with it. A symbol read and found unfinished is read again only after a new
+  copy, or when it must be forced.
+* Every released symbol, forced ones too, is cleared before the pointer
+  passes it.
+* Nothing is in flight, for the reload by an early copy, when no accumulate,
+  read or clear is outstanding, the reorder buffer is empty and no admitted
+  copy waits for release. The idle time-out counts cycles without an admitted
+  copy, with both issue queues empty, so a stream of early copies can't hold
+  the reload off.
+
+Without the history of ACC results, the pipeline model loses a copy when two
+copies of one symbol are 2 or 3 cycles apart, as finding R1 of the design
+review says. The testbench run ``forward`` repeats that case at the ports.
+
 LLR computation
 ---------------
 
@@ -664,3 +691,84 @@ first stage. SDFH has only QN, so the chains invert. Scan ports stand in the
 RTL, with ``scan_out`` tied low until stitching. Clock gates sit behind
 ``dmap_clock_gate`` (an ASAP7 ICG cell, its test enable on ``scan_en``) and
 synchronisers behind ``dmap_sync``.
+
+Sizes and margins
+-----------------
+
+Bank load
+~~~~~~~~~
+
+At spreading factor 1 each symbol costs four bank accesses: the accumulate's
+read and write, the release read and the clear. One lane takes one symbol per
+cycle, so the 16 banks are 25% busy. At spreading factor 5 the input's two
+copies per cycle cost four accesses and their 0.4 symbols two more, 38% in
+all. The look-ahead of 16 and the per-stream issue queues of eight keep
+conflicts off the critical rate (testbench runs ``workload`` and ``sf5``).
+
+Read and hold budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The read cycle at the slow corner carries the SRAM's clock-to-output
+(218 ps typical, 240 ps with the 10% derate of its typical-only view), up to
+160 um of wire from the far banks (about 110 ps), the 16-to-1 crossbar (about
+140 ps) and 30 ps of uncertainty, about 520 ps before skew. The address
+cycle FLY is wire and the bank's input mux alone. The SRAM needs 50 ps of hold
+on every input at every corner, so each input has room for about five hold
+buffers in the channel between a facing pair of banks. These figures rest on
+the abstract SRAM model and are estimates.
+
+Die size
+~~~~~~~~
+
+The die is an L: a square bounding box less its northeast quarter, which
+belongs to the decoder's input buffer and is outside the die. The flow sizes
+the box from the synthesised cell area with scan flops (``A_cells``) and the
+16 SRAMs (11,236 um2):
+
+``L = (A_cells + 11,236) / 0.50`` and ``side = sqrt(4 L / 3)``, rounded up to
+a multiple of 2.16 um.
+
+We size for 50% rather than the target of 52%, so that port buffers and
+placement repair still leave the placed design under 52%. The first placement
+(run r02) had ``A_cells`` = 15,509 um2, so ``L`` = 53,490 um2 and the box is
+267.84 um square.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west leg, northwest
+     - banks 0 to 7, two rows of four, flush with the north edge
+   * - west leg, southwest
+     - banks 8 to 15, two rows of four, flush with the south edge
+   * - band between the bank groups
+     - ``sym_`` pins on the west edge, ingest, combiner and release
+   * - south leg
+     - LLR lane, output, configuration and APB slave
+   * - notch's south-facing edge
+     - ``llr_`` pins
+   * - south edge
+     - ``core_clk`` and ``core_rst_n`` east of the west leg, then test pins,
+       then ``apb_`` pins
+
+Banks are placed R0 or MY only, since their pins are all on the left M4 edge.
+They face each other in pairs (MY, channel, R0), with the outer columns flush
+with the west edge and with the west leg's east side. Each channel holds the
+input muxes and hold buffers, and a soft blockage keeps global placement to a
+third of it. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6
+straps, M5 straps over each SRAM to its M4 supply pins, and M8 and M9 straps,
+which are the block's supply pins.
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis, at two lanes, counted 202,004 cells (run r01), with
+about 64,000 in each lane. ``LLR_LANES`` is therefore 1, the value nearest the
+planned 50,000. At one lane the block still has well over the planned count,
+because every unit's arithmetic came out above its budget. The README gives
+the present figures.
+

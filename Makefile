@@ -1,0 +1,110 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+RTL_DIR ?= $(CURDIR)/rtl
+BUILD_DIR ?= $(CURDIR)/build
+STAMP_DIR = $(BUILD_DIR)/stamps
+RESULTS_DIR = $(BUILD_DIR)/orfs/results/asap7/dmap/base
+
+# The platform sets DONT_USE_CELLS after the design's config, so it goes on
+# the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD_DIR)/orfs \
+	RTL_DIR=$(RTL_DIR) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: all synth floorplan place check picture clean FORCE
+all: place check picture
+
+# Stage inputs. A stage runs again when the hash of its inputs, which
+# includes the hash of the stage before it, changes.
+synth_inputs = $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk
+synth_settings = $(DONT_USE_CELLS)
+floorplan_inputs = $(STAMP_DIR)/synth.key flow/layout.mk flow/setup.tcl flow/floorplan.tcl \
+	flow/die_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/place_macros.tcl flow/pdn.tcl \
+	constraints/dmap_func.sdc
+place_inputs = $(STAMP_DIR)/floorplan.key flow/place.tcl flow/scan_stitch.tcl
+
+$(STAMP_DIR)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$($*_settings)'; cat $($*_inputs); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STAMP_DIR)/floorplan.key: $(STAMP_DIR)/synth.key
+$(STAMP_DIR)/place.key: $(STAMP_DIR)/floorplan.key
+
+# Synthesis
+synth: $(STAMP_DIR)/synth.done
+$(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+# Floorplan: outline, pins, scan flops, macros, taps and grid. The SDC is
+# first read here, so a change to it needs no new synthesis.
+floorplan: $(STAMP_DIR)/floorplan.done
+$(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.key $(STAMP_DIR)/synth.done
+	cp constraints/dmap_func.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $< $@
+
+# Placement: global, scan stitching, repair, detailed
+place: $(STAMP_DIR)/place.done
+$(STAMP_DIR)/place.done: $(STAMP_DIR)/place.key $(STAMP_DIR)/floorplan.done
+	$(ORFS) do-place
+	cp $< $@
+
+# Floorplan and scan targets on the placed design
+check: $(STAMP_DIR)/place.done
+	CHECK_DESIGN=$(RESULTS_DIR)/3_place.odb openroad -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl
+
+# Layout picture of the placed design
+picture: $(STAMP_DIR)/place.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(RESULTS_DIR)/3_place.odb \
+		PICTURE_FILE=$(BUILD_DIR)/dmap_placed.png \
+		openroad -gui -no_splash scripts/picture.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)/orfs $(STAMP_DIR)
+
+FORCE:
+
+# Global placement alone, for CI: scan chains are stitched after it
+global-place: $(STAMP_DIR)/global_place.done
+$(STAMP_DIR)/global_place.done: $(STAMP_DIR)/place.key $(STAMP_DIR)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+# Floorplan and scan targets after global placement
+check-global-place: $(STAMP_DIR)/global_place.done
+	CHECK_DESIGN=$(RESULTS_DIR)/3_3_place_gp.odb openroad -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl
+
+# Constraints and taps of the globally placed design in every mode
+early: $(STAMP_DIR)/global_place.done
+	signoff run signoff/dmap.toml --early $(RESULTS_DIR)/3_3_place_gp.odb \
+		--out $(BUILD_DIR)/signoff/dmap.early
+
+# Function: testbench on the RTL, then mutants
+SIGNOFF_JOBS ?= 8
+.PHONY: test mutants sram-model model global-place check-global-place early
+test: sram-model
+	signoff run signoff/dmap.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(BUILD_DIR)/signoff/dmap.function
+
+mutants:
+	signoff run signoff/dmap.toml --only mutants -j $(SIGNOFF_JOBS) \
+		--out $(BUILD_DIR)/signoff/dmap.mutants
+
+# The project's own SRAM model, which every run of the bench uses
+sram-model:
+	mkdir -p $(BUILD_DIR)/sram
+	iverilog -g2012 -o $(BUILD_DIR)/sram/fakeram_tb tb/fakeram_tb.sv tb/models/fakeram_256x64.sv
+	vvp -n $(BUILD_DIR)/sram/fakeram_tb | tee $(BUILD_DIR)/sram/fakeram_tb.log
+	grep -qx "BENCH PASS" $(BUILD_DIR)/sram/fakeram_tb.log
+	! grep -q "BENCH FAIL" $(BUILD_DIR)/sram/fakeram_tb.log
+
+# Murphi models of the combine buffer, outside CI
+model:
+	$(MAKE) -C murphi model

@@ -1,0 +1,34 @@
+source $::env(DMAP_FLOW_DIR)/setup.tcl
+
+# Cell area once every flop has its scan twin
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# L area at the sizing utilization, and the square around it, which is 4/3
+# of the L. The side is a multiple of 2.16 um, so that the inner corner falls
+# on a row and on the M4 track grid.
+set l_area [expr {($cell_area + $macro_area) * 100.0 / $::env(DIE_UTILIZATION)}]
+set side [format %.3f [expr {ceil(sqrt($l_area * 4.0 / 3.0) / 2.16) * 2.16}]]
+set half [format %.3f [expr {$side / 2.0}]]
+puts [format "Die: cells %.0f um2, SRAM %.0f um2, L %.0f um2 at %s%%, side %.2f um" \
+    $cell_area $macro_area $l_area $::env(DIE_UTILIZATION) $side]
+
+set outline [list 0 0 $side 0 $side $half $half $half $half $side 0 $side]
+set ::env(DIE_AREA) $outline
+set ::env(CORE_AREA) $outline
