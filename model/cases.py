@@ -76,6 +76,7 @@ class Transmitter:
         self.pilots_sent = 0
         self.last_pilots = []
         self.pilot_target = None
+        self.pilot_fields = []
         self.field = None
 
     def frame_start(self):
@@ -143,7 +144,11 @@ class Transmitter:
             if offset >= BLOCK_DATA:
                 if offset == BLOCK_DATA:
                     self.last_pilots = []
-                    self.field = self._pilot_field() if self.pilot_target is not None else None
+                    given = self.pilot_fields.pop(0) if self.pilot_fields else None
+                    if given is not None:
+                        self.field = given
+                    else:
+                        self.field = self._pilot_field() if self.pilot_target is not None else None
                 if self.field is not None:
                     pilot = self.field[offset - BLOCK_DATA]
                 else:

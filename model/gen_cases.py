@@ -18,7 +18,7 @@ from dmap_model import (  # noqa: E402
 )
 from cases import (  # noqa: E402
     MARK_LIVE_CHECK, MARK_LIVE_START, MARK_NO_STALL_OFF, MARK_NO_STALL_ON, MARK_SF1_WINDOW,
-    MARK_SF5_WINDOW, Scenario, Transmitter, compress_expected, write_hex,
+    MARK_SF5_WINDOW, PILOT_AMPLITUDE, Scenario, Transmitter, compress_expected, write_hex,
 )
 
 
@@ -225,6 +225,23 @@ def run_sf2():
     for tx in carriers:
         tx.frame_start()
         tx.set_snr(next_snr(tx.carrier))
+
+    # The last block of each carrier has pilots at exactly (A, A) but for n pairs moved by +e and -e
+    # in I, so that S = 72 A and V = 144 n e^2 stays small but not 0. U/V runs from 237 to 2.9 million,
+    # where 4096 U / V no longer fits in 20 bits, and every field must still give index 63.
+    def quiet_field(pairs, step):
+        field = [(PILOT_AMPLITUDE, PILOT_AMPLITUDE)] * 36
+        for k in range(pairs):
+            field[2 * k] = (PILOT_AMPLITUDE + step, PILOT_AMPLITUDE)
+            field[2 * k + 1] = (PILOT_AMPLITUDE - step, PILOT_AMPLITUDE)
+        return field
+
+    quiet = [(18, 26), (18, 25), (18, 24), (18, 23), (18, 20), (9, 10), (2, 3), (1, 1)]
+    for tx, (pairs, step) in zip(carriers, quiet):
+        field = quiet_field(pairs, step)
+        if snr_index(sum(i + q for i, q in field), sum(i * i + q * q for i, q in field)) != 63:
+            raise ModelError("sf2: quiet pilot field below index 63")
+        tx.pilot_fields = [None] * blocks + [field]
     cut = []
 
     def copies(tx, index):
@@ -248,7 +265,7 @@ def run_sf2():
     lane1 = []
     index = 0
     block = 0
-    while min(tx.position or 0 for tx in carriers) < blocks * BLOCK_LENGTH + 300 and block < 2000:
+    while min(tx.position or 0 for tx in carriers) < (blocks + 1) * BLOCK_LENGTH + 300 and block < 2000:
         pair = block % 4
         first, second = carriers[pair], carriers[pair + 4]
         for k in range(index, index + 64):
@@ -344,6 +361,14 @@ def run_forward():
     sc.idle(10)
     sc.beat(symbol_copies(sc, carriers[1], hole)[0])
     sc.wait_out()
+
+    # Blocks of finished symbols given out of order, so that most of them are finished before the
+    # release pointer comes near them. They must leave on their own, well before the idle time-out.
+    for block in (3, 1, 2, 0):
+        for index in range(first + 100 * block, first + 100 * block + 100):
+            sc.beat(symbol_copies(sc, carriers[0], index)[0], symbol_copies(sc, carriers[1], index)[0])
+    sc.wait_out(timeout=1500)
+    first += 400
 
     # spreading factor 5, copies spaced 1 to 7 cycles
     config5 = config.copy(spread=5, llr_scale=30)
