@@ -50,6 +50,21 @@ module dmap_combiner
   localparam int PAIR_BITS = PRODUCT_BITS + 1;
   localparam int SOURCES = 6;
 
+  // 12-bit unsigned a < b as a nibble tree. Written out because synthesis
+  // otherwise builds a ripple chain, and this compare against the release
+  // pointer leads the issue path into the bank controls.
+  function automatic logic below_12(input logic [11:0] a, input logic [11:0] b);
+    logic [2:0] nibble_below;
+    logic [2:0] nibble_equal;
+    for (int n = 0; n < 3; n++) begin
+      nibble_below[n] = (a[4*n +: 4] < b[4*n +: 4]);
+      nibble_equal[n] = (a[4*n +: 4] == b[4*n +: 4]);
+    end
+    return nibble_below[2]
+           || (nibble_equal[2] && nibble_below[1])
+           || (nibble_equal[2] && nibble_equal[1] && nibble_below[0]);
+  endfunction
+
   typedef struct packed {
     logic [BANKS-1:0] bank;
     logic [7:0] weight;
@@ -262,7 +277,7 @@ module dmap_combiner
 
       assign high_difference = index[15:12] - pointer[15:12];
       assign high_borrowed = index[15:12] + ~pointer[15:12];
-      assign low_borrow = (index[11:0] < pointer[11:0]);
+      assign low_borrow = below_12(index[11:0], pointer[11:0]);
       assign distance_high = low_borrow ? high_borrowed : high_difference;
       assign distance_low = index[11:0] - pointer[11:0];
 
@@ -274,7 +289,7 @@ module dmap_combiner
 
       assign window_borrow = (index[3:0] < base[3:0]);
       assign choice_window[q][c] = (index[15:4] == (window_borrow ? base_high_next : base[15:4]));
-      assign slot_borrow = (index[11:0] < base[11:0]);
+      assign slot_borrow = below_12(index[11:0], base[11:0]);
       assign slot_high = index[15:12] - base[15:12];
       assign slot_pending = slot_borrow ? (slot_high != 4'd1) : (slot_high != 4'd0);
 

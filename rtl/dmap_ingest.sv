@@ -175,8 +175,10 @@ module dmap_ingest
   beat_t head;
   logic [1:0][CARRIERS-1:0] head_select;
   logic [1:0] head_set;
+  logic head_same;
 
   assign head = (skid_count != 2'd0) ? skid[skid_read] : incoming;
+  assign head_same = head.carrier[1] == head.carrier[0];
 
   // We decode the carrier and pick the configuration set on the way into IN,
   // so that DS only selects carrier state and weights. The weights are read a
@@ -202,6 +204,10 @@ module dmap_ingest
   logic [1:0][CARRIERS-1:0] in_select;
   logic [1:0] in_set;
   logic in_same;
+  logic [1:0] in_continue;
+  logic in_pair_start;
+  logic in_pair_continue;
+  logic in_alone;
   logic in_clock;
 
   always_ff @(posedge clock) begin
@@ -227,7 +233,11 @@ module dmap_ingest
     in_i <= head.i;
     in_select <= head_select;
     in_set <= head_set;
-    in_same <= head.carrier[1] == head.carrier[0];
+    in_same <= head_same;
+    in_continue <= head.valid & ~head.frame_start;
+    in_pair_start <= (&head.valid) & head_same & head.frame_start[1];
+    in_pair_continue <= (&head.valid) & head_same & ~(|head.frame_start);
+    in_alone <= head.valid[1] & ~head.frame_start[1] & ~(head.valid[0] & head_same);
   end
 
   // DS: carrier state of each copy
@@ -397,15 +407,18 @@ module dmap_ingest
   end
 
   // weight select
-  logic [1:0][5:0] snr_index;
-  logic [1:0] estimated;
   logic [1:0][7:0] weight;
   logic [1:0][25:0] rotated;
 
-  assign snr_index[0] = use_pending0 ? here[0].index_pending : here[0].index_current;
-  assign snr_index[1] = use_pending1 ? here[1].index_pending : here[1].index_current;
-  assign estimated[0] = use_pending0 | here[0].index_valid;
-  assign estimated[1] = use_pending1 | here[1].index_valid;
+  logic [1:0] switch_now;
+
+  // The frame-start cases are sorted out in IN, so the switch flag is a
+  // short product of flops and only picks between the two table reads.
+  assign switch_now[0] = in_continue[0] & here[0].started & here[0].at_switch & here[0].pending;
+  assign switch_now[1] = (in_pair_start & switch_now[0]) |
+                         (in_pair_continue & here[0].started & here[0].pending &
+                          (here[0].at_switch | here[0].before_switch)) |
+                         (in_alone & here[1].started & here[1].at_switch & here[1].pending);
   assign rotated[0] = descramble(rotation0, in_i[0], in_q[0]);
   assign rotated[1] = descramble(rotation1, in_i[1], in_q[1]);
 
@@ -413,15 +426,50 @@ module dmap_ingest
   for (genvar copy = 0; copy < 2; copy++) begin : gen_weight
     logic [63:0][7:0] table_set;
     logic [7:0] default_weight;
+    logic [7:0] weight_pending;
+    logic [7:0] weight_current;
 
     assign table_set = in_set[copy] ? config_set[1].weights : config_set[0].weights;
     assign default_weight = in_set[copy] ? config_set[1].default_weight : config_set[0].default_weight;
-    assign weight[copy] = estimated[copy] ? table_set[snr_index[copy]] : default_weight;
+    assign weight_pending = table_set[here[copy].index_pending];
+    assign weight_current = here[copy].index_valid ? table_set[here[copy].index_current] : default_weight;
+    assign weight[copy] = switch_now[copy] ? weight_pending : weight_current;
   end
 
-  function automatic logic [14:0] triple(input logic [12:0] value);
+  function automatic logic [14:0] triple(input logic [SAMPLE_BITS-1:0] value);
     return 15'(signed'(value)) + (15'(signed'(value)) << 1);
   endfunction
+
+  // 3 I' and 3 Q' from the triples of the received sample, so the rotation
+  // only selects and negation of 3 v stays exact in 15 bits
+  function automatic logic [29:0] triple_turn(input logic [1:0] rotation,
+                                              input logic [14:0] triple_i,
+                                              input logic [14:0] triple_q);
+    case (rotation)
+      2'd0: return {triple_i, triple_q};
+      2'd1: return {triple_q, 15'(-triple_i)};
+      2'd2: return {15'(-triple_i), 15'(-triple_q)};
+      default: return {15'(-triple_q), triple_i};
+    endcase
+  endfunction
+
+  logic [1:0][29:0] turned_triple;
+
+  assign turned_triple[0] = triple_turn(rotation0, triple(in_i[0]), triple(in_q[0]));
+  assign turned_triple[1] = triple_turn(rotation1, triple(in_i[1]), triple(in_q[1]));
+
+  // one-hot multiple per radix-4 digit of the weight, {3x, 2x, 1x}
+  logic [1:0][3:0][2:0] pick;
+
+  always_comb begin
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int digit = 0; digit < 4; digit++) begin
+        pick[copy][digit][0] = weight[copy][2 * digit +: 2] == 2'd1;
+        pick[copy][digit][1] = weight[copy][2 * digit +: 2] == 2'd2;
+        pick[copy][digit][2] = weight[copy][2 * digit +: 2] == 2'd3;
+      end
+    end
+  end
 
   // DS register
   logic [1:0] ds_data;
@@ -431,6 +479,8 @@ module dmap_ingest
   logic [1:0][14:0] ds_triple_i;
   logic [1:0][14:0] ds_triple_q;
   logic [1:0][7:0] ds_weight;
+  logic [1:0][3:0][2:0] ds_pick_i;
+  logic [1:0][3:0][2:0] ds_pick_q;
   logic [1:0][INDEX_BITS-1:0] ds_index;
   logic [1:0][2:0] ds_carrier;
   logic [1:0] ds_first;
@@ -460,11 +510,13 @@ module dmap_ingest
     ds_q[0] <= rotated[0][12:0];
     ds_i[1] <= rotated[1][25:13];
     ds_q[1] <= rotated[1][12:0];
-    for (int copy = 0; copy < 2; copy++) begin
-      ds_triple_i[copy] <= triple(rotated[copy][25:13]);
-      ds_triple_q[copy] <= triple(rotated[copy][12:0]);
-    end
+    ds_triple_i[0] <= turned_triple[0][29:15];
+    ds_triple_q[0] <= turned_triple[0][14:0];
+    ds_triple_i[1] <= turned_triple[1][29:15];
+    ds_triple_q[1] <= turned_triple[1][14:0];
     ds_weight <= weight;
+    ds_pick_i <= pick;
+    ds_pick_q <= pick;
     ds_index <= in_index;
     ds_carrier <= in_carrier;
     ds_first <= {first1, first0};
@@ -474,24 +526,31 @@ module dmap_ingest
 
   // MUL: weighted products into the output register
   //
-  // Radix 4 over the weight with 3x formed in DS, so the product is a sum of
-  // four multiples of the sample instead of eight.
+  // Radix 4 over the weight with 3x and the digit decode done in DS, so the
+  // product is a sum of four multiples of the sample instead of eight.
   function automatic logic [PRODUCT_BITS-1:0] weighted(input logic [12:0] value,
                                                        input logic [14:0] value_triple,
-                                                       input logic [7:0] weight_value);
-    logic [PRODUCT_BITS-1:0] total;
-    logic [14:0] multiple;
-    total = '0;
+                                                       input logic [3:0][2:0] digit_pick);
+    logic [3:0][PRODUCT_BITS-1:0] multiple;
+    logic [PRODUCT_BITS-1:0] first_sum;
+    logic [PRODUCT_BITS-1:0] first_carry;
+    logic [PRODUCT_BITS-1:0] second_sum;
+    logic [PRODUCT_BITS-1:0] second_carry;
     for (int digit = 0; digit < 4; digit++) begin
-      case (weight_value[2 * digit +: 2])
-        2'd0: multiple = '0;
-        2'd1: multiple = 15'(signed'(value));
-        2'd2: multiple = 15'(signed'(value)) << 1;
-        default: multiple = value_triple;
-      endcase
-      total = total + (PRODUCT_BITS'(signed'(multiple)) << (2 * digit));
+      multiple[digit] = ({PRODUCT_BITS{digit_pick[digit][0]}} & PRODUCT_BITS'(signed'(value))) |
+                        ({PRODUCT_BITS{digit_pick[digit][1]}} & (PRODUCT_BITS'(signed'(value)) << 1)) |
+                        ({PRODUCT_BITS{digit_pick[digit][2]}} & PRODUCT_BITS'(signed'(value_triple)));
     end
-    return total;
+    multiple[1] = multiple[1] << 2;
+    multiple[2] = multiple[2] << 4;
+    multiple[3] = multiple[3] << 6;
+
+    // two carry-save levels, one carry-propagate add
+    first_sum = multiple[0] ^ multiple[1] ^ multiple[2];
+    first_carry = ((multiple[0] & multiple[1]) | (multiple[0] & multiple[2]) | (multiple[1] & multiple[2])) << 1;
+    second_sum = first_sum ^ first_carry ^ multiple[3];
+    second_carry = ((first_sum & first_carry) | (first_sum & multiple[3]) | (first_carry & multiple[3])) << 1;
+    return second_sum + second_carry;
   endfunction
 
   logic out_clock;
@@ -513,8 +572,8 @@ module dmap_ingest
 
   always_ff @(posedge out_clock) begin
     for (int copy = 0; copy < 2; copy++) begin
-      copy_product_i[copy] <= weighted(ds_i[copy], ds_triple_i[copy], ds_weight[copy]);
-      copy_product_q[copy] <= weighted(ds_q[copy], ds_triple_q[copy], ds_weight[copy]);
+      copy_product_i[copy] <= weighted(ds_i[copy], ds_triple_i[copy], ds_pick_i[copy]);
+      copy_product_q[copy] <= weighted(ds_q[copy], ds_triple_q[copy], ds_pick_q[copy]);
     end
     copy_weight <= ds_weight;
     copy_index <= ds_index;

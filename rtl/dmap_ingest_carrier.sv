@@ -202,7 +202,25 @@ module dmap_ingest_carrier
   assign add_signal = 19'(signed'(pilot_sum[pilot_port]));
   assign add_power = 29'(pilot_power[pilot_port]);
 
+  // Both sums are kept in two halves and the low half's carry goes into the
+  // high half one cycle later, so each cycle has only a short add. The SNR
+  // engine reads the sums two cycles after block_done at the earliest, when
+  // the carries have already been taken up.
+  logic [9:0] signal_low;
+  logic [8:0] signal_high;
+  logic signal_carry;
+  logic [10:0] signal_total;
+  logic [14:0] power_low;
+  logic [13:0] power_high;
+  logic power_carry;
+  logic [15:0] low_total;
   logic sum_clock;
+  logic power_clock;
+
+  assign signal_total = {1'b0, signal_low} + {1'b0, add_signal[9:0]};
+  assign sum_signal = {signal_high, signal_low};
+  assign low_total = {1'b0, power_low} + {1'b0, add_power[14:0]};
+  assign sum_power = {power_high, power_low};
 
   dmap_clock_gate u_sum_gate (
     .clock(clock),
@@ -211,9 +229,40 @@ module dmap_ingest_carrier
     .gated_clock(sum_clock)
   );
 
+  dmap_clock_gate u_power_gate (
+    .clock(clock),
+    .enable(pilot_any | signal_carry | power_carry),
+    .test_enable(test_enable),
+    .gated_clock(power_clock)
+  );
+
+  // first pilot of a block selects after the adders
   always_ff @(posedge sum_clock) begin
-    sum_signal <= (first ? 19'd0 : sum_signal) + add_signal;
-    sum_power <= (first ? 29'd0 : sum_power) + add_power;
+    signal_low <= first ? add_signal[9:0] : signal_total[9:0];
+    power_low <= first ? add_power[14:0] : low_total[14:0];
+  end
+
+  always_ff @(posedge power_clock) begin
+    if (!pilot_any) begin
+      signal_high <= signal_high + 9'(signal_carry);
+      power_high <= power_high + 14'(power_carry);
+    end else if (first) begin
+      signal_high <= add_signal[18:10];
+      power_high <= add_power[28:15];
+    end else begin
+      signal_high <= signal_high + add_signal[18:10] + 9'(signal_carry);
+      power_high <= power_high + add_power[28:15] + 14'(power_carry);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      signal_carry <= 1'b0;
+      power_carry <= 1'b0;
+    end else begin
+      signal_carry <= pilot_any & ~first & signal_total[10];
+      power_carry <= pilot_any & ~first & low_total[15];
+    end
   end
 
   always_ff @(posedge clock) begin

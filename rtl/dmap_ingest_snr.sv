@@ -2,10 +2,10 @@
 //
 // Carriers that finished a block wait in a request mask, and the engine takes
 // the lowest one when its front end is free. The front end forms U = S^2 and
-// V = 72 P - U, a radix-4 divider finds q = floor(4096 U / V) and whether the
-// remainder is zero, and a binary search counts the thresholds below
+// V = 72 P - U, one of two radix-2 dividers finds q = floor(4096 U / V) and
+// whether the remainder is zero, and a binary search counts the thresholds below
 // q + (remainder != 0), which is the number of j with 4096 U > TH[j] V. The
-// three parts overlap, so a new carrier is accepted every 12 cycles and a
+// parts overlap, so a new carrier is accepted about every 11 cycles and a
 // full queue of eight is done well inside 128 cycles.
 module dmap_ingest_snr
   import dmap_pkg::*;
@@ -165,97 +165,115 @@ module dmap_ingest_snr
     energy_noise <= noise_energy;
   end
 
-  // radix-4 divider
-  logic divider_busy;
-  logic divider_done;
+  // two radix-2 dividers, taken in turn
+  //
+  // A radix-4 step does not fit one cycle, so each lane finds one quotient
+  // bit per cycle. Two lanes keep a carrier every 11 cycles or so.
+  logic [1:0] divider_busy;
+  logic [1:0] divider_done;
+  logic [1:0] divider_free;
+  logic [1:0] lane_start;
+  logic [1:0] lane_taken;
   logic search_start;
-  logic [3:0] divider_count;
-  logic [34:0] remainder;
-  logic [34:0] divisor;
-  logic [36:0] divisor_triple;
-  logic [19:0] quotient;
-  logic [7:0] dividend_low;
-  logic [2:0] divider_carrier;
-  logic saturated;
-  logic silent;
+  logic search_lane;
+  logic [1:0][19:0] lane_quotient;
+  logic [1:0][34:0] lane_remainder;
+  logic [1:0][2:0] lane_carrier;
+  logic [1:0] lane_saturated;
+  logic [1:0] lane_silent;
 
-  assign divider_start = energy_valid & ~divider_busy & ~divider_done;
+  assign divider_free = ~divider_busy & ~divider_done;
+  assign lane_start[0] = energy_valid & divider_free[0];
+  assign lane_start[1] = energy_valid & divider_free[1] & ~divider_free[0];
+  assign divider_start = |lane_start;
+  assign search_lane = ~divider_done[0];
+  assign lane_taken[0] = search_start & ~search_lane;
+  assign lane_taken[1] = search_start & search_lane;
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      divider_busy <= 1'b0;
-      divider_done <= 1'b0;
-      divider_count <= '0;
-    end else begin
-      if (divider_start) begin
-        divider_busy <= 1'b1;
-        divider_count <= '0;
-      end else if (divider_busy) begin
-        divider_count <= divider_count + 4'd1;
-        if (divider_count == 4'd9) begin
-          divider_busy <= 1'b0;
-          divider_done <= 1'b1;
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
+    logic [4:0] count;
+    logic [34:0] remainder;
+    logic [34:0] divisor;
+    logic [19:0] quotient;
+    logic [7:0] dividend_low;
+    logic [2:0] carrier;
+    logic saturated;
+    logic silent;
+    logic [35:0] partial;
+    logic [12:0] less_low;
+    logic [12:0] less_middle_zero;
+    logic [12:0] less_middle_one;
+    logic [12:0] less_middle;
+    logic [12:0] less_high_zero;
+    logic [12:0] less_high_one;
+    logic [12:0] less_high;
+    logic bit_value;
+    logic [34:0] next_remainder;
+    logic lane_clock;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        divider_busy[lane] <= 1'b0;
+        divider_done[lane] <= 1'b0;
+        count <= '0;
+      end else begin
+        if (lane_start[lane]) begin
+          divider_busy[lane] <= 1'b1;
+          count <= '0;
+        end else if (divider_busy[lane]) begin
+          count <= count + 5'd1;
+          if (count == 5'd19) begin
+            divider_busy[lane] <= 1'b0;
+            divider_done[lane] <= 1'b1;
+          end
+        end else if (lane_taken[lane]) begin
+          divider_done[lane] <= 1'b0;
         end
-      end else if (search_start) begin
-        divider_done <= 1'b0;
       end
     end
-  end
 
-  logic [36:0] partial;
-  logic [37:0] less_triple;
-  logic [37:0] less_double;
-  logic [37:0] less_single;
-  logic [1:0] digit;
-  logic [34:0] next_remainder;
+    // carry select on the trial subtraction, in 12-bit pieces
+    assign partial = {remainder, dividend_low[7]};
+    assign less_low = {1'b0, partial[11:0]} - {1'b0, divisor[11:0]};
+    assign less_middle_zero = {1'b0, partial[23:12]} - {1'b0, divisor[23:12]};
+    assign less_middle_one = {1'b0, partial[23:12]} - {1'b0, divisor[23:12]} - 13'd1;
+    assign less_high_zero = {1'b0, partial[35:24]} - {2'b00, divisor[34:24]};
+    assign less_high_one = {1'b0, partial[35:24]} - {2'b00, divisor[34:24]} - 13'd1;
+    assign less_middle = less_low[12] ? less_middle_one : less_middle_zero;
+    assign less_high = less_middle[12] ? less_high_one : less_high_zero;
+    assign bit_value = ~less_high[12] & ~less_high[11];
+    assign next_remainder = bit_value ? {less_high[10:0], less_middle[11:0], less_low[11:0]} : partial[34:0];
 
-  assign partial = {remainder, dividend_low[7:6]};
-  assign less_triple = {1'b0, partial} - {1'b0, divisor_triple};
-  assign less_double = {1'b0, partial} - {2'b00, divisor, 1'b0};
-  assign less_single = {1'b0, partial} - {3'b000, divisor};
+    dmap_clock_gate u_lane_gate (
+      .clock(clock),
+      .enable(lane_start[lane] | divider_busy[lane]),
+      .test_enable(test_enable),
+      .gated_clock(lane_clock)
+    );
 
-  always_comb begin
-    if (less_triple[37:35] == 3'd0) begin
-      digit = 2'd3;
-      next_remainder = 35'(less_triple);
-    end else if (less_double[37:35] == 3'd0) begin
-      digit = 2'd2;
-      next_remainder = 35'(less_double);
-    end else if (less_single[37:35] == 3'd0) begin
-      digit = 2'd1;
-      next_remainder = 35'(less_single);
-    end else begin
-      digit = 2'd0;
-      next_remainder = partial[34:0];
+    // The quotient needs only 20 bits: when 4096 U >= 2^20 V every threshold
+    // is passed, and the saturated flag takes over.
+    always_ff @(posedge lane_clock) begin
+      if (lane_start[lane]) begin
+        remainder <= {8'd0, energy_signal[34:8]};
+        divisor <= energy_noise;
+        quotient <= '0;
+        dividend_low <= energy_signal[7:0];
+        carrier <= energy_carrier;
+        saturated <= {8'd0, energy_signal[34:8]} >= energy_noise;
+        silent <= energy_signal == '0;
+      end else begin
+        remainder <= next_remainder;
+        quotient <= {quotient[18:0], bit_value};
+        dividend_low <= {dividend_low[6:0], 1'b0};
+      end
     end
-  end
 
-  logic divider_clock;
-
-  dmap_clock_gate u_divider_gate (
-    .clock(clock),
-    .enable(divider_start | divider_busy),
-    .test_enable(test_enable),
-    .gated_clock(divider_clock)
-  );
-
-  // The quotient needs only 20 bits: when 4096 U >= 2^20 V every threshold
-  // is passed, and the saturated flag takes over.
-  always_ff @(posedge divider_clock) begin
-    if (divider_start) begin
-      remainder <= {8'd0, energy_signal[34:8]};
-      divisor <= energy_noise;
-      divisor_triple <= {2'b00, energy_noise} + {1'b0, energy_noise, 1'b0};
-      quotient <= '0;
-      dividend_low <= energy_signal[7:0];
-      divider_carrier <= energy_carrier;
-      saturated <= {8'd0, energy_signal[34:8]} >= energy_noise;
-      silent <= energy_signal == '0;
-    end else begin
-      remainder <= next_remainder;
-      quotient <= {quotient[17:0], digit};
-      dividend_low <= {dividend_low[5:0], 2'b00};
-    end
+    assign lane_quotient[lane] = quotient;
+    assign lane_remainder[lane] = remainder;
+    assign lane_carrier[lane] = carrier;
+    assign lane_saturated[lane] = saturated;
+    assign lane_silent[lane] = silent;
   end
 
   // threshold search
@@ -269,17 +287,17 @@ module dmap_ingest_snr
   logic [5:0] probe;
   logic passed;
 
-  assign search_start = divider_done & ~search_busy;
+  assign search_start = (|divider_done) & ~search_busy;
   assign probe = search_index | search_fill;
   assign passed = {1'b0, SNR_THRESHOLD[probe]} < ceiling;
 
   always_comb begin
-    if (silent) begin
+    if (lane_silent[search_lane]) begin
       ceiling_start = '0;
-    end else if (saturated) begin
+    end else if (lane_saturated[search_lane]) begin
       ceiling_start = '1;
     end else begin
-      ceiling_start = {1'b0, quotient} + 21'(remainder != '0);
+      ceiling_start = {1'b0, lane_quotient[search_lane]} + 21'(lane_remainder[search_lane] != '0);
     end
   end
 
@@ -312,7 +330,7 @@ module dmap_ingest_snr
       search_index <= '0;
       search_bit <= 6'b100000;
       search_fill <= 6'b011111;
-      search_carrier <= divider_carrier;
+      search_carrier <= lane_carrier[search_lane];
     end else begin
       if (passed) begin
         search_index <= search_index | search_bit;

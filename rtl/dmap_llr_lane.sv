@@ -31,16 +31,20 @@ module dmap_llr_lane
   // stage numbers, counted in registers after entry
   localparam int LOOKUP = 1;
   localparam int MULTIPLY = 2;
-  localparam int SCALE = 3;
-  localparam int ROTATE = 4;
-  localparam int POINT = 10;
-  localparam int PICK = 11;
-  localparam int DIFFER = 12;
-  localparam int SQUARE = 13;
-  localparam int SELECT = 14;
-  localparam int SUBTRACT = 15;
-  localparam int WEIGH = 16;
-  localparam int FINISH = 17;
+  localparam int PRODUCT = 3;
+  localparam int SCALE = 4;
+  localparam int ROTATE = 5;
+  localparam int POINT = 11;
+  localparam int PICK = 12;
+  localparam int DIFFER = 13;
+  localparam int SQUARE = 14;
+  localparam int DISTANCE = 15;
+  localparam int ORDER = 16;
+  localparam int SELECT = 17;
+  localparam int SUBTRACT = 18;
+  localparam int WEIGH = 19;
+  localparam int TOTAL = 20;
+  localparam int FINISH = 21;
 
   // width of Y after step i, from an exhaustive sweep of the estimate
   localparam int Y_WIDTH [11] = '{14, 14, 13, 12, 12, 11, 10, 9, 8, 7, 6};
@@ -52,11 +56,70 @@ module dmap_llr_lane
     logic signed [11:0] i;
   } candidate_t;
 
-  // square from the upper triangle of the partial products
-  function automatic logic [24:0] square(logic [11:0] value);
-    square = '0;
+  // We write adds, compares and products out as a prefix adder and a
+  // carry-save tree, because synthesis maps a plain add to a slow ripple
+  // carry here. All of them work modulo 2^34.
+  typedef logic [23:0][33:0] rows_t;
+
+  // prefix adder
+  function automatic logic [33:0] add(logic [33:0] left, logic [33:0] right, logic carry_in);
+    logic [33:0] half;
+    logic [33:0] make;
+    logic [33:0] pass;
+    half = left ^ right;
+    make = left & right;
+    pass = half;
+    make[0] = make[0] | (half[0] & carry_in);
+    for (int span = 1; span < 34; span = span * 2) begin
+      for (int b = 33; b >= span; b--) begin
+        make[b] = make[b] | (pass[b] & make[b-span]);
+        pass[b] = pass[b] & pass[b-span];
+      end
+    end
+    add = half ^ {make[32:0], carry_in};
+  endfunction
+
+  // true when left <= right, both below 2^33
+  function automatic logic not_above(logic [33:0] left, logic [33:0] right);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = add(right, ~left, 1'b1);
+    not_above = !difference[33];
+  endfunction
+
+  // carry-save tree, 24 rows down to a sum and a carry
+  function automatic logic [1:0][33:0] compress(rows_t rows);
+    logic [33:0] queue [68];
+    for (int k = 0; k < 24; k++) begin
+      queue[k] = rows[k];
+    end
+    for (int k = 0; k < 22; k++) begin
+      logic [33:0] x;
+      logic [33:0] y;
+      logic [33:0] z;
+      x = queue[3*k];
+      y = queue[3*k+1];
+      z = queue[3*k+2];
+      queue[24+2*k] = x ^ y ^ z;
+      queue[25+2*k] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+    compress = {queue[67], queue[66]};
+  endfunction
+
+  // rows of two squares, from the upper triangle of the partial products
+  function automatic rows_t square_rows(logic [11:0] first, logic [11:0] second);
+    square_rows = '0;
     for (int b = 0; b < 12; b++) begin
-      square = square + ({25{value[b]}} & (((25'(value) >> (b + 1)) << (2 * b + 2)) | (25'(1) << (2 * b))));
+      square_rows[b] = {34{first[b]}} & (((34'(first) >> (b + 1)) << (2 * b + 2)) | (34'(1) << (2 * b)));
+      square_rows[12+b] = {34{second[b]}} & (((34'(second) >> (b + 1)) << (2 * b + 2)) | (34'(1) << (2 * b)));
+    end
+  endfunction
+
+  // rows of a product by an unsigned multiplier of up to 24 bits
+  function automatic rows_t product_rows(logic [33:0] multiplicand, logic [23:0] multiplier);
+    for (int b = 0; b < 24; b++) begin
+      product_rows[b] = {34{multiplier[b]}} & (multiplicand << b);
     end
   endfunction
 
@@ -144,15 +207,30 @@ module dmap_llr_lane
     recip <= RECIPROCAL[7'(weight_normal >> 3)];
   end
 
-  // sums times reciprocal
+  // sums times reciprocal, carry-save first
+  logic [1:0][32:0] partial_i;
+  logic [1:0][32:0] partial_q;
+  logic [3:0] weight_top_partial;
   logic signed [32:0] product_i;
   logic signed [32:0] product_q;
   logic [3:0] weight_top_product;
 
   always_ff @(posedge stage_clock[MULTIPLY]) begin
-    product_i <= 33'(sum_i_lookup) * $signed({1'b0, recip});
-    product_q <= 33'(sum_q_lookup) * $signed({1'b0, recip});
-    weight_top_product <= weight_top_lookup;
+    logic [1:0][33:0] tree_i;
+    logic [1:0][33:0] tree_q;
+    tree_i = compress(product_rows(34'(sum_i_lookup), 24'(recip)));
+    tree_q = compress(product_rows(34'(sum_q_lookup), 24'(recip)));
+    partial_i[0] <= tree_i[0][32:0];
+    partial_i[1] <= tree_i[1][32:0];
+    partial_q[0] <= tree_q[0][32:0];
+    partial_q[1] <= tree_q[1][32:0];
+    weight_top_partial <= weight_top_lookup;
+  end
+
+  always_ff @(posedge stage_clock[PRODUCT]) begin
+    product_i <= 33'(add(34'(partial_i[0]), 34'(partial_i[1]), 1'b0));
+    product_q <= 33'(add(34'(partial_q[0]), 34'(partial_q[1]), 1'b0));
+    weight_top_product <= weight_top_partial;
   end
 
   // shift and clamp to the point estimate
@@ -215,27 +293,38 @@ module dmap_llr_lane
   end
 
   // ring zone from the squared radius
+  logic [1:0][24:0] radius_partial;
   logic [24:0] radius_square;
-  logic [1:0] zone [POINT-1:ROTATE];
+  logic [1:0] zone [POINT-1:ROTATE+1];
   logic [1:0] zone_modulation;
+  logic beyond_inner;
+  logic beyond_outer;
 
   always_ff @(posedge stage_clock[ROTATE]) begin
-    radius_square <= square(magnitude_i) + square(magnitude_q);
+    logic [1:0][33:0] tree;
+    tree = compress(square_rows(magnitude_i, magnitude_q));
+    radius_partial[0] <= tree[0][24:0];
+    radius_partial[1] <= tree[1][24:0];
   end
 
-  assign zone_modulation = config_set[stage_set[ROTATE]].modulation;
+  always_ff @(posedge stage_clock[ROTATE+1]) begin
+    radius_square <= 25'(add(34'(radius_partial[0]), 34'(radius_partial[1]), 1'b0));
+  end
+
+  assign zone_modulation = config_set[stage_set[ROTATE+1]].modulation;
+  assign beyond_inner = not_above(34'(point_table[stage_set[ROTATE+1]].boundary_inner), 34'(radius_square));
+  assign beyond_outer = not_above(34'(point_table[stage_set[ROTATE+1]].boundary_outer), 34'(radius_square));
 
   always_comb begin
-    zone[ROTATE] = '0;
+    zone[ROTATE+1] = '0;
     if (zone_modulation == MOD_16APSK) begin
-      zone[ROTATE] = 2'(radius_square >= 25'(point_table[stage_set[ROTATE]].boundary_inner));
+      zone[ROTATE+1] = 2'(beyond_inner);
     end else if (zone_modulation == MOD_32APSK) begin
-      zone[ROTATE] = 2'(radius_square >= 25'(point_table[stage_set[ROTATE]].boundary_inner))
-                   + 2'(radius_square >= 25'(point_table[stage_set[ROTATE]].boundary_outer));
+      zone[ROTATE+1] = 2'(beyond_inner) + 2'(beyond_outer);
     end
   end
 
-  for (genvar stage = ROTATE + 1; stage < POINT; stage++) begin : gen_zone
+  for (genvar stage = ROTATE + 2; stage < POINT; stage++) begin : gen_zone
     logic [1:0] zone_reg;
 
     always_ff @(posedge stage_clock[stage]) begin
@@ -297,12 +386,9 @@ module dmap_llr_lane
       for (int step = 2 * pair - 1; step <= 2 * pair; step++) begin
         logic [14:0] x_next;
         logic signed [14:0] y_next;
-        if (y[14]) begin
-          x_next = x - 15'(y >>> step);
-          y_next = y + 15'(x >> step);
-        end else begin
-          x_next = x + 15'(y >>> step);
-          y_next = y - 15'(x >> step);
+        x_next = 15'(add(34'(x), 34'(15'(y >>> step) ^ {15{y[14]}}), y[14]));
+        y_next = 15'(add(34'(y), 34'(15'(x >> step) ^ {15{!y[14]}}), !y[14]));
+        if (!y[14]) begin
           turns[step] = 1'b1;
         end
         x = x_next;
@@ -530,7 +616,7 @@ module dmap_llr_lane
   // distances of the candidates from the estimate
   logic [11:0] distance_i [8];
   logic [11:0] distance_q [8];
-  logic [4:0] label [SQUARE:DIFFER-1][8];
+  logic [4:0] label [SELECT-1:DIFFER-1][8];
 
   always_ff @(posedge stage_clock[DIFFER]) begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -551,7 +637,7 @@ module dmap_llr_lane
     assign label[DIFFER-1][slot] = candidate[slot].label;
   end
 
-  for (genvar stage = DIFFER; stage <= SQUARE; stage++) begin : gen_label
+  for (genvar stage = DIFFER; stage < SELECT; stage++) begin : gen_label
     logic [4:0] label_reg [8];
 
     always_ff @(posedge stage_clock[stage]) begin
@@ -561,24 +647,52 @@ module dmap_llr_lane
     assign label[stage] = label_reg;
   end
 
-  // squared distances
+  // squared distances, carry-save first
+  logic [1:0][24:0] distance_partial [8];
   logic [24:0] distance [8];
 
   always_ff @(posedge stage_clock[SQUARE]) begin
     for (int slot = 0; slot < 8; slot++) begin
-      distance[slot] <= square(distance_i[slot]) + square(distance_q[slot]);
+      logic [1:0][33:0] tree;
+      tree = compress(square_rows(distance_i[slot], distance_q[slot]));
+      distance_partial[slot][0] <= tree[0][24:0];
+      distance_partial[slot][1] <= tree[1][24:0];
+    end
+  end
+
+  always_ff @(posedge stage_clock[DISTANCE]) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      distance[slot] <= 25'(add(34'(distance_partial[slot][0]), 34'(distance_partial[slot][1]), 1'b0));
     end
   end
 
   // pairwise order, ties go to the lower slot
+  logic [7:0][7:0] order;
   logic [7:0][7:0] beats;
+  logic [24:0] ordered [8];
+
+  always_ff @(posedge stage_clock[ORDER]) begin
+    ordered <= distance;
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : gen_order
+    for (genvar other = 0; other < 8; other++) begin : gen_other
+      if (other > slot) begin : gen_compare
+        always_ff @(posedge stage_clock[ORDER]) begin
+          order[slot][other] <= not_above(34'(distance[slot]), 34'(distance[other]));
+        end
+      end else begin : gen_unused
+        assign order[slot][other] = 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     beats = '0;
     for (int slot = 0; slot < 8; slot++) begin
       for (int other = slot + 1; other < 8; other++) begin
-        beats[slot][other] = distance[slot] <= distance[other];
-        beats[other][slot] = !beats[slot][other];
+        beats[slot][other] = order[slot][other];
+        beats[other][slot] = !order[slot][other];
       end
     end
   end
@@ -591,7 +705,7 @@ module dmap_llr_lane
   logic [4:0] winner_bits [FINISH-1:SELECT-1];
   logic [4:0] lonely [FINISH-1:SELECT-1];
 
-  assign usable = (config_set[stage_set[SQUARE]].modulation == MOD_QPSK) ? 8'h0f : 8'hff;
+  assign usable = (config_set[stage_set[SELECT-1]].modulation == MOD_QPSK) ? 8'h0f : 8'hff;
 
   always_comb begin
     logic [4:0][7:0] other_side;
@@ -606,13 +720,13 @@ module dmap_llr_lane
     winner_label = '0;
     for (int slot = 0; slot < 8; slot++) begin
       if (winner_next[slot]) begin
-        winner_label = winner_label | label[SQUARE][slot];
+        winner_label = winner_label | label[SELECT-1][slot];
       end
     end
     for (int bit_number = 0; bit_number < 5; bit_number++) begin
       for (int slot = 0; slot < 8; slot++) begin
         other_side[bit_number][slot] = usable[slot]
-                                     && (label[SQUARE][slot][4-bit_number] != winner_label[4-bit_number]);
+                                     && (label[SELECT-1][slot][4-bit_number] != winner_label[4-bit_number]);
       end
       for (int slot = 0; slot < 8; slot++) begin
         rival_next[bit_number][slot] = other_side[bit_number][slot];
@@ -651,14 +765,14 @@ module dmap_llr_lane
     logic [24:0] best;
     best = '0;
     for (int slot = 0; slot < 8; slot++) begin
-      best = best | (distance[slot] & {25{winner_next[slot]}});
+      best = best | (ordered[slot] & {25{winner_next[slot]}});
     end
     nearest <= best;
     for (int bit_number = 0; bit_number < 5; bit_number++) begin
       logic [24:0] value;
       value = '0;
       for (int slot = 0; slot < 8; slot++) begin
-        value = value | (distance[slot] & {25{rival_next[bit_number][slot]}});
+        value = value | (ordered[slot] & {25{rival_next[bit_number][slot]}});
       end
       runner[bit_number] <= value;
     end
@@ -669,7 +783,9 @@ module dmap_llr_lane
   logic [18:0] gain;
 
   always_ff @(posedge stage_clock[SELECT]) begin
-    gain_product <= 19'(stage_weight[SELECT-1]) * 19'(config_set[stage_set[SELECT-1]].llr_scale);
+    logic [1:0][33:0] tree;
+    tree = compress(product_rows(34'(stage_weight[SELECT-1]), 24'(config_set[stage_set[SELECT-1]].llr_scale)));
+    gain_product <= 19'(add(tree[0], tree[1], 1'b0));
   end
 
   // distance margins, never negative because the winner is the nearest candidate
@@ -677,7 +793,7 @@ module dmap_llr_lane
 
   always_ff @(posedge stage_clock[SUBTRACT]) begin
     for (int bit_number = 0; bit_number < 5; bit_number++) begin
-      margin[bit_number] <= runner[bit_number] - nearest;
+      margin[bit_number] <= 25'(add(34'(runner[bit_number]), ~34'(nearest), 1'b1));
     end
     gain <= gain_product;
   end
@@ -685,23 +801,32 @@ module dmap_llr_lane
   // Margin times gain, modulo 2^34. When the leading ones of margin and gain
   // are 33 or more places apart in sum, the product is at least 2^33 and
   // saturates. Otherwise it is below 2^34, so the modulo result is exact.
+  logic [1:0][33:0] weighed_partial [5];
+  logic [4:0] over_early;
   logic [5:0] weighed_top [5];
   logic [4:0] weighed_rest;
   logic [4:0] weighed_over;
 
   always_ff @(posedge stage_clock[WEIGH]) begin
     for (int bit_number = 0; bit_number < 5; bit_number++) begin
-      logic [33:0] total;
       logic over;
-      total = 34'(margin[bit_number]) * 34'(gain);
+      weighed_partial[bit_number] <= compress(product_rows(34'(margin[bit_number]), 24'(gain)));
       over = 1'b0;
       for (int place = 15; place < 25; place++) begin
         over = over || ((margin[bit_number] >> place) != '0 && (gain >> (33 - place)) != '0);
       end
+      over_early[bit_number] <= over;
+    end
+  end
+
+  always_ff @(posedge stage_clock[TOTAL]) begin
+    for (int bit_number = 0; bit_number < 5; bit_number++) begin
+      logic [33:0] total;
+      total = add(weighed_partial[bit_number][0], weighed_partial[bit_number][1], 1'b0);
       weighed_top[bit_number] <= total[33:28];
       weighed_rest[bit_number] <= total[27:0] != '0;
-      weighed_over[bit_number] <= over;
     end
+    weighed_over <= over_early;
   end
 
   // saturation, sign, erasure and unused bits
@@ -710,7 +835,7 @@ module dmap_llr_lane
   logic [29:0] llr_next;
 
   always_comb begin
-    case (config_set[stage_set[WEIGH]].modulation)
+    case (config_set[stage_set[TOTAL]].modulation)
       MOD_QPSK: bit_count = 3'd2;
       MOD_8PSK: bit_count = 3'd3;
       MOD_16APSK: bit_count = 3'd4;
@@ -721,14 +846,14 @@ module dmap_llr_lane
       logic [4:0] size;
       logic [5:0] value;
       magnitude = 7'(weighed_top[bit_number])
-                + 7'(winner_bits[WEIGH][bit_number] && weighed_rest[bit_number]);
-      if (lonely[WEIGH][bit_number] || weighed_over[bit_number] || magnitude >= 7'd31) begin
+                + 7'(winner_bits[TOTAL][bit_number] && weighed_rest[bit_number]);
+      if (lonely[TOTAL][bit_number] || weighed_over[bit_number] || magnitude >= 7'd31) begin
         size = 5'd31;
       end else begin
         size = magnitude[4:0];
       end
-      value = winner_bits[WEIGH][bit_number] ? -{1'b0, size} : {1'b0, size};
-      if (stage_erase[WEIGH] || bit_number >= int'(bit_count)) begin
+      value = winner_bits[TOTAL][bit_number] ? -{1'b0, size} : {1'b0, size};
+      if (stage_erase[TOTAL] || bit_number >= int'(bit_count)) begin
         value = '0;
       end
       llr_next[6*bit_number+:6] = value;

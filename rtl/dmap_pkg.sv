@@ -31,7 +31,7 @@ package dmap_pkg;
   localparam int WEIGHT_SWITCH_OFFSET = 256;
 
   // LLR lane depth, from a symbol entering a lane to its LLRs at the lane output
-  localparam int LANE_LATENCY = 17;
+  localparam int LANE_LATENCY = 21;
 
   // modulation codes
   localparam logic [1:0] MOD_QPSK = 2'd0;
