@@ -409,6 +409,60 @@ def run_forward():
     return sc
 
 
+def random_lane_config(rng, base, modulation):
+    """Random radii and offsets, and a weight and LLR scale whose gain is log-uniform in 2^9 to 2^16.
+    The carrier has no pilots, so every copy takes the default weight."""
+    if modulation in (MOD_QPSK, MOD_8PSK):
+        radius = (rng.randint(900, 2047), 1000, 1700)
+    else:
+        radius = tuple(sorted(rng.sample(range(16, 2048), 3)))
+    phase = tuple(rng.randrange(1024) for _ in range(3))
+    while True:
+        gain = round(2 ** rng.uniform(9, 16))
+        weight = round(2 ** rng.uniform(0, 8))
+        scale = round(gain / weight)
+        if 1 <= weight <= 255 and 1 <= scale <= 255:
+            break
+    return base.copy(modulation=modulation, llr_scale=scale, default_weight=weight,
+                     radius=radius, phase=phase)
+
+
+# bands of margin times gain that an estimate may be steered into (4% around 32 and 31 LLR units)
+LLR_BANDS = (
+    ((32 << 28) * 24 // 25, (32 << 28) * 26 // 25), ((31 << 28) * 24 // 25, (31 << 28) * 26 // 25),
+    (1 << 27, 3 << 27), (0, 1 << 27), (1 << 34, 5 << 32), (3 << 33, 15 << 31),
+)
+
+
+def random_estimate(rng, config):
+    """A noise-free sample: uniform over the input range, near the origin, or steered so that some
+    bit's margin times gain lies close to an LLR edge (0, 1, 31, saturation, and 2^34, where the
+    product leaves the 34-bit width of the lane)."""
+    demapper = Demapper(config)
+    gain = config.default_weight * config.llr_scale
+
+    def uniform():
+        if rng.random() < 0.15:
+            return rng.randint(-200, 200), rng.randint(-200, 200)
+        return rng.randint(-2047, 2047), rng.randint(-2047, 2047)
+
+    if rng.random() < 0.3:
+        return uniform()
+    low, high = LLR_BANDS[rng.randrange(len(LLR_BANDS))]
+    for _ in range(400):
+        point = uniform()
+        x, y = demapper.estimate(point[0] * config.default_weight, point[1] * config.default_weight,
+                                 config.default_weight)
+        distances = [((x - px) ** 2 + (y - py) ** 2, label) for (px, py), label in demapper.candidates(x, y)]
+        for b in range(demapper.bits):
+            shift = demapper.bits - 1 - b
+            zero = [d for d, label in distances if not (label >> shift) & 1]
+            one = [d for d, label in distances if (label >> shift) & 1]
+            if zero and one and low <= abs(min(one) - min(zero)) * gain <= high:
+                return point
+    return uniform()
+
+
 def run_modulations():
     """Every modulation, point table and LLR scale, with carriers of unequal weight."""
     sc = Scenario("modulations", 104)
@@ -485,6 +539,16 @@ def run_modulations():
         stream(config.spreading_factor(), 500)
         if config.modulation in (MOD_16APSK, MOD_32APSK) and config.spreading_factor() == 1:
             boundary_stream(config, 400)
+
+    # random estimates against random tables, with gains from 2^9 to 2^16
+    for modulation in (MOD_QPSK, MOD_8PSK, MOD_16APSK, MOD_32APSK):
+        for _ in range(10):
+            config = random_lane_config(rng, base, modulation)
+            sc.commit_now(config)
+            sc.pack([c for k in range(index, index + 150)
+                      for c in exact.emit(k, random_estimate(rng, config))])
+            index += 150
+            sc.wait_out()
     sc.check_counters()
     sc.finish()
     return sc

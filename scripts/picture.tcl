@@ -11,5 +11,5 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-save_image -area [list -2 -2 [expr {$side + 2}] [expr {$side + 2}]] -width 600 $::env(PICTURE_FILE)
+save_image -area [list -2 -2 [expr {$side + 2}] [expr {$side + 2}]] -width 400 $::env(PICTURE_FILE)
 exit
