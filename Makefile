@@ -76,19 +76,14 @@ $(STAMP_DIR)/global_place.done: $(STAMP_DIR)/place.key $(STAMP_DIR)/floorplan.do
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $< $@
 
-# Floorplan and scan targets after global placement
-check-global-place: $(STAMP_DIR)/global_place.done
-	CHECK_DESIGN=$(RESULTS_DIR)/3_3_place_gp.odb openroad -no_init -no_splash -exit \
-		scripts/check_floorplan.tcl
-
-# Constraints and taps of the globally placed design in every mode
-early: $(STAMP_DIR)/global_place.done
-	signoff run signoff/dmap.toml --early $(RESULTS_DIR)/3_3_place_gp.odb \
+# Constraints and taps of the placed design in every mode
+early: $(STAMP_DIR)/place.done
+	signoff run signoff/dmap.toml --early $(RESULTS_DIR)/3_place.odb \
 		--out $(BUILD_DIR)/signoff/dmap.early
 
 # Function: testbench on the RTL, then mutants
 SIGNOFF_JOBS ?= 8
-.PHONY: test mutants sram-model model global-place check-global-place early
+.PHONY: test mutants sram-model model global-place early
 test: sram-model
 	signoff run signoff/dmap.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 		--out $(BUILD_DIR)/signoff/dmap.function

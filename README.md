@@ -45,7 +45,7 @@ of the combine buffer (`make model`), the reference model and the bench,
 `LLR_LANES` (1, from the first synthesis, run r01), the constraints for
 `func` and `shift`, the flow through detailed placement with scan chains, and
 CI. `signoff run signoff/dmap.toml --only lock,design,bench` passes, and so
-does the early run on the globally placed database.
+does the early run on a placed database.
 
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
@@ -73,10 +73,11 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `bash .ci/run` | the CI: everything below but `model` |
 | `make test` | the SRAM model's bench, then sign-off's lock, design and bench checks on the RTL |
 | `make mutants` | sign-off's mutant check of the bench |
-| `make global-place` | synthesis, floorplan and global placement |
-| `make check-global-place` | floorplan and scan targets on that database |
-| `make early` | sign-off's early run (constraints and taps) on that database |
-| `make place`, `make check`, `make picture` | detailed placement, its checks and the layout picture |
+| `make place` | synthesis, floorplan, global placement with scan stitching, detailed placement |
+| `make check` | floorplan and scan targets on the placed database |
+| `make early` | sign-off's early run (constraints and taps) on the placed database |
+| `make picture` | the layout picture |
+| `make global-place` | synthesis, floorplan and global placement alone |
 | `make model` | the Murphi models of the combine buffer (about 5 minutes) |
 
 `build/` holds every result. It can be a link to a cache folder, and each
