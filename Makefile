@@ -48,10 +48,14 @@ $(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.key $(STAMP_DIR)/synth.done
 	$(ORFS) do-1_synth do-floorplan
 	cp $< $@
 
-# Placement: global, scan stitching, repair, detailed
+# Placement: global, scan stitching, repair, detailed, then setup repair on
+# the legal placement. The repaired database takes the place of 3_place.odb,
+# which every later step reads.
 place: $(STAMP_DIR)/place.done
 $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.key $(STAMP_DIR)/floorplan.done
 	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS_DIR)/3_6_place_repair_timing.odb $(RESULTS_DIR)/3_place.odb
 	cp $< $@
 
 # Floorplan and scan targets on the placed design

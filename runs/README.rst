@@ -55,3 +55,12 @@ Runs use 8 threads.
      - not run
      - not run
      - 106,830 cells (103,771 placed), box 267.84 um, L 49.4%
+   * - r05
+     - da8d760
+     - placement with setup repair
+     - -2.0
+     - -0.004
+     - +11.2
+     - not run
+     - not run
+     - 103,855 placed, box 267.84 um, L 49.5%

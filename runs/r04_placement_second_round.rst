@@ -66,3 +66,6 @@ The flow has no setup repair before the clock tree, so these figures are the
 RTL's own. The next step is either to move the weight table lookup of each
 carrier out of DS (a registered weight per carrier and set) or to let the flow
 repair setup after detailed placement.
+
+The layout picture in this folder (``dmap_placed.png``) is this run's placed
+database. Setup repair in r05 moved only a few cells.

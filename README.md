@@ -17,22 +17,22 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 The design is **not signed off**. This is the trial netlist: the whole RTL at
 full size with its specification, models and testbench, taken through
-detailed placement. Clock tree, routing, GDS and a whole `signoff` run have
+detailed placement and setup repair. Clock tree, routing, GDS and a whole `signoff` run have
 not been done. The RTL has not changed since commit da8d760, from which the
-placement figures come (run r04). The bench and mutant figures are from this
+placement figures come (runs r04 and r05). The bench and mutant figures are from this
 commit's bench on that RTL. Each figure names the run that made it
 (`runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | WNS -87 ps, TNS -2.8 ns after placement, before timing repair | r04 |
-| placed setup slack at SS | at least -50 ps | -87 ps, missed on 71 endpoints | r04 |
+| clock, `core_clk` | 1.0 GHz | WNS -2.0 ps, TNS -3.9 ps after placement and setup repair, ideal clocks | r05 |
+| placed setup slack at SS | at least -50 ps | -2.0 ps (before repair -87 ps, r04) | r05 |
 | throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | bench `workload` |
 | throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | bench `sf5` |
 | accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | bench `forward` |
-| utilization of the L | 52% | 49.4% | r04 |
-| cells | about 50,000 (limit 100,000) | 106,830 synthesised, 103,771 placed | r04 |
-| SLVT share | at most 35% of cells | 5.3% | r04 |
+| utilization of the L | 52% | 49.5% | r05 |
+| cells | about 50,000 (limit 100,000) | 106,830 synthesised, 103,855 placed | r05 |
+| SLVT share | at most 35% of cells | 5.3% | r05 |
 | testbench | 12 runs pass | 12 of 12 pass on the RTL | `make test` |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | `make mutants` |
 | skew, insertion delay | 80 ps, 350 ps | not run (no clock tree yet) | |
@@ -50,9 +50,6 @@ does the early run on a placed database.
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
-* Placed timing misses the target of -50 ps by 37 ps (WNS -87 ps, run r04),
-  on the ingest's weight select and the release's hand-off. The flow has no
-  setup repair before the clock tree yet.
 * The block has about twice the planned 50,000 cells. Every unit's
   arithmetic came out above its budget in the architecture plan (run r01),
   the LLR lane most of all.
