@@ -74,7 +74,8 @@ clean:
 
 FORCE:
 
-# Global placement alone, for CI: scan chains are stitched after it
+# Global placement alone, for a quick look at the floorplan; the floorplan
+# check needs the detailed placement, since cells may still lie in the notch
 global-place: $(STAMP_DIR)/global_place.done
 $(STAMP_DIR)/global_place.done: $(STAMP_DIR)/place.key $(STAMP_DIR)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
