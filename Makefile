@@ -14,8 +14,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(BUILD_DIR)/orfs \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+# From the clock tree on, with the late stages' settings
+ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/late.mk \
+	WORK_HOME=$(BUILD_DIR)/orfs \
+	RTL_DIR=$(RTL_DIR) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all synth floorplan place check picture clean FORCE
+.PHONY: all synth floorplan place cts grt route final check picture picture-routed signoff clean FORCE
 all: place check picture
 
 # Stage inputs. A stage runs again when the hash of its inputs, which
@@ -26,6 +32,10 @@ floorplan_inputs = $(STAMP_DIR)/synth.key flow/layout.mk flow/setup.tcl flow/flo
 	flow/die_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/place_macros.tcl flow/pdn.tcl \
 	constraints/dmap_func.sdc
 place_inputs = $(STAMP_DIR)/floorplan.key flow/place.tcl flow/scan_stitch.tcl
+cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.tcl
+grt_inputs = $(STAMP_DIR)/cts.key flow/route_pre.tcl
+route_inputs = $(STAMP_DIR)/grt.key
+final_inputs = $(STAMP_DIR)/route.key
 
 $(STAMP_DIR)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -33,6 +43,10 @@ $(STAMP_DIR)/%.key: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMP_DIR)/floorplan.key: $(STAMP_DIR)/synth.key
 $(STAMP_DIR)/place.key: $(STAMP_DIR)/floorplan.key
+$(STAMP_DIR)/cts.key: $(STAMP_DIR)/place.key
+$(STAMP_DIR)/grt.key: $(STAMP_DIR)/cts.key
+$(STAMP_DIR)/route.key: $(STAMP_DIR)/grt.key
+$(STAMP_DIR)/final.key: $(STAMP_DIR)/route.key
 
 # Synthesis
 synth: $(STAMP_DIR)/synth.done
@@ -58,6 +72,32 @@ $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.key $(STAMP_DIR)/floorplan.done
 	cp $(RESULTS_DIR)/3_6_place_repair_timing.odb $(RESULTS_DIR)/3_place.odb
 	cp $< $@
 
+# Clock tree, with the SRAM clock pins on the register tree and repair
+# against the tree
+cts: $(STAMP_DIR)/cts.done
+$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.key $(STAMP_DIR)/place.done
+	$(ORFS_LATE) do-cts
+	cp $< $@
+
+# Global routing with repair on its parasitics
+grt: $(STAMP_DIR)/grt.done
+$(STAMP_DIR)/grt.done: $(STAMP_DIR)/grt.key $(STAMP_DIR)/cts.done
+	$(ORFS_LATE) do-5_1_grt
+	cp $< $@
+
+# Detailed routing, antenna repair and filler cells
+route: $(STAMP_DIR)/route.done
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.key $(STAMP_DIR)/grt.done
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# Final database, reports and GDS
+final: $(STAMP_DIR)/final.done
+$(STAMP_DIR)/final.done: $(STAMP_DIR)/final.key $(STAMP_DIR)/route.done
+	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_LATE) do-gds
+	cp $< $@
+
 # Floorplan and scan targets on the placed design
 check: $(STAMP_DIR)/place.done
 	CHECK_DESIGN=$(RESULTS_DIR)/3_place.odb openroad -no_init -no_splash -exit \
@@ -67,6 +107,12 @@ check: $(STAMP_DIR)/place.done
 picture: $(STAMP_DIR)/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(RESULTS_DIR)/3_place.odb \
 		PICTURE_FILE=$(BUILD_DIR)/dmap_placed.png \
+		openroad -gui -no_splash scripts/picture.tcl
+
+# Layout picture of the routed design
+picture-routed: $(STAMP_DIR)/final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(RESULTS_DIR)/6_final.odb \
+		PICTURE_FILE=$(BUILD_DIR)/dmap_routed.png \
 		openroad -gui -no_splash scripts/picture.tcl
 
 clean:
@@ -86,9 +132,19 @@ early: $(STAMP_DIR)/place.done
 	signoff run signoff/dmap.toml --early $(RESULTS_DIR)/3_place.odb \
 		--out $(BUILD_DIR)/signoff/dmap.early
 
+# Whole sign-off of the routed design in both modes, then the project's own
+# checks. Every check runs even after one has failed.
+signoff: $(STAMP_DIR)/final.done
+	status=0; \
+	signoff run signoff/dmap.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dmap || status=1; \
+	for check in check-reset check-scan check-targets; do \
+		$(MAKE) $$check || { echo "=== $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # Function: testbench on the RTL, then mutants
 SIGNOFF_JOBS ?= 8
-.PHONY: test mutants sram-model model global-place early
+.PHONY: test mutants coverage sram-model model global-place early
 test: sram-model
 	signoff run signoff/dmap.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 		--out $(BUILD_DIR)/signoff/dmap.function
@@ -96,6 +152,11 @@ test: sram-model
 mutants:
 	signoff run signoff/dmap.toml --only mutants -j $(SIGNOFF_JOBS) \
 		--out $(BUILD_DIR)/signoff/dmap.mutants
+
+# Line and branch coverage of the RTL by the bench
+coverage:
+	signoff run signoff/dmap.toml --only coverage -j $(SIGNOFF_JOBS) \
+		--out $(BUILD_DIR)/signoff/dmap.coverage
 
 # The project's own SRAM model, which every run of the bench uses
 sram-model:
@@ -108,3 +169,28 @@ sram-model:
 # Murphi models of the combine buffer, outside CI
 model:
 	$(MAKE) -C murphi model
+
+# Own physical checks
+# Clock, hold-buffer, Vt and utilization targets at SS and FF, one corner a
+# session. The SPEF beside the database is read when there is one.
+.PHONY: check-targets
+check-targets: DB ?= $(RESULTS_DIR)/6_final.odb
+check-targets: SPEF ?= $(wildcard $(basename $(DB)).spef)
+check-targets:
+	status=0; \
+	for corner in slow fast; do \
+		CHECK_DESIGN=$(DB) CHECK_SPEF=$(SPEF) CHECK_CORNER=$$corner \
+			openroad -no_init -no_splash -exit scripts/check_targets.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Own checks
+# Four-state reset check on the RTL with Icarus (RESET_ARGS=--elaborated runs
+# it on a Yosys elaboration of the RTL), and scan shift on a netlist
+.PHONY: check-reset check-scan
+check-reset:
+	FLOW_HOME=$(FLOW_HOME) python3 checks/reset_x.py --build $(BUILD_DIR)/checks/reset $(RESET_ARGS)
+
+check-scan: NETLIST ?= $(RESULTS_DIR)/6_final.v
+check-scan:
+	FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py $(NETLIST) --build $(BUILD_DIR)/checks/scan

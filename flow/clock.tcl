@@ -1,9 +1,68 @@
+# After the clock tree: SRAM clock pins, scan order, the SDC against the
+# tree, repair
 source $::env(DMAP_FLOW_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+
+# SRAM clock buffers
+# Each SRAM gets a buffer of its own, fed by the net that feeds the leaf
+# buffer of the nearest flop that its root net drove before the tree
+# (clock_pre.tcl). The SRAM is then one leaf level down like the flops. Its
+# 25 fF clock pin on a shared leaf net slowed that leaf by 50 ps.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set sram_number 0
+foreach pair $::sram_clock_pins {
+    lassign $pair inst_name net_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm clk]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance -1
+    foreach flop_name [dict get $::sram_root_flops $net_name] {
+        set flop [$block findInst $flop_name]
+        set loc [$flop getLocation]
+        set distance [expr {abs([lindex $loc 0] - $px) + abs([lindex $loc 1] - $py)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    set leaf_driver [lindex [lmap term [$leaf getITerms] {
+        expr {[$term isOutputSignal] ? $term : [continue]}
+    }] 0]
+    set leaf_buffer [$leaf_driver getInst]
+    set feed_term [$leaf_buffer findITerm A]
+    if {$feed_term eq "NULL" || $feed_term eq ""} {
+        error "leaf net [$leaf getName] of $inst_name is not driven by a buffer"
+    }
+    set feed [$feed_term getNet]
+
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$sram_number"]
+    set sram_net [odb::dbNet_create $block "sram_clock_$sram_number"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    lassign [$best getLocation] fx fy
+    $buffer setLocation [expr {($fx + $px) / 2}] [expr {($fy + $py) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "dmap: %s/clk by %s from %s (beside flop %s, %.1f um away)" $inst_name \
+        [$buffer getName] [$feed getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    incr sram_number
+}
+global_connect
 
 # Port budgets count from the mean clock arrival once the tree is built, so
 # the SDC is read again now. SDC_FILE is no longer set at this stage.
 set ::clock_tree_built 1
 read_sdc $::env(DMAP_SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(DMAP_FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
 
 # Repair against the propagated clocks, then legalise what repair moved
 repair_timing_helper
