@@ -88,6 +88,10 @@ class Transmitter:
     def _pilot_field(self):
         """36 pilots whose noise is scaled so that the block's SNR index is pilot_target."""
         noise = [(self.rng.gauss(0.0, 1.0), self.rng.gauss(0.0, 1.0)) for _ in range(36)]
+        if self.pilot_target == 0:
+            # index 0 from a field with no signal at all: every pilot has I' + Q' = 0, so S = 0 and U = 0
+            return [(PILOT_AMPLITUDE, -PILOT_AMPLITUDE) if k % 2 else (-PILOT_AMPLITUDE, PILOT_AMPLITUDE)
+                    for k in range(36)]
 
         def field(scale):
             return [(max(-2047, min(2047, int(round(PILOT_AMPLITUDE + scale * a)))),

@@ -14,7 +14,7 @@ from dmap_model import (  # noqa: E402
     ModelError, Outcome, REG_COMMIT, REG_DEFAULT_WEIGHT, REG_EARLY, REG_ERASED, REG_FORCED, REG_ID,
     REG_IDLE_TIMEOUT, REG_LATE, REG_LLR_SCALE, REG_MODE, REG_STALLS, REG_STATUS, REG_WEIGHT0, REGISTER_FIELDS,
     STATUS_COMMIT_BUSY, STATUS_COMMIT_REFUSED, STATUS_CORE_READY, STATUS_CORE_RESET, descramble,
-    RING_SIZES, boundaries, pack_llrs, rotation, snr_index,
+    RECIPROCAL, RING_SIZES, boundaries, pack_llrs, rotation, scramble, snr_index,
 )
 from cases import (  # noqa: E402
     MARK_LIVE_CHECK, MARK_LIVE_START, MARK_NO_STALL_OFF, MARK_NO_STALL_ON, MARK_SF1_WINDOW,
@@ -239,6 +239,9 @@ def run_sf2():
     quiet = [(18, 26), (18, 25), (18, 24), (18, 23), (18, 20), (9, 10), (2, 3), (1, 1)]
     for tx, (pairs, step) in zip(carriers, quiet):
         field = quiet_field(pairs, step)
+        if tx.carrier == 7:
+            # pilots turned by half a turn: S is negative, and U and V are those of the field unturned
+            field = [(-i, -q) for i, q in field]
         if snr_index(sum(i + q for i, q in field), sum(i * i + q * q for i, q in field)) != 63:
             raise ModelError("sf2: quiet pilot field below index 63")
         tx.pilot_fields = [None] * blocks + [field]
@@ -463,6 +466,140 @@ def random_estimate(rng, config):
     return uniform()
 
 
+def bit_margins(demapper, x, y):
+    """|D1 - D0| of every bit that has candidates on both sides, at the estimate (x, y)."""
+    distances = [((x - px) ** 2 + (y - py) ** 2, label) for (px, py), label in demapper.candidates(x, y)]
+    margins = []
+    for b in range(demapper.bits):
+        shift = demapper.bits - 1 - b
+        zero = [d for d, label in distances if not (label >> shift) & 1]
+        one = [d for d, label in distances if (label >> shift) & 1]
+        if zero and one:
+            margins.append(abs(min(one) - min(zero)))
+    return margins
+
+
+def sample_for(demapper, weight, x, y):
+    """A noise-free descrambled sample (within +-2047) whose estimate at the weight is exactly (x, y),
+    or None where the reciprocal skips that value."""
+    found = []
+    for target in (x, y):
+        scale = weight * reciprocal_of(weight) / 2 ** (weight.bit_length() - 1 + 10)
+        centre = int(round(target / scale))
+        hit = None
+        for value in sorted(range(centre - 3, centre + 4), key=lambda v: abs(v - centre)):
+            if -2047 <= value <= 2047 and demapper.estimate(value * weight, 0, weight)[0] == target:
+                hit = value
+                break
+        if hit is None:
+            return None
+        found.append(hit)
+    return tuple(found)
+
+
+def reciprocal_of(weight):
+    exponent = weight.bit_length() - 1
+    return RECIPROCAL[((weight << (10 - exponent)) >> 3) & 127]
+
+
+def wide_margin_config(rng, base, modulation):
+    """Large radii, random offsets, and a weight and LLR scale whose gain is log-uniform in 1 to 2^10."""
+    if modulation in (MOD_QPSK, MOD_8PSK):
+        radius = (rng.randint(1700, 2047), 1000, 1700)
+    else:
+        radius = tuple(rng.sample(range(1200, 2048), 3))
+    phase = tuple(rng.randrange(1024) for _ in range(3))
+    while True:
+        gain = 2 ** rng.uniform(0, 10)
+        weight = max(1, min(255, round(2 ** rng.uniform(0, min(8, math.log2(gain) + 1)))))
+        scale = round(gain / weight)
+        if 1 <= scale <= 255 and weight * scale < 1024:
+            break
+    return base.copy(modulation=modulation, llr_scale=scale, default_weight=weight, radius=radius, phase=phase)
+
+
+def wide_margin_estimate(rng, config):
+    """A noise-free sample far out in the input range whose estimate gives some bit a distance margin of
+    2^22 or more, where margin times a gain below 2^10 still lies under the saturation of the LLR."""
+    demapper = Demapper(config)
+    weight = config.default_weight
+    point = None
+    for _ in range(400):
+        point = (rng.choice((-1, 1)) * rng.randint(700, 2047), rng.choice((-1, 1)) * rng.randint(700, 2047))
+        x, y = demapper.estimate(point[0] * weight, point[1] * weight, weight)
+        if max(bit_margins(demapper, x, y) or [0]) >= 1 << 22:
+            return point
+    return point
+
+
+class ZoneDemapper(Demapper):
+    """The reference demapper with the ring zone forced, to tell whether an estimate's zone shows in its LLRs."""
+
+    def __init__(self, config, zone):
+        super().__init__(config)
+        self.forced_zone = zone
+
+    def zone(self, x, y):
+        return self.forced_zone
+
+
+def ring_boundary_estimate(rng, config, demappers):
+    """A noise-free sample whose estimate has r2 = x^2 + y^2 near a ring boundary B1 or B2 (from 0 to 16
+    away, or log-uniform up to 2^21 away, on either side), on which the zone's candidate set shows in
+    the LLRs: the LLRs of the zone on the other side of the boundary differ."""
+    demapper = demappers[None]
+    weight = config.default_weight
+    gain = weight * config.llr_scale
+    inner, outer = boundaries(config)
+    choices = [inner] if config.modulation == MOD_16APSK else [inner, outer]
+    for _ in range(200):
+        boundary = rng.choice(choices)
+        if rng.random() < 0.3:
+            offset = rng.randint(-16, 16)
+        else:
+            offset = rng.choice((-1, 1)) * int(2 ** rng.uniform(4, 21))
+        target = boundary + offset
+        if target <= 0 or target >= 2 * 2047 ** 2:
+            continue
+        angle = rng.uniform(0, 2 * math.pi)
+        x = int(round(math.sqrt(target) * math.cos(angle)))
+        if not -2048 <= x <= 2047 or x * x > target:
+            continue
+        rest = math.sqrt(target - x * x)
+        y = int(round(rest)) * (1 if math.sin(angle) >= 0 else -1)
+        if not -2048 <= y <= 2047:
+            continue
+        sample = sample_for(demapper, weight, x, y)
+        if sample is None:
+            continue
+        r2 = x * x + y * y
+        zone = demapper.zone(x, y)
+        other = zone + 1 if r2 < boundary else zone - 1
+        if other < 0 or other > len(choices):
+            continue
+        mine = [clamp_llr(d, gain) for d in zone_margins(demappers[zone], x, y)]
+        theirs = [clamp_llr(d, gain) for d in zone_margins(demappers[other], x, y)]
+        if mine != theirs:
+            return sample
+    return None
+
+
+def zone_margins(demapper, x, y):
+    """Signed D1 - D0 of every bit in the demapper's zone, +-2^40 where one side has no candidate."""
+    distances = [((x - px) ** 2 + (y - py) ** 2, label) for (px, py), label in demapper.candidates(x, y)]
+    result = []
+    for b in range(demapper.bits):
+        shift = demapper.bits - 1 - b
+        zero = [d for d, label in distances if not (label >> shift) & 1]
+        one = [d for d, label in distances if (label >> shift) & 1]
+        result.append((min(one) - min(zero)) if zero and one else (1 if zero else -1) * (1 << 40))
+    return result
+
+
+def clamp_llr(difference, gain):
+    return max(-31, min(31, (difference * gain) >> 28))
+
+
 def run_modulations():
     """Every modulation, point table and LLR scale, with carriers of unequal weight."""
     sc = Scenario("modulations", 104)
@@ -549,6 +686,64 @@ def run_modulations():
                       for c in exact.emit(k, random_estimate(rng, config))])
             index += 150
             sc.wait_out()
+
+    # estimates steered onto the ring boundaries of random APSK tables, where the zone decides the
+    # candidates: each sample's LLRs differ from those of the zone across the boundary
+    steered = 0
+    for modulation in (MOD_16APSK, MOD_32APSK, MOD_16APSK, MOD_32APSK, MOD_32APSK, MOD_32APSK):
+        config = random_lane_config(rng, base, modulation)
+        demappers = {None: Demapper(config)}
+        demappers.update({zone: ZoneDemapper(config, zone) for zone in range(3)})
+        samples = []
+        misses = 0
+        while len(samples) < 120 and misses < 20:
+            sample = ring_boundary_estimate(rng, config, demappers)
+            if sample is None:
+                misses += 1
+            else:
+                samples.append(sample)
+        steered += len(samples)
+        if not samples:
+            continue
+        sc.commit_now(config)
+        sc.pack([c for k, sample in zip(range(index, index + len(samples)), samples)
+                 for c in exact.emit(k, sample)])
+        index += len(samples)
+        sc.wait_out()
+    sc.notes.append("%d samples on ring boundaries" % steered)
+
+    # gains from 1 to 2^10 at distance margins of 2^22 and more, far out in the input range
+    for modulation in (MOD_QPSK, MOD_8PSK, MOD_16APSK, MOD_32APSK) * 2:
+        config = wide_margin_config(rng, base, modulation)
+        sc.commit_now(config)
+        sc.pack([c for k in range(index, index + 100) for c in exact.emit(k, wide_margin_estimate(rng, config))])
+        index += 100
+        sc.wait_out()
+
+    # Five copies of full-scale samples at SF 5, with a weight sum W whose reciprocal rounds up, so that
+    # SI * RECIP[idx] >>> (e + 10) passes 2047 or -2048 and the point estimate clamps
+    def raw_estimate(total, weight_sum):
+        exponent = weight_sum.bit_length() - 1
+        return (total * reciprocal_of(weight_sum)) >> (exponent + 10)
+
+    weight = next(w for w in range(1, 256) if raw_estimate(2047 * 5 * w, 5 * w) > 2047
+                  and raw_estimate(-2047 * 5 * w, 5 * w) < -2048)
+    config = base.copy(spread=5, modulation=MOD_8PSK, llr_scale=9, default_weight=weight,
+                       radius=(2047, 1000, 1700), phase=(rng.randrange(768), 96, 48))
+    sc.commit_now(config)
+    senders = [exact] + [Transmitter(c, None, rng, frame_length=1440) for c in (0, 1, 2, 6)]
+    for tx in senders[1:]:
+        tx.frame_start()
+    copies = []
+    for k in range(index, index + 40):
+        edge = rng.choice((-2047, 2047))
+        other = rng.randint(-2047, 2047)
+        point = (edge, other) if rng.random() < 0.5 else (other, edge)
+        for tx in senders:
+            copies.extend(tx.emit(k, point))
+    sc.pack(copies)
+    index += 40
+    sc.wait_out()
     sc.check_counters()
     sc.finish()
     return sc
@@ -861,6 +1056,10 @@ def run_windows():
     a.frame_start()
     b.frame_start()
 
+    def lone(carrier, index, point=(600, -400)):
+        """A copy that starts a frame on its carrier, so that it is data without pilots before it."""
+        return (carrier, 1, index, *scramble(point[0], point[1], rotation(0)))
+
     def pair(first, count, skew=2, lag_stop=None):
         lane0 = [c for k in range(first, first + count) for c in symbol_copies(sc, a, k)]
         stop = first + count if lag_stop is None else lag_stop
@@ -886,8 +1085,10 @@ def run_windows():
     sc.lanes(lane0[100:], lane1[95:], 0)
     sc.wait_out()
 
-    # an index jump of 6,000: the copy waits while forced release makes room
+    # an index jump of 6,000: the copy waits while forced release makes room, and two early copies
+    # queue behind it, one in each stream, so that they are judged at the head of their queues
     sc.pack([symbol_copies(sc, a, 7900)[0], symbol_copies(sc, b, 7900)[0]])
+    sc.beat(lone(2, 7900 + 12000), lone(3, 7900 + 12100))
     pair(7901, 400)
     sc.wait_out()
 
@@ -895,6 +1096,32 @@ def run_windows():
     sc.idle(700)
     sc.wait_out()
     pair(30000, 300)
+    sc.wait_out()
+
+    # EARLY past 65,535: a symbol held open by its missing second copy keeps something in flight while
+    # early copies arrive two to a beat, some as merged pairs of one index. Each loop pass starts with one
+    # early copy beside an admitted copy of a new symbol, which keeps the idle time-out away, and the
+    # count reaches 65,535 just before such a single early copy, so the carry into the upper half of
+    # the counter comes from one event. A merged pair of late copies comes first.
+    late = 30300 - 5000
+    sc.beat(lone(2, late), lone(3, late))
+    held = 30300
+    sc.beat(symbol_copies(sc, a, held)[0])
+    first_early = held + 12000
+    early_now = sc.model.counters["early"][0]
+    if early_now != sc.model.counters["early"][1]:
+        raise ModelError("windows: EARLY count not certain before its carry")
+    for k in range((-early_now) % 255):
+        sc.beat(lone(2, first_early + 300 + k % 64))
+    passes = (65535 - sc.model.counters["early"][0]) // 255 + 2
+    body = [(lone(4, held + 1, (900, 350)), lone(2, first_early))]
+    for k in range(127):
+        early = first_early + 1 + k % 32
+        body.append((lone(2, early), lone(3, early if k % 2 else early + 64)))
+    sc.loop(passes, 1, body)
+    if sc.model.counters["early"][0] <= 65536:
+        raise ModelError("windows: EARLY did not pass 65,535")
+    sc.idle(700)
     sc.check_counters()
     sc.finish()
     return sc
