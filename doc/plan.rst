@@ -647,6 +647,24 @@ every flop sees its reset. The core's clearing and its flag to the APB side
 last at least 256 cycles, 25 ``apb_clk`` cycles, so the APB side can't miss a
 core reset.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built for ``core_clk`` and ``apb_clk`` from SLVT buffers
+(BUFx12f, BUFx8, BUFx4f) and routed on M4 and M5, and its wires are estimated
+with M5's resistance until routing. The tree builder would put the SRAM clock
+pins on a macro tree of their own, balanced apart from the flops, so the flow
+takes them off the root before the tree and hangs each on a buffer of its
+own afterwards. That buffer is fed from the net that feeds the leaf buffer of
+the nearest flop, so an SRAM is clocked one leaf level down, like the flops
+around it. An SRAM clock pin (25 fF) on a shared leaf net slowed that leaf by
+about 50 ps in run r06.
+
+The targets are at most 350 ps of insertion delay and 80 ps of skew across
+the ``core_clk`` port registers and SRAM clock pins, at SS and FF, with the
+5% late derate. ``make check-targets`` measures them. The SRAM figures rest on
+the abstract model and are estimates.
+
 Crossings
 ~~~~~~~~~
 
@@ -685,7 +703,11 @@ Test
 ----
 
 Every flop is a scan flop (SDFH), swapped in by a script on the database and
-stitched by location into eight chains, one clock domain each. Chains 0 to 6
+stitched by location into eight chains, one clock domain each. After the
+clock tree the chains are cut and stitched again in the order of their clock
+leaves, so that neighbours in a chain share a leaf. Stitched by location
+alone, neighbours sat on leaves up to 100 ps apart at FF, and hold repair
+needed 11,693 buffers on scan inputs without meeting hold (run r06). Chains 0 to 6
 are ``core_clk`` and chain 7 is ``apb_clk``. No chain ends on a synchroniser's
 first stage. SDFH has only QN, so the chains invert. Scan ports stand in the
 RTL, with ``scan_out`` tied low until stitching. Clock gates sit behind
