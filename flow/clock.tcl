@@ -64,6 +64,14 @@ set_propagated_clock [all_clocks]
 source $::env(DMAP_FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 
+# Scan enable tree
+# The SDC holds scan_en at 0, so no repair had buffered it, and one port
+# buffer drove all 16,286 scan and clock-gate enables. Freed for a moment,
+# it gets its tree from repair_design.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair against the propagated clocks, then legalise what repair moved
 repair_timing_helper
 detailed_placement

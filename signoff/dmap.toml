@@ -56,6 +56,11 @@ scheme = "qualified"
 from = ["u_config.snapshot"]
 reason = "the counter snapshot is held from the core's acknowledge until the request falls, and the slave copies it only on the synchronised acknowledge"
 
+# Routing: signals on M2 to M7, the supply up to M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
 # Power
 [power]
 workload = "test=workload"
