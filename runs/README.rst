@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and the
-SRAMs' 10% derate, read on the placed database with placement parasitics and
-ideal clocks. Nothing was routed yet, so overflow and DRC were not measured.
-Runs use 8 threads.
+Each run that decided something has a record in this folder. Setup is at the
+slow corner (SS, 0.63 V, 100 C) and hold at the fast one (FF), with 5% OCV,
+30 ps setup uncertainty and the SRAMs' 10% derate. Up to r05 it was read on
+the placed database with placement parasitics and ideal clocks, and from r06
+with the clock tree propagated. Runs use 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +64,21 @@ Runs use 8 threads.
      - not run
      - not run
      - 103,855 placed, box 267.84 um, L 49.5%
+   * - r06
+     - da8d760
+     - clock tree
+     - -30.2
+     - not read
+     - -78.0 (FF)
+     - not run
+     - not run
+     - 11,693 hold buffers, L 52.4%
+   * - r07
+     - da8d760
+     - clock tree with SRAM buffers, scan reorder, scan enable tree
+     - -26.4
+     - -0.10
+     - +10.1 (FF)
+     - not run
+     - not run
+     - 4,452 hold buffers, L 51.9%
