@@ -87,8 +87,10 @@ def main():
         print(f"Source: RTL in {rtl_dir}")
         design_files = sources
 
+    # Icarus can't run the combiner's concurrent assertions, which the main
+    # bench and sign-off run, so it elaborates only the assertions it supports
     bench = build / "reset_x_tb.vvp"
-    command = ["iverilog", "-g2012", "-o", str(bench), "-s", "reset_x_tb",
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-o", str(bench), "-s", "reset_x_tb",
                f"-Preset_x_tb.OUT_LANES={out_lanes(rtl_dir)}",
                f"-Preset_x_tb.CORE_RESET_CYCLES={args.core_reset_cycles}",
                f"-Preset_x_tb.APB_RESET_CYCLES={args.apb_reset_cycles}",

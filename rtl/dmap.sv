@@ -77,8 +77,8 @@ module dmap
   logic snapshot_ack;
   counters_t snapshot;
   logic core_ready;
-  config_t config_set [2];
-  points_t point_table [2];
+  config_t [1:0] config_set;
+  points_t [1:0] point_table;
   logic [2:0][9:0] ring_phase [2];
   logic current_set;
   logic commit_armed;

@@ -22,7 +22,7 @@ module dmap_combiner
   output logic buffer_ready,
 
   // configuration
-  input  config_t config_set [2],
+  input  config_t [1:0] config_set,
   input  logic current_set,
   input  logic commit_armed,
   input  logic [15:0] activation_index,
@@ -356,20 +356,21 @@ module dmap_combiner
   logic load_first;
   logic load_second;
 
-  // both compares for each pair of choices, picked late as above
-  logic [1:0][1:0] pair_match;
-  logic [1:0][1:0] bank_match;
+  // both compares for each pair of choices, picked late as above, bit 2a+b
+  // for choice a of stream 0 and b of stream 1
+  logic [3:0] pair_match;
+  logic [3:0] bank_match;
 
   for (genvar a = 0; a < 2; a++) begin : gen_pair_first
     for (genvar b = 0; b < 2; b++) begin : gen_pair_second
-      assign pair_match[a][b] = (choice[0][a].index == choice[1][b].index);
-      assign bank_match[a][b] = ((choice[0][a].bank & choice[1][b].bank) != '0);
+      assign pair_match[2*a+b] = (choice[0][a].index == choice[1][b].index);
+      assign bank_match[2*a+b] = ((choice[0][a].bank & choice[1][b].bank) != '0);
     end
   end
 
   assign pair = candidate_valid[0] && candidate_valid[1]
-                && pair_match[!queue_not_empty[0]][!queue_not_empty[1]];
-  assign same_bank = bank_match[!queue_not_empty[0]][!queue_not_empty[1]];
+                && pair_match[{!queue_not_empty[0], !queue_not_empty[1]}];
+  assign same_bank = bank_match[{!queue_not_empty[0], !queue_not_empty[1]}];
 
   for (genvar q = 0; q < 2; q++) begin : gen_port
     assign port_free[q] = issue_skip[q] || !bank_busy[q];

@@ -25,8 +25,8 @@ module dmap_config
   input  logic activation_passed,
 
   // configuration
-  output config_t config_set [2],
-  output points_t point_table [2],
+  output config_t [1:0] config_set,
+  output points_t [1:0] point_table,
   output logic [2:0][9:0] ring_phase [2],
   output logic current_set,
   output logic commit_armed,
@@ -95,6 +95,12 @@ module dmap_config
     end
   end
 
+  // Defaults go through a signal, because Icarus can't select a member of a
+  // struct parameter
+  shadow_t default_value;
+
+  assign default_value = SHADOW_DEFAULT;
+
   // activation index
   logic activation_clock;
 
@@ -107,7 +113,7 @@ module dmap_config
 
   always_ff @(posedge activation_clock) begin
     if (reset) begin
-      activation_index <= SHADOW_DEFAULT.activation;
+      activation_index <= default_value.activation;
     end else begin
       activation_index <= shadow.activation;
     end
@@ -136,10 +142,10 @@ module dmap_config
 
     always_ff @(posedge set_clock) begin
       if (reset) begin
-        settings <= SHADOW_DEFAULT.settings;
-        radius <= SHADOW_DEFAULT.radius;
-        phase <= SHADOW_DEFAULT.phase;
-        timeout <= SHADOW_DEFAULT.idle_timeout;
+        settings <= default_value.settings;
+        radius <= default_value.radius;
+        phase <= default_value.phase;
+        timeout <= default_value.idle_timeout;
       end else begin
         settings <= shadow.settings;
         radius <= shadow.radius;
@@ -166,7 +172,7 @@ module dmap_config
 
   always_ff @(posedge timeout_clock) begin
     if (reset) begin
-      idle_timeout <= SHADOW_DEFAULT.idle_timeout;
+      idle_timeout <= default_value.idle_timeout;
     end else begin
       idle_timeout <= set_timeout[~current_set];
     end

@@ -162,8 +162,8 @@ module dmap_config_rotation
     slot_lookup <= slot_fold;
     octant_lookup <= octant_fold;
     radius_lookup <= radius_fold;
-    cosine_fold <= 15'(COSINE[{3'd0, fold}]);
-    sine_fold <= 15'(SINE[{3'd0, fold}]);
+    cosine_fold <= 15'(COSINE[16*fold +: 16]);
+    sine_fold <= 15'(SINE[16*fold +: 16]);
   end
 
   // quadrant signs and multiplier operands

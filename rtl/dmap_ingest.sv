@@ -25,7 +25,7 @@ module dmap_ingest
   output logic sym_ready,
 
   input  logic buffer_ready,
-  input  config_t config_set [2],
+  input  config_t [1:0] config_set,
   input  logic current_set,
   input  logic commit_armed,
   input  logic [INDEX_BITS-1:0] activation_index,
@@ -256,8 +256,8 @@ module dmap_ingest
   state_t [CARRIERS-1:0] state;
   state_t [1:0] here;
 
-  always_comb begin
-    for (int copy = 0; copy < 2; copy++) begin
+  for (genvar copy = 0; copy < 2; copy++) begin : gen_here
+    always_comb begin
       here[copy] = '0;
       for (int carrier = 0; carrier < CARRIERS; carrier++) begin
         here[copy] = here[copy] | ({$bits(state_t){in_select[copy][carrier]}} & state[carrier]);
@@ -461,13 +461,11 @@ module dmap_ingest
   // one-hot multiple per radix-4 digit of the weight, {3x, 2x, 1x}
   logic [1:0][3:0][2:0] pick;
 
-  always_comb begin
-    for (int copy = 0; copy < 2; copy++) begin
-      for (int digit = 0; digit < 4; digit++) begin
-        pick[copy][digit][0] = weight[copy][2 * digit +: 2] == 2'd1;
-        pick[copy][digit][1] = weight[copy][2 * digit +: 2] == 2'd2;
-        pick[copy][digit][2] = weight[copy][2 * digit +: 2] == 2'd3;
-      end
+  for (genvar copy = 0; copy < 2; copy++) begin : gen_pick
+    for (genvar digit = 0; digit < 4; digit++) begin : gen_digit
+      assign pick[copy][digit][0] = weight[copy][2 * digit +: 2] == 2'd1;
+      assign pick[copy][digit][1] = weight[copy][2 * digit +: 2] == 2'd2;
+      assign pick[copy][digit][2] = weight[copy][2 * digit +: 2] == 2'd3;
     end
   end
 
@@ -536,10 +534,12 @@ module dmap_ingest
     logic [PRODUCT_BITS-1:0] first_carry;
     logic [PRODUCT_BITS-1:0] second_sum;
     logic [PRODUCT_BITS-1:0] second_carry;
+    logic [2:0] choice;
     for (int digit = 0; digit < 4; digit++) begin
-      multiple[digit] = ({PRODUCT_BITS{digit_pick[digit][0]}} & PRODUCT_BITS'(signed'(value))) |
-                        ({PRODUCT_BITS{digit_pick[digit][1]}} & (PRODUCT_BITS'(signed'(value)) << 1)) |
-                        ({PRODUCT_BITS{digit_pick[digit][2]}} & PRODUCT_BITS'(signed'(value_triple)));
+      choice = digit_pick[digit];
+      multiple[digit] = ({PRODUCT_BITS{choice[0]}} & PRODUCT_BITS'(signed'(value))) |
+                        ({PRODUCT_BITS{choice[1]}} & (PRODUCT_BITS'(signed'(value)) << 1)) |
+                        ({PRODUCT_BITS{choice[2]}} & PRODUCT_BITS'(signed'(value_triple)));
     end
     multiple[1] = multiple[1] << 2;
     multiple[2] = multiple[2] << 4;
@@ -626,19 +626,19 @@ module dmap_ingest
 
   logic [1:0][1:0][34:0] parts;
 
-  always_comb begin
-    for (int copy = 0; copy < 2; copy++) begin
-      parts[copy][0] = square_parts(ds_i[copy]);
-      parts[copy][1] = square_parts(ds_q[copy]);
-    end
+  for (genvar copy = 0; copy < 2; copy++) begin : gen_parts
+    assign parts[copy][0] = square_parts(ds_i[copy]);
+    assign parts[copy][1] = square_parts(ds_q[copy]);
   end
 
   always_ff @(posedge term_clock) begin
     for (int copy = 0; copy < 2; copy++) begin
+      logic [1:0][34:0] copy_parts;
+      copy_parts = parts[copy];
       term_sum[copy] <= 14'(signed'(ds_i[copy])) + 14'(signed'(ds_q[copy]));
-      term_square[copy] <= 24'({parts[copy][0][34:24], parts[copy][0][11:0]}) +
-                           24'({parts[copy][1][34:24], parts[copy][1][11:0]});
-      term_cross[copy] <= 13'(signed'(parts[copy][0][23:12])) + 13'(signed'(parts[copy][1][23:12]));
+      term_square[copy] <= 24'({copy_parts[0][34:24], copy_parts[0][11:0]}) +
+                           24'({copy_parts[1][34:24], copy_parts[1][11:0]});
+      term_cross[copy] <= 13'(signed'(copy_parts[0][23:12])) + 13'(signed'(copy_parts[1][23:12]));
     end
     term_carrier <= ds_carrier;
     term_first <= ds_first;
@@ -668,9 +668,7 @@ module dmap_ingest
       sum_hit <= '0;
     end else begin
       for (int port = 0; port < 2; port++) begin
-        for (int carrier = 0; carrier < CARRIERS; carrier++) begin
-          sum_hit[port][carrier] <= port_valid[port] & (term_carrier[port] == 3'(carrier));
-        end
+        sum_hit[port] <= {CARRIERS{port_valid[port]}} & (CARRIERS'(1) << term_carrier[port]);
       end
     end
   end

@@ -289,7 +289,7 @@ module dmap_ingest_snr
 
   assign search_start = (|divider_done) & ~search_busy;
   assign probe = search_index | search_fill;
-  assign passed = {1'b0, SNR_THRESHOLD[probe]} < ceiling;
+  assign passed = {1'b0, SNR_THRESHOLD[20*probe +: 20]} < ceiling;
 
   always_comb begin
     if (lane_silent[search_lane]) begin

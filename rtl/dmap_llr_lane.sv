@@ -20,8 +20,8 @@ module dmap_llr_lane
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [INDEX_BITS-1:0] enter_index,
   input  logic enter_set,
-  input  config_t config_set [2],
-  input  points_t point_table [2],
+  input  config_t [1:0] config_set,
+  input  points_t [1:0] point_table,
   input  logic [2:0][9:0] ring_phase [2],
   output logic leave_valid,
   output logic [LLRS_PER_SYMBOL*LLR_BITS-1:0] leave_llr,
@@ -46,8 +46,9 @@ module dmap_llr_lane
   localparam int TOTAL = 20;
   localparam int FINISH = 21;
 
-  // width of Y after step i, from an exhaustive sweep of the estimate
-  localparam int Y_WIDTH [11] = '{14, 14, 13, 12, 12, 11, 10, 9, 8, 7, 6};
+  // width of Y after step i, last step first, from an exhaustive sweep of the
+  // estimate
+  localparam logic [43:0] Y_WIDTH = {4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd12, 4'd13, 4'd14, 4'd14};
 
   // candidate point, label left aligned (LLR b is label bit 4-b)
   typedef struct packed {
@@ -180,19 +181,22 @@ module dmap_llr_lane
   end
 
   // weight sum normalisation
+  logic [WEIGHT_SUM_BITS-1:0] weight_sum;
   logic [3:0] weight_top;
   logic [10:0] weight_normal;
+
+  assign weight_sum = enter_word.weight_sum;
 
   always_comb begin
     weight_top = '0;
     for (int b = 1; b < 11; b++) begin
-      if (enter_word.weight_sum[b]) begin
+      if (weight_sum[b]) begin
         weight_top = 4'(b);
       end
     end
   end
 
-  assign weight_normal = enter_word.weight_sum << (4'd10 - weight_top);
+  assign weight_normal = weight_sum << (4'd10 - weight_top);
 
   // reciprocal lookup
   logic signed [SUM_BITS-1:0] sum_i_lookup;
@@ -204,7 +208,7 @@ module dmap_llr_lane
     sum_i_lookup <= enter_word.sum_i;
     sum_q_lookup <= enter_word.sum_q;
     weight_top_lookup <= weight_top;
-    recip <= RECIPROCAL[7'(weight_normal >> 3)];
+    recip <= RECIPROCAL[10*7'(weight_normal >> 3) +: 10];
   end
 
   // sums times reciprocal, carry-save first
@@ -371,7 +375,7 @@ module dmap_llr_lane
   end
 
   for (genvar pair = 1; pair <= 5; pair++) begin : gen_step
-    localparam int WIDTH = Y_WIDTH[2*pair];
+    localparam int WIDTH = int'(Y_WIDTH[4*(2*pair) +: 4]);
     logic [14:0] x_reg;
     logic signed [WIDTH-1:0] y_reg;
     logic [11:0] turn_reg;
@@ -409,7 +413,7 @@ module dmap_llr_lane
     turn_sum = '0;
     for (int step = first; step <= last; step++) begin
       if (turns[step]) begin
-        turn_sum = turn_sum + 13'(CORDIC_ANGLE[step]);
+        turn_sum = turn_sum + 13'(CORDIC_ANGLE[11*step +: 11]);
       end
     end
   endfunction
@@ -486,48 +490,62 @@ module dmap_llr_lane
     body_outer <= point_modulation == MOD_32APSK && point_zone == 2'd2;
   end
 
-  // candidate points
-  localparam logic [4:0] LABEL_QPSK [4] = '{5'd0, 5'd16, 5'd24, 5'd8};
-  localparam logic [4:0] LABEL_8PSK [8] = '{5'd0, 5'd16, 5'd20, 5'd8, 5'd12, 5'd28, 5'd24, 5'd4};
-  localparam logic [4:0] LABEL_16APSK_INNER [4] = '{5'd24, 5'd28, 5'd30, 5'd26};
-  localparam logic [4:0] LABEL_16APSK_OUTER [12] = '{
-    5'd0, 5'd16, 5'd20, 5'd4, 5'd12, 5'd14, 5'd6, 5'd22, 5'd18, 5'd2, 5'd10, 5'd8
+  // candidate points, labels of each ring last point first
+  localparam logic [19:0] LABEL_QPSK = {5'd8, 5'd24, 5'd16, 5'd0};
+  localparam logic [39:0] LABEL_8PSK = {5'd4, 5'd24, 5'd28, 5'd12, 5'd8, 5'd20, 5'd16, 5'd0};
+  localparam logic [19:0] LABEL_16APSK_INNER = {5'd26, 5'd30, 5'd28, 5'd24};
+  localparam logic [59:0] LABEL_16APSK_OUTER = {
+    5'd8, 5'd10, 5'd2, 5'd18, 5'd22, 5'd6, 5'd14, 5'd12,
+    5'd4, 5'd20, 5'd16, 5'd0
   };
-  localparam logic [4:0] LABEL_32APSK_INNER [4] = '{5'd17, 5'd21, 5'd23, 5'd19};
-  localparam logic [4:0] LABEL_32APSK_MIDDLE [12] = '{
-    5'd0, 5'd1, 5'd5, 5'd4, 5'd20, 5'd22, 5'd6, 5'd7, 5'd3, 5'd2, 5'd18, 5'd16
+  localparam logic [19:0] LABEL_32APSK_INNER = {5'd19, 5'd23, 5'd21, 5'd17};
+  localparam logic [59:0] LABEL_32APSK_MIDDLE = {
+    5'd16, 5'd18, 5'd2, 5'd3, 5'd7, 5'd6, 5'd22, 5'd20,
+    5'd4, 5'd5, 5'd1, 5'd0
   };
-  localparam logic [4:0] LABEL_32APSK_OUTER [16] = '{
-    5'd8, 5'd25, 5'd9, 5'd13, 5'd29, 5'd12, 5'd28, 5'd30,
-    5'd14, 5'd31, 5'd15, 5'd11, 5'd27, 5'd10, 5'd26, 5'd24
+  localparam logic [79:0] LABEL_32APSK_OUTER = {
+    5'd24, 5'd26, 5'd10, 5'd27, 5'd11, 5'd15, 5'd31, 5'd14,
+    5'd30, 5'd28, 5'd12, 5'd29, 5'd13, 5'd9, 5'd25, 5'd8
   };
 
-  candidate_t ring_inner [8];
-  candidate_t ring_middle [12];
-  candidate_t ring_outer [16];
-  candidate_t candidate_next [8];
-  candidate_t candidate [8];
+  candidate_t [7:0] ring_inner;
+  candidate_t [11:0] ring_middle;
+  candidate_t [15:0] ring_outer;
+  candidate_t [7:0] candidate_next;
+  candidate_t [7:0] candidate;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      ring_inner[k].i = point_table[table_set].point_i[k];
-      ring_inner[k].q = point_table[table_set].point_q[k];
+  logic [35:0][11:0] point_i;
+  logic [35:0][11:0] point_q;
+
+  assign point_i = point_table[table_set].point_i;
+  assign point_q = point_table[table_set].point_q;
+
+  for (genvar k = 0; k < 8; k++) begin : gen_inner
+    always_comb begin
+      ring_inner[k].i = point_i[k];
+      ring_inner[k].q = point_q[k];
       case (pick_modulation)
-        MOD_QPSK: ring_inner[k].label = LABEL_QPSK[k % 4];
-        MOD_8PSK: ring_inner[k].label = LABEL_8PSK[k];
-        MOD_16APSK: ring_inner[k].label = LABEL_16APSK_INNER[k % 4];
-        default: ring_inner[k].label = LABEL_32APSK_INNER[k % 4];
+        MOD_QPSK: ring_inner[k].label = LABEL_QPSK[5*(k % 4) +: 5];
+        MOD_8PSK: ring_inner[k].label = LABEL_8PSK[5*k +: 5];
+        MOD_16APSK: ring_inner[k].label = LABEL_16APSK_INNER[5*(k % 4) +: 5];
+        default: ring_inner[k].label = LABEL_32APSK_INNER[5*(k % 4) +: 5];
       endcase
     end
-    for (int k = 0; k < 12; k++) begin
-      ring_middle[k].i = point_table[table_set].point_i[8+k];
-      ring_middle[k].q = point_table[table_set].point_q[8+k];
-      ring_middle[k].label = pick_modulation[0] ? LABEL_32APSK_MIDDLE[k] : LABEL_16APSK_OUTER[k];
+  end
+
+  for (genvar k = 0; k < 12; k++) begin : gen_middle
+    always_comb begin
+      ring_middle[k].i = point_i[8+k];
+      ring_middle[k].q = point_q[8+k];
+      ring_middle[k].label = pick_modulation[0] ? LABEL_32APSK_MIDDLE[5*k +: 5] : LABEL_16APSK_OUTER[5*k +: 5];
     end
-    for (int k = 0; k < 16; k++) begin
-      ring_outer[k].i = point_table[table_set].point_i[20+k];
-      ring_outer[k].q = point_table[table_set].point_q[20+k];
-      ring_outer[k].label = LABEL_32APSK_OUTER[k];
+  end
+
+  for (genvar k = 0; k < 16; k++) begin : gen_outer
+    always_comb begin
+      ring_outer[k].i = point_i[20+k];
+      ring_outer[k].q = point_q[20+k];
+      ring_outer[k].label = LABEL_32APSK_OUTER[5*k +: 5];
     end
   end
 
@@ -616,7 +634,7 @@ module dmap_llr_lane
   // distances of the candidates from the estimate
   logic [11:0] distance_i [8];
   logic [11:0] distance_q [8];
-  logic [4:0] label [SELECT-1:DIFFER-1][8];
+  logic [7:0][4:0] label [SELECT-1:DIFFER-1];
 
   always_ff @(posedge stage_clock[DIFFER]) begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -638,7 +656,7 @@ module dmap_llr_lane
   end
 
   for (genvar stage = DIFFER; stage < SELECT; stage++) begin : gen_label
-    logic [4:0] label_reg [8];
+    logic [7:0][4:0] label_reg;
 
     always_ff @(posedge stage_clock[stage]) begin
       label_reg <= label[stage-1];
@@ -649,7 +667,7 @@ module dmap_llr_lane
 
   // squared distances, carry-save first
   logic [1:0][24:0] distance_partial [8];
-  logic [24:0] distance [8];
+  logic [7:0][24:0] distance;
 
   always_ff @(posedge stage_clock[SQUARE]) begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -669,7 +687,7 @@ module dmap_llr_lane
   // pairwise order, ties go to the lower slot
   logic [7:0][7:0] order;
   logic [7:0][7:0] beats;
-  logic [24:0] ordered [8];
+  logic [7:0][24:0] ordered;
 
   always_ff @(posedge stage_clock[ORDER]) begin
     ordered <= distance;
@@ -687,12 +705,14 @@ module dmap_llr_lane
     end
   end
 
-  always_comb begin
-    beats = '0;
-    for (int slot = 0; slot < 8; slot++) begin
-      for (int other = slot + 1; other < 8; other++) begin
-        beats[slot][other] = order[slot][other];
-        beats[other][slot] = !order[slot][other];
+  for (genvar slot = 0; slot < 8; slot++) begin : gen_beats
+    for (genvar other = 0; other < 8; other++) begin : gen_other
+      if (other > slot) begin : gen_after
+        assign beats[slot][other] = order[slot][other];
+      end else if (other < slot) begin : gen_before
+        assign beats[slot][other] = !order[other][slot];
+      end else begin : gen_self
+        assign beats[slot][other] = 1'b0;
       end
     end
   end
@@ -707,9 +727,8 @@ module dmap_llr_lane
 
   assign usable = (config_set[stage_set[SELECT-1]].modulation == MOD_QPSK) ? 8'h0f : 8'hff;
 
-  always_comb begin
-    logic [4:0][7:0] other_side;
-    for (int slot = 0; slot < 8; slot++) begin
+  for (genvar slot = 0; slot < 8; slot++) begin : gen_winner_slot
+    always_comb begin
       winner_next[slot] = usable[slot];
       for (int other = 0; other < 8; other++) begin
         if (other != slot && usable[other] && !beats[slot][other]) begin
@@ -717,18 +736,25 @@ module dmap_llr_lane
         end
       end
     end
+  end
+
+  always_comb begin
     winner_label = '0;
     for (int slot = 0; slot < 8; slot++) begin
       if (winner_next[slot]) begin
         winner_label = winner_label | label[SELECT-1][slot];
       end
     end
-    for (int bit_number = 0; bit_number < 5; bit_number++) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        other_side[bit_number][slot] = usable[slot]
-                                     && (label[SELECT-1][slot][4-bit_number] != winner_label[4-bit_number]);
-      end
-      for (int slot = 0; slot < 8; slot++) begin
+  end
+
+  logic [4:0][7:0] other_side;
+
+  for (genvar bit_number = 0; bit_number < 5; bit_number++) begin : gen_bit
+    for (genvar slot = 0; slot < 8; slot++) begin : gen_rival_slot
+      assign other_side[bit_number][slot] = usable[slot]
+                                          && (label[SELECT-1][slot][4-bit_number] != winner_label[4-bit_number]);
+
+      always_comb begin
         rival_next[bit_number][slot] = other_side[bit_number][slot];
         for (int other = 0; other < 8; other++) begin
           if (other != slot && other_side[bit_number][other] && !beats[slot][other]) begin
@@ -737,9 +763,7 @@ module dmap_llr_lane
         end
       end
     end
-  end
 
-  for (genvar bit_number = 0; bit_number < 5; bit_number++) begin : gen_bit
     assign winner_bits[SELECT-1][bit_number] = winner_label[4-bit_number];
     assign lonely[SELECT-1][bit_number] = (rival_next[bit_number] == '0);
   end
@@ -770,9 +794,11 @@ module dmap_llr_lane
     nearest <= best;
     for (int bit_number = 0; bit_number < 5; bit_number++) begin
       logic [24:0] value;
+      logic [7:0] rival;
       value = '0;
+      rival = rival_next[bit_number];
       for (int slot = 0; slot < 8; slot++) begin
-        value = value | (ordered[slot] & {25{rival_next[bit_number][slot]}});
+        value = value | (ordered[slot] & {25{rival[slot]}});
       end
       runner[bit_number] <= value;
     end

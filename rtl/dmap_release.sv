@@ -14,7 +14,7 @@ module dmap_release
   input  logic test_enable,
 
   // configuration
-  input  config_t config_set [2],
+  input  config_t [1:0] config_set,
   input  logic current_set,
   input  logic commit_armed,
   input  logic [15:0] activation_index,
