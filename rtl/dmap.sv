@@ -42,12 +42,16 @@ module dmap
 
   // resets
   // The raw resets enter the first synchroniser stage without an inverter,
-  // since no logic may sit between a pin and its flop. test_mode holds both
-  // synchronised resets off, so scan can control every flop.
+  // since no logic may sit between a pin and its flop. test_mode holds the
+  // synchronised resets off, so scan can control every flop. The core also
+  // sees the register reset through its own synchroniser, to hold off commit
+  // and snapshot requests while the register side is in reset.
   logic core_rst_n_sync;
   logic apb_rst_n_sync;
+  logic apb_rst_n_core;
   logic core_reset;
   logic apb_reset;
+  logic apb_in_reset;
 
   dmap_sync u_core_reset_sync (
     .clock(core_clk),
@@ -63,8 +67,16 @@ module dmap
     .data_out(apb_rst_n_sync)
   );
 
+  dmap_sync u_apb_reset_core_sync (
+    .clock(core_clk),
+    .reset(1'b0),
+    .data_in(apb_rst_n),
+    .data_out(apb_rst_n_core)
+  );
+
   assign core_reset = ~core_rst_n_sync & ~test_mode;
   assign apb_reset = ~apb_rst_n_sync & ~test_mode;
+  assign apb_in_reset = ~apb_rst_n_core & ~test_mode;
 
   // The chains are stitched after placement.
   assign scan_out = '0;
@@ -120,6 +132,7 @@ module dmap
     .clock(core_clk),
     .reset(core_reset),
     .test_enable(scan_en),
+    .apb_in_reset(apb_in_reset),
     .shadow(shadow),
     .commit_request(commit_request),
     .commit_ack(commit_ack),

@@ -10,6 +10,7 @@ module dmap_config
   input  logic clock,
   input  logic reset,
   input  logic test_enable,
+  input  logic apb_in_reset,
 
   // register side
   input  shadow_t shadow,
@@ -64,13 +65,20 @@ module dmap_config
   // has just stopped being current stays untouched for 64 cycles while the
   // lanes may still read it. The shadow registers stay locked until the
   // acknowledge falls, so a held-back load still takes the committed values.
+  // A new request is taken only while the register side is out of reset.
+  // When both resets are applied together, the core leaves its reset long
+  // before the register side's reset acts, and until then the request may
+  // be a spurious commit of unreset shadow values. A request already seen
+  // keeps its handshake.
   logic commit_seen;
   logic commit_waiting;
   logic commit_load;
+  logic commit_taken;
   logic swap;
   logic [6:0] guard;
 
-  assign commit_load = (commit_request_sync & ~commit_seen | commit_waiting) & (guard == 7'd0) & ~commit_armed;
+  assign commit_taken = commit_request_sync & (~apb_in_reset | commit_seen);
+  assign commit_load = (commit_taken & ~commit_seen | commit_waiting) & (guard == 7'd0) & ~commit_armed;
   assign swap = activation_passed & commit_armed;
 
   always_ff @(posedge clock) begin
@@ -82,9 +90,9 @@ module dmap_config
       current_set <= 1'b0;
       guard <= '0;
     end else begin
-      commit_seen <= commit_request_sync;
-      commit_waiting <= (commit_request_sync & ~commit_seen | commit_waiting) & ~commit_load;
-      commit_ack <= commit_request_sync & (commit_ack | commit_load);
+      commit_seen <= commit_taken;
+      commit_waiting <= (commit_taken & ~commit_seen | commit_waiting) & ~commit_load;
+      commit_ack <= commit_taken & (commit_ack | commit_load);
       commit_armed <= (commit_armed & ~swap) | commit_load;
       current_set <= current_set ^ swap;
       if (swap) begin
@@ -334,16 +342,18 @@ module dmap_config
   );
 
   // snapshot handshake
+  logic snapshot_taken;
   logic snapshot_load;
   logic snapshot_clock;
 
-  assign snapshot_load = snapshot_request_sync & ~snapshot_ack;
+  assign snapshot_taken = snapshot_request_sync & (~apb_in_reset | snapshot_ack);
+  assign snapshot_load = snapshot_taken & ~snapshot_ack;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       snapshot_ack <= 1'b0;
     end else begin
-      snapshot_ack <= snapshot_request_sync;
+      snapshot_ack <= snapshot_taken;
     end
   end
 
