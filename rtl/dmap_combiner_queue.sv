@@ -55,15 +55,17 @@ module dmap_combiner_queue #(
   end
 
   // storage
+  // The entry under the write pointer loads the push data in every cycle,
+  // and only the pointer waits for the late push. That entry is never read
+  // before a push claims it, even when the queue is full, since the head of
+  // a full queue sits under both pointers and is read from its own register.
+  // So each entry's clock gate sees a decode of a register, not the push.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic entry_clock;
-    logic entry_write;
-
-    assign entry_write = push && (write_pointer == POINTER_BITS'(i));
 
     dmap_clock_gate u_gate (
       .clock(clock),
-      .enable(entry_write),
+      .enable(write_pointer == POINTER_BITS'(i)),
       .test_enable(test_enable),
       .gated_clock(entry_clock)
     );
