@@ -211,7 +211,12 @@ When requests meet
        synchroniser, so a response that was already under way may still
        raise ``apb_pready`` once in the first three cycles after
        ``apb_rst_n`` falls, and never later. A commit in flight completes with
-       the committed values
+       the committed values. If the core had not yet taken its request, it
+       takes it a few ``core_clk`` cycles after ``apb_rst_n`` rises
+   * - ``core_rst_n`` and ``apb_rst_n`` low together
+     - the core takes no commit or snapshot request until ``apb_rst_n`` has
+       risen, so whatever the register side holds before its own reset acts
+       is never committed. Each reset must be held for its minimum length
    * - ``apb_rst_n`` alone in mid-traffic
      - the symbol stream goes on undisturbed
    * - the first cycle after a reset ends

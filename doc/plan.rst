@@ -640,12 +640,24 @@ synchronised resets inactive.
      - 4 ``apb_clk`` cycles
      - Resets the bus interface, the status bits and the shadow registers.
        A commit in flight finishes with the values that were committed, and
-       the shadow registers are reset after it.
+       the shadow registers are reset after it. The core takes no new commit
+       or snapshot request while ``apb_rst_n`` is low.
 
 Four cycles cover the two synchroniser stages and leave two cycles in which
 every flop sees its reset. The core's clearing and its flag to the APB side
 last at least 256 cycles, 25 ``apb_clk`` cycles, so the APB side can't miss a
 core reset.
+
+When both resets are applied together, as at power-up, the core leaves its
+reset first. At the minimum lengths the core runs from about 6 ns after the
+resets fall, while the APB side's flops, its commit request among them, stay
+unknown until its own reset acts at about 28 ns. A request sampled in that
+gap could load random shadow values into the core. The core therefore sees
+``apb_rst_n`` through a synchroniser of its own and takes a new request only
+while that pin is high. Because ``apb_rst_n`` stays low for at least four
+``apb_clk`` cycles, the APB side's reset has acted before the core takes a
+request. A request that the core has already taken keeps its handshake
+through an APB reset.
 
 Crossings
 ~~~~~~~~~
@@ -675,11 +687,15 @@ Crossings
      - ``dmap_sync``, levels
    * - raw resets
      - ``dmap_sync`` in each domain
+   * - ``apb_rst_n`` into the core
+     - ``dmap_sync`` in ``core_clk``, a level that holds off new commit and
+       snapshot requests
 
 After a core reset the request synchroniser starts at 0, so a request that
-is already high is taken as new, and the core copies the shadow registers,
-which are still held. Every crossing path has a ``set_max_delay`` of 1.0 ns
-with ``-ignore_clock_latency`` and a ``set_false_path -hold``.
+is already high is taken as new, a few cycles after the reset ends, and the
+core copies the shadow registers, which are still held. Every crossing path
+has a ``set_max_delay`` of 1.0 ns with ``-ignore_clock_latency`` and a
+``set_false_path -hold``.
 
 Test
 ----
