@@ -632,8 +632,8 @@ module dmap_llr_lane
   end
 
   // distances of the candidates from the estimate
-  logic [11:0] distance_i [8];
-  logic [11:0] distance_q [8];
+  logic [7:0][11:0] distance_i;
+  logic [7:0][11:0] distance_q;
   logic [7:0][4:0] label [SELECT-1:DIFFER-1];
 
   always_ff @(posedge stage_clock[DIFFER]) begin
@@ -666,7 +666,7 @@ module dmap_llr_lane
   end
 
   // squared distances, carry-save first
-  logic [1:0][24:0] distance_partial [8];
+  logic [7:0][1:0][24:0] distance_partial;
   logic [7:0][24:0] distance;
 
   always_ff @(posedge stage_clock[SQUARE]) begin
@@ -783,7 +783,7 @@ module dmap_llr_lane
 
   // distances of the winner and the rivals
   logic [24:0] nearest;
-  logic [24:0] runner [5];
+  logic [4:0][24:0] runner;
 
   always_ff @(posedge stage_clock[SELECT]) begin
     logic [24:0] best;
@@ -815,7 +815,7 @@ module dmap_llr_lane
   end
 
   // distance margins, never negative because the winner is the nearest candidate
-  logic [24:0] margin [5];
+  logic [4:0][24:0] margin;
 
   always_ff @(posedge stage_clock[SUBTRACT]) begin
     for (int bit_number = 0; bit_number < 5; bit_number++) begin
@@ -827,9 +827,9 @@ module dmap_llr_lane
   // Margin times gain, modulo 2^34. When the leading ones of margin and gain
   // are 33 or more places apart in sum, the product is at least 2^33 and
   // saturates. Otherwise it is below 2^34, so the modulo result is exact.
-  logic [1:0][33:0] weighed_partial [5];
+  logic [4:0][1:0][33:0] weighed_partial;
   logic [4:0] over_early;
-  logic [5:0] weighed_top [5];
+  logic [4:0][5:0] weighed_top;
   logic [4:0] weighed_rest;
   logic [4:0] weighed_over;
 
