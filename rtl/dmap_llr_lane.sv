@@ -673,14 +673,15 @@ module dmap_llr_lane
     for (int slot = 0; slot < 8; slot++) begin
       logic [1:0][33:0] tree;
       tree = compress(square_rows(distance_i[slot], distance_q[slot]));
-      distance_partial[slot][0] <= tree[0][24:0];
-      distance_partial[slot][1] <= tree[1][24:0];
+      distance_partial[slot] <= {tree[1][24:0], tree[0][24:0]};
     end
   end
 
   always_ff @(posedge stage_clock[DISTANCE]) begin
     for (int slot = 0; slot < 8; slot++) begin
-      distance[slot] <= 25'(add(34'(distance_partial[slot][0]), 34'(distance_partial[slot][1]), 1'b0));
+      logic [1:0][24:0] pair;
+      pair = distance_partial[slot];
+      distance[slot] <= 25'(add(34'(pair[0]), 34'(pair[1]), 1'b0));
     end
   end
 
@@ -848,7 +849,9 @@ module dmap_llr_lane
   always_ff @(posedge stage_clock[TOTAL]) begin
     for (int bit_number = 0; bit_number < 5; bit_number++) begin
       logic [33:0] total;
-      total = add(weighed_partial[bit_number][0], weighed_partial[bit_number][1], 1'b0);
+      logic [1:0][33:0] parts;
+      parts = weighed_partial[bit_number];
+      total = add(parts[0], parts[1], 1'b0);
       weighed_top[bit_number] <= total[33:28];
       weighed_rest[bit_number] <= total[27:0] != '0;
     end
