@@ -8,6 +8,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # estimated it
 set_routing_layers -clock M4-M5
 
+# The tree's root nets carry a double-spacing rule. Where the 72 slot clocks
+# of the configuration tables meet on M4, global routing lifted that rule one
+# net at a time and routed everything again after each round (run r08), so
+# the rule is lifted from every clock net here.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "dmap: double-spacing rule lifted from $ndr_nets nets"
+
 # A hundred gcells, at the configuration tables' slot clocks, stayed one track
 # over after 30 rounds (run r08), and the rounds no longer reduced them. Global
 # routing now stops after ten and leaves that overflow to detailed routing.

@@ -44,8 +44,8 @@ reason = "the raw core reset enters a two-flop synchroniser, and only its output
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_apb_reset_sync.meta"]
-reason = "the raw register-bus reset enters a two-flop synchroniser, and only its output resets the slave"
+to = ["u_apb_reset_sync.meta", "u_apb_reset_core_sync.meta"]
+reason = "the raw register-bus reset enters a two-flop synchroniser in each domain: the slave's output resets the slave, and the core's holds off new commit and snapshot requests"
 
 [[crossing]]
 scheme = "synchroniser"
