@@ -91,10 +91,12 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.key $(STAMP_DIR)/grt.done
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# Final database, reports and GDS
+# Final database, reports and GDS. The flow's own drop analysis is left out,
+# since the platform gives M8 and M9 no resistance there (PSM-0021) and
+# sign-off's ir check judges the drop.
 final: $(STAMP_DIR)/final.done
 $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.key $(STAMP_DIR)/route.done
-	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_LATE) do-gds
 	cp $< $@
 
