@@ -82,3 +82,21 @@ with the clock tree propagated. Runs use 8 threads.
      - not run
      - not run
      - 4,452 hold buffers, L 51.9%
+   * - r08
+     - da8d760
+     - routing
+     - R08WNS
+     - R08TNS
+     - R08HOLD
+     - 0 after global routing
+     - R08DRC
+     - R08AREA
+   * - r09
+     - head (merge of the RTL fixes)
+     - placement with setup repair
+     - +0.81 (flow)
+     - 0
+     - not read
+     - not run
+     - not run
+     - 106,586 synthesised, L 49.4%

@@ -71,6 +71,7 @@ clock-gate enables of the combiner's issue queues lose about 80 ps because
 the gate's clock pin sits a gated subtree's depth ahead of its flops, and the
 enable (``push``) arrives late from the issue decision. Seven of the 16 SRAM
 buffers hang on one level-3 net (``clknet_3_5__leaf_core_clk_regs``), which
-may also have made that branch late. We did not explore the tree builder's
-settings further in this session beyond one trial of ``-balance_levels``
-(see the runs table).
+may also have made that branch late. One trial of the tree builder with
+``-balance_levels`` added (same database, 4 threads) gave exactly the same
+tree: 457.7 ps and 140.5 ps at SS, 331.4 ps and 125.4 ps at FF. The tree
+builder's other settings were not explored.

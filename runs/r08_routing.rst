@@ -1,0 +1,41 @@
+r08: global and detailed routing
+================================
+
+Routing of the r07 clock-tree database (RTL of da8d760) on 8 threads.
+
+Global routing
+--------------
+
+The first two attempts did not finish. With the clock on M4 and M5 and the
+tree's root nets at double spacing, about a hundred gcells stayed one track
+over after 30 rounds, all of them horizontal and within 15 um of
+(137, 118) um, where the 72 slot-clock roots of the configuration tables
+cross the lane's candidate nets::
+
+   violation type: Horizontal congestion
+     srcs: ... net:clknet_0_u_config.gen_table\[1\].gen_slot\[21\].slot_clock ...
+     comment: capacity:24 usage:31 overflow:7
+
+The router then lifted the double-spacing rule from one clock net at a time
+and routed everything again after each round (GRT-0273), a round every 7 to
+10 minutes, 12 nets after three rounds. Stopping after ten rounds with the
+overflow allowed did not help, since the rule lifting comes first. The
+third attempt lifts the rule from all 620 clock nets before routing
+(``flow/route_pre.tcl``) and routed without overflow after two extra rounds::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1079019        417587           38.70%             0 /  0 /  0
+   M3             1471220        623462           42.38%             0 /  0 /  0
+   M4             1131481        220988           19.53%             0 /  0 /  0
+   M5             1197402        190565           15.91%             0 /  0 /  0
+   M6              869882         91463           10.51%             0 /  0 /  0
+   M7              930947         13090            1.41%             0 /  0 /  0
+   Total          6679951       1557155           23.31%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1110894 um
+
+GRTREPAIR
+
+Detailed routing
+----------------
+
+DRTRESULT
