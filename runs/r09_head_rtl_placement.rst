@@ -4,7 +4,9 @@ r09: head RTL through placement
 The RTL changes merged after run r08's database was built were taken
 through synthesis, floorplan, placement with setup repair, the floorplan
 check and the early sign-off run, on 4 threads (about 30 minutes), and
-through the bench, coverage, mutants and the reset check. The changes:
+through the bench, coverage, mutants and the reset check. Sign-off's logic
+checks ran with the placed database standing in for the final one. The
+changes:
 
 * constant tables and lane arrays in forms that Icarus reads (the four-state
   reset check stopped at the parse before);
@@ -50,6 +52,15 @@ through the bench, coverage, mutants and the reset check. The changes:
      - pass
    * - sign-off size, structure and crossings on the placed netlist
      - pass (structure after the unread write-data bits were listed)
+     - pass
+   * - sign-off gatesim, synthesised and placed netlists
+     - 22 of 24 (run ``apb`` fails from random starts, clock-tree netlist)
+     - 24 of 24
+   * - sign-off rtl (final netlist against the RTL)
+     - 381 of 16,195 registers differ (clock-tree netlist)
+     - pass, 9 of 49,399 points on 20,000 random cycles
+   * - sign-off equiv
+     - pass
      - pass
 
 Not run on the head RTL: the clock tree, routing and the timing checks, so
