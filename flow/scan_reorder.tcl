@@ -89,23 +89,23 @@ foreach clock $chain_clocks {
     incr chain
 }
 
-# Buffers that drove only scan inputs of the old order now drive nothing
+# Buffers that drove only scan inputs of the old order now drive nothing.
+# They go through the resizer, which keeps the timer's netlist in step;
+# destroying them in the database made repair_design crash on one netlist.
 set removed 0
-set again 1
-while {$again} {
-    set again 0
+set previous_dead {}
+for {set round 0} {$round < 8} {incr round} {
+    set dead {}
     foreach inst [$block getInsts] {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         if {[[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} continue
-        set output [$inst findITerm Y]
-        set net [$output getNet]
+        set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-        incr removed
-        set again 1
+        lappend dead [$inst getName]
     }
+    if {![llength $dead] || $dead eq $previous_dead} break
+    remove_buffers {*}$dead
+    incr removed [llength $dead]
+    set previous_dead $dead
 }
 puts "dmap: $removed buffers left without loads by the new order were removed"

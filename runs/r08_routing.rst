@@ -33,7 +33,20 @@ third attempt lifts the rule from all 620 clock nets before routing
    Total          6679951       1557155           23.31%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 1110894 um
 
-GRTREPAIR
+Repair on the global-routing parasitics then took setup from -62.8 ps (122
+endpoints) to -19.7 ps, all eight left on the issue queues' clock-gate
+enables, and met hold at FF with 533 more buffers. The stage took 35
+minutes::
+
+   final | ... |  -19.711 | ... |      8 | u_combiner.gen_queue\[1\].u_queue.gen_entry\[2\].u_ga...
+   [INFO RSZ-0032] Inserted 533 hold buffers.
+
+Sign-off's layout checks on this database (placed database as the final one,
+no GDS) found the grid's two faults named in the README: 104 supply pins of
+the bottom row and of the row along the notch's south-facing edge cut off,
+whose rails lie on the die's edge, and 12,276 late cells not yet tied to the
+supply (the final stage ties them). The macros, placement, size and structure
+checks passed there.
 
 Detailed routing
 ----------------

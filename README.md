@@ -15,48 +15,67 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the whole RTL at
-full size with its specification, models and testbench, taken through
-detailed placement and setup repair. Clock tree, routing, GDS and a whole `signoff` run have
-not been done. The RTL has not changed since commit da8d760, from which the
-placement figures come (runs r04 and r05). The bench and mutant figures are from this
-commit's bench on that RTL. Each figure names the run that made it
-(`runs/`).
+The design is **not signed off**, and the RTL is not frozen. The clock-tree
+and routing figures below come from RTL da8d760 with the flow of commit
+b84d826 and its global-routing fix in 237ac98 (runs r06 to r08). The head
+commit's RTL adds four fixes (run r09): constant tables and lane arrays that
+Icarus and sign-off's rtl check read alike, no commit taken while
+`apb_rst_n` is low (a false commit at power-up), and issue-queue clock gates
+enabled from the write pointer. The head RTL has been through the bench,
+coverage, mutants, the reset check, placement, the floorplan check, the
+early run and sign-off's gatesim, rtl, equiv, size, structure and crossings
+checks on its placed netlist, but not yet through the clock tree and
+routing. Each figure names the run that made it (`runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | WNS -2.0 ps, TNS -3.9 ps after placement and setup repair, ideal clocks | r05 |
-| placed setup slack at SS | at least -50 ps | -2.0 ps (before repair -87 ps, r04) | r05 |
+| clock, `core_clk` | 1.0 GHz | WNS -26.4 ps after the clock tree (SS), 8 clock-gate enables | r07 |
+| hold | 0 | +10.1 ps at FF after the clock tree | r07 |
 | throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | bench `workload` |
 | throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | bench `sf5` |
 | accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | bench `forward` |
-| utilization of the L | 52% | 49.5% | r05 |
-| cells | about 50,000 (limit 100,000) | 106,830 synthesised, 103,855 placed | r05 |
-| SLVT share | at most 35% of cells | 5.3% | r05 |
+| utilization of the L | 52% | 51.9% after the clock tree | r07 |
+| cells | about 50,000 (limit 100,000) | 106,830 synthesised, 112,511 after the clock tree | r07 |
+| SLVT share | at most 35% of cells | 7.6% | r07 |
+| hold buffers | under 10% of cell area | 2.1% (4,452 buffers) | r07 |
+| clock insertion, port registers and SRAMs | 350 ps | 457.7 ps at SS, 331.4 ps at FF (SRAM pins estimated) | r07 |
+| clock skew, same set | 80 ps | 140.7 ps at SS, 125.5 ps at FF | r07 |
 | testbench | 12 runs pass | 12 of 12 pass on the RTL | `make test` |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | `make mutants` |
-| skew, insertion delay | 80 ps, 350 ps | not run (no clock tree yet) | |
-| hold buffers | under 10% of cell area | not run | |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `make coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make mutants` |
+| routing | no overflow, no DRC | ROUTESTATUS | r08 |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 Closed: the specification and interface, the review table, the Murphi models
 of the combine buffer (`make model`), the reference model and the bench,
-`LLR_LANES` (1, from the first synthesis, run r01), the constraints for
-`func` and `shift`, the flow through detailed placement with scan chains, and
-CI. `signoff run signoff/dmap.toml --only lock,design,bench` passes, and so
-does the early run on a placed database.
+coverage and the mutant bars, `LLR_LANES` (1, from the first synthesis, run
+r01), the constraints for `func` and `shift`, the crossings (sign-off's
+crossings check passes on the clock-tree netlist and on the head RTL's
+placed netlist), the four-state reset check and sign-off's gatesim, rtl and
+equiv checks on the head RTL (run r09), the flow through global routing,
+and CI. `signoff run signoff/dmap.toml --only
+lock,design,bench,coverage` passes, and so does the early run on a placed
+database.
 
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
+* The clock tree misses the insertion and skew targets. Its sinks spread over
+  155 ps at SS, and the latest are 458 ps from the port (run r07).
+* Eight issue-queue clock-gate enables miss setup by up to 26 ps after the
+  tree. The head commit's RTL enables those gates from the write pointer
+  alone, which has not been through the tree yet.
 * The block has about twice the planned 50,000 cells. Every unit's
   arithmetic came out above its budget in the architecture plan (run r01),
   the LLR lane most of all.
-* The bench catches 25 of 30 mutants of the all draw, one short of the bar.
-  Two survivors sit in the lane's carry logic, where no case reaches a ring
-  boundary or a small gain yet, and the rest are out of reach of the ports.
-* Clock tree, routing, GDS, hand-off views and the whole sign-off run.
+* Sign-off's grid check on the globally routed database found the supply
+  rails of the bottom row and of the row along the notch's south-facing edge
+  cut off from the grid (104 pins), since those rails lie on the die's edge
+  and got no vias. It also found 12,276 late cells not yet tied to the
+  supply, which the final stage's global_connect ties.
+* Detailed routing, GDS, hand-off views and the whole sign-off run
+  (SIGNOFFSTATUS).
 
 ## Use
 
@@ -67,11 +86,17 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI: everything below but `model` |
+| `bash .ci/run` | the CI: `test`, `coverage`, `mutants`, `place`, `check`, `early` |
 | `make test` | the SRAM model's bench, then sign-off's lock, design and bench checks on the RTL |
 | `make mutants` | sign-off's mutant check of the bench |
 | `make place` | synthesis, floorplan, global placement with scan stitching, detailed placement |
 | `make check` | floorplan and scan targets on the placed database |
+| `make coverage` | sign-off's line and branch coverage of the RTL by the bench |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing, final database and GDS |
+| `make signoff` | everything to GDS, the whole `signoff` run, then the project's own checks |
+| `make check-reset` | four-state reset check of the RTL with Icarus (`checks/`) |
+| `make check-scan` | scan shift through every chain of a netlist (`NETLIST=`, default the routed one) |
+| `make check-targets` | clock insertion and skew, hold buffers, SLVT share and utilization of a database (`DB=`) at SS and FF |
 | `make early` | sign-off's early run (constraints and taps) on the placed database |
 | `make picture` | the layout picture |
 | `make global-place` | synthesis, floorplan and global placement alone |
