@@ -672,6 +672,11 @@ the nearest flop, so an SRAM is clocked one leaf level down, like the flops
 around it. An SRAM clock pin (25 fF) on a shared leaf net slowed that leaf by
 about 50 ps in run r06.
 
+The tree builder gives its root nets a double-spacing rule. With the clock
+held to M4 and M5, the 72 slot-clock roots of the configuration tables
+crowded M4 where they cross the lane's candidate nets, so global routing
+lifts the rule from every clock net before it starts (run r08).
+
 The targets are at most 350 ps of insertion delay and 80 ps of skew across
 the ``core_clk`` port registers and SRAM clock pins, at SS and FF, with the
 5% late derate. ``make check-targets`` measures them. The SRAM figures rest on
