@@ -92,6 +92,7 @@ foreach clock $chain_clocks {
 # Buffers that drove only scan inputs of the old order now drive nothing.
 # They go through the resizer, which keeps the timer's netlist in step;
 # destroying them in the database made repair_design crash on one netlist.
+estimate_parasitics -placement
 set removed 0
 set previous_dead {}
 for {set round 0} {$round < 8} {incr round} {
