@@ -85,12 +85,12 @@ with the clock tree propagated. Runs use 8 threads.
    * - r08
      - da8d760
      - routing
-     - R08WNS
-     - R08TNS
-     - R08HOLD
+     - -19.7 (global routing)
+     - -0.11
+     - met at FF (flow)
      - 0 after global routing
-     - R08DRC
-     - R08AREA
+     - 7,344 after round 1, not finished
+     - 4,985 hold buffers in all
    * - r09
      - head (merge of the RTL fixes)
      - placement with setup repair
@@ -100,3 +100,12 @@ with the clock tree propagated. Runs use 8 threads.
      - not run
      - not run
      - 106,586 synthesised, L 49.4%
+   * - r10
+     - head
+     - clock tree
+     - +0.05 (flow)
+     - 0
+     - met at FF (flow)
+     - not run
+     - not run
+     - 3,695 hold buffers, L 51.9%

@@ -41,14 +41,21 @@ minutes::
    final | ... |  -19.711 | ... |      8 | u_combiner.gen_queue\[1\].u_queue.gen_entry\[2\].u_ga...
    [INFO RSZ-0032] Inserted 533 hold buffers.
 
-Sign-off's layout checks on this database (placed database as the final one,
+Sign-off's layout checks on this database (standing in for the final one,
 no GDS) found the grid's two faults named in the README: 104 supply pins of
 the bottom row and of the row along the notch's south-facing edge cut off,
 whose rails lie on the die's edge, and 12,276 late cells not yet tied to the
-supply (the final stage ties them). The macros, placement, size and structure
+supply (the final stage's global_connect is meant to tie them). The macros, placement, size and structure
 checks passed there.
 
 Detailed routing
 ----------------
 
-DRTRESULT
+Detailed routing started from this database on 8 threads at a peak of
+about 38 GB. The first pass (40 minutes) left 22,765 violations and the
+first optimization round (22 minutes) 7,344. The second round was under way
+(6,791 at 40%) when the session had to end, about 105 minutes after the
+start, so detailed routing did not finish. There is no routed database, GDS
+or extracted timing from this run, and the whole sign-off run of the routed
+design did not take place. The next pass routes the head RTL's clock-tree
+database (run r10) instead.

@@ -24,12 +24,12 @@ Icarus and sign-off's rtl check read alike, no commit taken while
 enabled from the write pointer. The head RTL has been through the bench,
 coverage, mutants, the reset check, placement, the floorplan check, the
 early run and sign-off's gatesim, rtl, equiv, size, structure and crossings
-checks on its placed netlist, but not yet through the clock tree and
-routing. Each figure names the run that made it (`runs/`).
+checks on its placed netlist, and through the clock tree (run r10), but not
+yet through routing. Each figure names the run that made it (`runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | WNS -26.4 ps after the clock tree (SS), 8 clock-gate enables | r07 |
+| clock, `core_clk` | 1.0 GHz | WNS -19.7 ps after global routing and repair (SS), 8 clock-gate enables, RTL da8d760; +0.05 ps after the clock tree on the head RTL (flow's reading) | r08, r10 |
 | hold | 0 | +10.1 ps at FF after the clock tree | r07 |
 | throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | bench `workload` |
 | throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | bench `sf5` |
@@ -43,7 +43,7 @@ routing. Each figure names the run that made it (`runs/`).
 | testbench | 12 runs pass | 12 of 12 pass on the RTL | `make test` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `make coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make mutants` |
-| routing | no overflow, no DRC | ROUTESTATUS | r08 |
+| routing | no overflow, no DRC | no overflow after global routing; detailed routing not finished (7,344 violations after its first round) | r08 |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -63,9 +63,10 @@ script judges it:
 
 * The clock tree misses the insertion and skew targets. Its sinks spread over
   155 ps at SS, and the latest are 458 ps from the port (run r07).
-* Eight issue-queue clock-gate enables miss setup by up to 26 ps after the
-  tree. The head commit's RTL enables those gates from the write pointer
-  alone, which has not been through the tree yet.
+* Eight issue-queue clock-gate enables miss setup by up to 19.7 ps after
+  global routing and repair (run r08). The head commit's RTL enables those
+  gates from the write pointer alone, and after its own clock tree the
+  flow's repair met setup with no gate among the misses (run r10).
 * The block has about twice the planned 50,000 cells. Every unit's
   arithmetic came out above its budget in the architecture plan (run r01),
   the LLR lane most of all.
@@ -73,9 +74,10 @@ script judges it:
   rails of the bottom row and of the row along the notch's south-facing edge
   cut off from the grid (104 pins), since those rails lie on the die's edge
   and got no vias. It also found 12,276 late cells not yet tied to the
-  supply, which the final stage's global_connect ties.
+  supply, which the final stage's global_connect is meant to tie (not yet
+  seen, since no final database was built).
 * Detailed routing, GDS, hand-off views and the whole sign-off run
-  (SIGNOFFSTATUS).
+  (detailed routing ran out of session time, so no whole run took place, run r08).
 
 ## Use
 
