@@ -20,8 +20,3 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "dmap: double-spacing rule lifted from $ndr_nets nets"
-
-# A hundred gcells, at the configuration tables' slot clocks, stayed one track
-# over after 30 rounds (run r08), and the rounds no longer reduced them. Global
-# routing now stops after ten and leaves that overflow to detailed routing.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose"

@@ -19,7 +19,9 @@ cross the lane's candidate nets::
 The router then lifted the double-spacing rule from one clock net at a time
 and routed everything again after each round (GRT-0273), a round every 7 to
 10 minutes, 12 nets after three rounds. Stopping after ten rounds with the
-overflow allowed did not help, since the rule lifting comes first. The
+overflow allowed did not help, since the rule lifting comes first. That
+setting was dropped again afterwards, so that an overflow stops the flow
+before detailed routing. The
 third attempt lifts the rule from all 620 clock nets before routing
 (``flow/route_pre.tcl``) and routed without overflow after two extra rounds::
 
