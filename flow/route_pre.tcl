@@ -1,8 +1,15 @@
 # Before global routing: layers and their adjustment
 source $::env(DMAP_FLOW_DIR)/setup.tcl
 
-# Signals on M2 to M7; M8 and M9 carry only the supply
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# Signals on M2 to M7; M8 and M9 carry only the supply. With 0.25 on every
+# layer, global routing used M2 and M3 to 39 and 42% and M6 and M7 to 11
+# and 1%, and detailed routing left 38,860 violations after its first pass,
+# 60% of them on M2 (run r08). Less room on M2 and M3 lifts wires to the
+# upper layers.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The clock tree on M4 (horizontal) and M5 (vertical), as clock_pre.tcl
 # estimated it
