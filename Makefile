@@ -35,7 +35,7 @@ place_inputs = $(STAMP_DIR)/floorplan.key flow/place.tcl flow/scan_stitch.tcl
 cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.tcl
 grt_inputs = $(STAMP_DIR)/cts.key flow/route_pre.tcl
 route_inputs = $(STAMP_DIR)/grt.key
-final_inputs = $(STAMP_DIR)/route.key
+final_inputs = $(STAMP_DIR)/route.key flow/final_pre.tcl
 
 $(STAMP_DIR)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -93,10 +93,12 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.key $(STAMP_DIR)/grt.done
 
 # Final database, reports and GDS. The flow's own drop analysis is left out,
 # since the platform gives M8 and M9 no resistance there (PSM-0021) and
-# sign-off's ir check judges the drop.
+# sign-off's ir check judges the drop. The hook is given here rather than in
+# late.mk, so that it reruns only this stage.
 final: $(STAMP_DIR)/final.done
 $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.key $(STAMP_DIR)/route.done
-	$(ORFS_LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_LATE) do-gds
 	cp $< $@
 
@@ -135,10 +137,11 @@ early: $(STAMP_DIR)/place.done
 		--out $(BUILD_DIR)/signoff/dmap.early
 
 # Whole sign-off of the routed design in both modes, then the project's own
-# checks. Every check runs even after one has failed.
+# checks. Every check runs even after one has failed. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
 signoff: $(STAMP_DIR)/final.done
 	status=0; \
-	signoff run signoff/dmap.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/dmap || status=1; \
+	signoff run signoff/dmap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/dmap || status=1; \
 	for check in check-reset check-scan check-targets; do \
 		$(MAKE) $$check || { echo "=== $$check failed"; status=1; }; \
 	done; \
@@ -185,6 +188,18 @@ check-targets:
 			openroad -no_init -no_splash -exit scripts/check_targets.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Hand-off views of the routed block: Liberty at SS, TT and FF, one corner a
+# session, and the LEF abstract. Each corner reads the parasitics that
+# sign-off extracted for it, so a whole sign-off run comes first.
+.PHONY: views
+VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/dmap/timing/func
+views: $(STAMP_DIR)/final.done
+	for corner in slow typical fast; do \
+		VIEW_DB=$(RESULTS_DIR)/6_final.odb VIEW_CORNER=$$corner \
+			VIEW_SPEF=$(VIEW_PARASITICS)/$$corner.spef VIEW_DIR=$(BUILD_DIR)/views \
+			openroad -no_init -no_splash -exit flow/views.tcl || exit 1; \
+	done
 
 # Own checks
 # Four-state reset check on the RTL with Icarus (RESET_ARGS=--elaborated runs

@@ -54,8 +54,8 @@ Detailed routing
 ----------------
 
 Detailed routing started from this database on 8 threads at a peak of
-about 38 GB. The first pass (40 minutes) left 22,765 violations and the
-first optimization round (22 minutes) 7,344. The second round was under way
+about 38 GB. The first pass (42 minutes) left 38,860 violations (DRT-0199) and the
+first optimization round (42 minutes) 7,344. The second round was under way
 (6,791 at 40%) when the session had to end, about 105 minutes after the
 start, so detailed routing did not finish. There is no routed database, GDS
 or extracted timing from this run, and the whole sign-off run of the routed
