@@ -193,11 +193,11 @@ check-targets:
 # session, and the LEF abstract. Each corner reads the parasitics that
 # sign-off extracted for it, so a whole sign-off run comes first.
 .PHONY: views
-VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/dmap/timing/func
+VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/dmap/parasitics
 views: $(STAMP_DIR)/final.done
 	for corner in slow typical fast; do \
 		VIEW_DB=$(RESULTS_DIR)/6_final.odb VIEW_CORNER=$$corner \
-			VIEW_SPEF=$(VIEW_PARASITICS)/$$corner.spef VIEW_DIR=$(BUILD_DIR)/views \
+			VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(BUILD_DIR)/views \
 			openroad -no_init -no_splash -exit flow/views.tcl || exit 1; \
 	done
 
