@@ -138,11 +138,25 @@ def trace_chains(instances, aliases):
     if outside:
         problems.append(f"{len(outside)} scan flops in no chain, first {outside[0]}")
 
-    # Scan flops and clock gates must see scan_en on SE
-    enable = canonical("scan_en")
+    # Scan flops and clock gates must see scan_en on SE, straight from the
+    # port or through its buffer tree (an even number of inverters)
+    enable_nets = set()
+    visited = set()
+    pending = [(canonical("scan_en"), 0)]
+    while pending:
+        net, inversions = pending.pop()
+        if (net, inversions % 2) in visited:
+            continue
+        visited.add((net, inversions % 2))
+        if inversions % 2 == 0:
+            enable_nets.add(net)
+        for name, pin_name in sinks.get(net, []):
+            cell, pins = instances[name]
+            if pin_name == "A" and "Y" in pins:
+                pending.append((canonical(pins["Y"]), inversions + bool(INVERTER.match(cell))))
     astray = [name for name, (cell, pins) in instances.items()
               if (SCAN_FLOP.match(cell) or cell.startswith("ICG"))
-              and canonical(pins.get("SE", "")) != enable]
+              and canonical(pins.get("SE", "")) not in enable_nets]
     if astray:
         problems.append(f"{len(astray)} scan flops or clock gates without scan_en on SE, "
                         f"first {astray[0]}")
