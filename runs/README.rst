@@ -109,3 +109,21 @@ with the clock tree propagated. Runs use 8 threads.
      - not run
      - not run
      - 3,695 hold buffers, L 51.9%
+   * - r11
+     - 3272251 (frozen)
+     - routed, final, GDS, whole sign-off in both modes (62 minutes)
+     - -0.13 (sign-off, one endpoint)
+     - -0.0001
+     - +0.14 at FF (sign-off)
+     - 0 after global routing
+     - 8 router violations (M4, SRAM pins); sign-off DRC clean on its sample
+     - 113,842 cells, L 52.1%
+   * - r12
+     - 3272251, core inset, new clock stage
+     - clock tree (three variants) and global routing
+     - +0.08 (flow, tree); -3.8 (flow, global routing)
+     - not read
+     - met at FF (flow)
+     - 0 after global routing
+     - not run
+     - L 51.8% after the tree

@@ -1,0 +1,19 @@
+name,figure,value
+dmap,bench_cycles,16464
+dmap,bench_sf1_peak_symbols_per_cycle,1
+dmap,bench_sf1_symbols_per_cycle,1
+dmap,bench_sf5_copies_per_cycle,2
+dmap,cell_area_um2,16578.9
+dmap,core_area_um2,71738.3
+dmap,die_area_um2,71738.3
+dmap,excepted_endpoints,5640
+dmap,exceptions,20
+dmap,hold_slack_ns,0.000137
+dmap,max_delays_ns,1
+dmap,period_ns,1
+dmap,power_mw,131.775
+dmap,setup_slack_ns,-0.000126
+dmap,sf1_output_share,1
+dmap,synth_cells,106570
+dmap,timed_endpoints,67152
+dmap,wire_length_um,890630

@@ -8,76 +8,87 @@ each finished symbol to the LDPC decoder as five 6-bit max-log LLRs. The block
 is flat in ASAP7 at 1.0 GHz, with 16 `fakeram_256x64` macros on an L-shaped
 die, and the chip places it four times.
 
-![Placed dmap](runs/dmap_placed.png)
+![Routed dmap](runs/dmap_routed.png)
 
 The specification is `doc/plan.rst`, the ports and collisions are in
 `doc/interface.rst`, and the design review is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. The clock-tree
-and routing figures below come from RTL da8d760 with the flow of commit
-b84d826 and its global-routing fix in 237ac98 (runs r06 to r08). The head
-commit's RTL adds four fixes (run r09): constant tables and lane arrays that
-Icarus and sign-off's rtl check read alike, no commit taken while
-`apb_rst_n` is low (a false commit at power-up), and issue-queue clock gates
-enabled from the write pointer. The head RTL has been through the bench,
-coverage, mutants, the reset check, placement, the floorplan check, the
-early run and sign-off's gatesim, rtl, equiv, size, structure and crossings
-checks on its placed netlist, and through the clock tree (run r10), but not
-yet through routing. Each figure names the run that made it (`runs/`).
+The design is **not signed off**. The first whole sign-off run of the routed
+block (run r11, both modes at SS, TT and FF) ended in SIGNOFF FAIL, with 21 checks passed. Its
+figures come from the RTL of 3272251 and the flow of commit a1ae9c5, and
+each figure below names the run that made it (`runs/`).
+
+**RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
+reason from a report, a review finding or a failing test. The die is an L in
+a 267.84 um square, whose northeast quarter (133.92 um a side) is left to the
+decoder's input buffer, so the L covers 53,804 um2. The routed block uses
+52.1% of the L (run r11).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | WNS -19.7 ps after global routing and repair (SS), 8 clock-gate enables, RTL da8d760; +0.05 ps after the clock tree on the head RTL (flow's reading) | r08, r10 |
-| hold | 0 | +10.1 ps at FF after the clock tree | r07 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | bench `workload` |
-| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | bench `sf5` |
+| clock, `core_clk` | 1.0 GHz | setup -0.13 ps at SS on one endpoint (sign-off); +161 ps at TT, +216 ps at FF | r11 |
+| hold | 0 | +0.14 ps at FF, worst of both modes (sign-off) | r11 |
+| scan shift | 100 MHz | setup +95 ps at SS, hold met (sign-off, mode `shift`) | r11 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r11, bench `workload` |
+| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r11, bench `sf5` |
 | accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | bench `forward` |
-| utilization of the L | 52% | 51.9% after the clock tree | r07 |
-| cells | about 50,000 (limit 100,000) | 106,830 synthesised, 112,511 after the clock tree | r07 |
-| SLVT share | at most 35% of cells | 7.6% | r07 |
-| hold buffers | under 10% of cell area | 2.1% (4,452 buffers) | r07 |
-| clock insertion, port registers and SRAMs | 350 ps | 457.7 ps at SS, 331.4 ps at FF (SRAM pins estimated) | r07 |
-| clock skew, same set | 80 ps | 140.7 ps at SS, 125.5 ps at FF | r07 |
-| testbench | 12 runs pass | 12 of 12 pass on the RTL | `make test` |
+| utilization of the L | 52% | 52.1% after routing (miss) | r11 |
+| cells | about 50,000 (limit 100,000) | 113,842 routed, 106,570 synthesised | r11 |
+| SLVT share | at most 35% of cells | 7.1% | r11 |
+| hold buffers | under 10% of cell area | 2.7% (6,031 cells) | r11 |
+| clock insertion, port registers and SRAMs | 350 ps | 435.9 ps at SS, 304.7 ps at FF (SRAM pins estimated) | r11 |
+| clock skew, same set | 80 ps | 124.6 ps at SS, 97.3 ps at FF | r11 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r11 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `make coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make mutants` |
-| routing | no overflow, no DRC | no overflow after global routing; detailed routing not finished (7,344 violations after its first round) | r08 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r11 |
+| routing | no overflow, no DRC | no overflow; 8 M4 spacing violations at SRAM pins after detailed routing | r11 |
+| static IR drop | 3% per rail | VDD 1.79% (estimate); VSS not computed, its grid is cut off | r11 |
+| DRC, LVS | clean | DRC clean on the windows that sign-off sampled; LVS one open (VSS, bottom row) | r11 |
 
 Closed: the specification and interface, the review table, the Murphi models
 of the combine buffer (`make model`), the reference model and the bench,
 coverage and the mutant bars, `LLR_LANES` (1, from the first synthesis, run
-r01), the constraints for `func` and `shift`, the crossings (sign-off's
-crossings check passes on the clock-tree netlist and on the head RTL's
-placed netlist), the four-state reset check and sign-off's gatesim, rtl and
-equiv checks on the head RTL (run r09), the flow through global routing,
-and CI. `signoff run signoff/dmap.toml --only
-lock,design,bench,coverage` passes, and so does the early run on a placed
-database.
+r01), the constraints for `func` and `shift`, the RTL (frozen), and the flow
+from RTL to GDS (`make final`). On the routed block sign-off's lock, design,
+bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, parasitics, corners, sdc, constrained, exceptions and power checks
+pass (run r11), and so do the project's own reset and scan checks
+(the scan check after a fix to its trace, commit 9ab2c45). The whole
+sign-off run took 62 minutes on 10 cores.
 
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
-* The clock tree misses the insertion and skew targets. Its sinks spread over
-  155 ps at SS, and the latest are 458 ps from the port (run r07).
-* Eight issue-queue clock-gate enables miss setup by up to 19.7 ps after
-  global routing and repair (run r08). The head commit's RTL enables those
-  gates from the write pointer alone, and after its own clock tree the
-  flow's repair met setup with no gate among the misses (run r10).
+* The rails of the bottom row and of the row under the notch lay on the
+  die's edge and got no vias, so 300 VSS pins are cut off in the routed
+  block. That fails sign-off's grid check, its LVS (one open on VSS) and its
+  drop analysis on VSS (run r11). The floorplan now keeps the rows 1.08 um
+  from those edges, and the grid check passes on the new placement (run
+  r12), which has not been routed.
+* Detailed routing leaves 8 M4 spacing violations, all at the read-data pin
+  `rd_out[0]` of banks 4 to 11, which lies on the edge that abuts the next
+  bank (run r11). The floorplan now leaves 1.08 um between those banks, not
+  yet routed.
+* `test_mode` has no buffer tree. The functional SDC holds it at 0, so no
+  repair buffered it, and one INVx1 drives 184 gates at a slew of 2.5 ns at
+  SS, which fails sign-off's electrical check in both modes (run r11). The
+  clock stage now buffers it as it buffers `scan_en`, not yet run.
+* Setup misses by 0.13 ps at SS on one endpoint (run r11).
+* The clock tree misses the insertion and skew targets (run r11). The
+  committed clock stage removes the tree builder's latency padding, lifts
+  the clock gates of port registers by one level and upsizes the upper tree,
+  which took insertion at SS from 478.9 to 378.3 ps on one placement (run
+  r12). Skew is still about 120 ps at SS.
 * The block has about twice the planned 50,000 cells. Every unit's
   arithmetic came out above its budget in the architecture plan (run r01),
   the LLR lane most of all.
-* Sign-off's grid check on the globally routed database found the supply
-  rails of the bottom row and of the row along the notch's south-facing edge
-  cut off from the grid (104 pins), since those rails lie on the die's edge
-  and got no vias. It also found 12,276 late cells not yet tied to the
-  supply, which the final stage's global_connect is meant to tie (not yet
-  seen, since no final database was built).
-* Detailed routing, GDS, hand-off views and the whole sign-off run
-  (detailed routing ran out of session time, so no whole run took place, run r08).
+
+The block is one flat level, so sign-off's timing sees every path, and there
+is no flat timing check across a hierarchy. The SRAM figures (power, drop,
+clock arrival and any path through an SRAM) rest on the typical-only,
+abstract SRAM model and are estimates.
 
 ## Use
 
@@ -95,10 +106,12 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make check` | floorplan and scan targets on the placed database |
 | `make coverage` | sign-off's line and branch coverage of the RTL by the bench |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing, final database and GDS |
-| `make signoff` | everything to GDS, the whole `signoff` run, then the project's own checks |
+| `make signoff` | everything to GDS, the whole `signoff` run, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make check-reset` | four-state reset check of the RTL with Icarus (`checks/`) |
 | `make check-scan` | scan shift through every chain of a netlist (`NETLIST=`, default the routed one) |
 | `make check-targets` | clock insertion and skew, hold buffers, SLVT share and utilization of a database (`DB=`) at SS and FF |
+| `make views` | hand-off views of the routed block after a whole sign-off run: Liberty at SS, TT and FF and the LEF abstract, in `build/views/` |
+| `make picture-routed` | the routed layout picture |
 | `make early` | sign-off's early run (constraints and taps) on the placed database |
 | `make picture` | the layout picture |
 | `make global-place` | synthesis, floorplan and global placement alone |
