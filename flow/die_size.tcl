@@ -31,4 +31,12 @@ puts [format "Die: cells %.0f um2, SRAM %.0f um2, L %.0f um2 at %s%%, side %.2f 
 
 set outline [list 0 0 $side 0 $side $half $half $half $half $side 0 $side]
 set ::env(DIE_AREA) $outline
-set ::env(CORE_AREA) $outline
+
+# Rows keep clear of the east-west die edges. A rail on the die's edge gets
+# no via to the straps, which cut off the bottom row and the row along the
+# notch (run r08).
+set margin $::core_margin
+set ::env(CORE_AREA) [list \
+    0 $margin $side $margin $side [expr {$half - $margin}] \
+    $half [expr {$half - $margin}] $half [expr {$side - $margin}] \
+    0 [expr {$side - $margin}]]

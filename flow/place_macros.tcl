@@ -22,12 +22,12 @@ set columns [list \
     [list [expr {2 * $width + $channel}] MY] \
     [list [expr {3 * $width + 2 * $channel}] R0]]
 
-# Rows: banks 0 to 7 in the northwest, flush with the north edge; banks 8 to
-# 15 in the southwest, flush with the south edge. In each group the first four
-# banks sit next to the band between the groups.
+# Rows: banks 0 to 7 in the northwest, flush with the core's north edge;
+# banks 8 to 15 in the southwest, flush with its south edge. In each group the
+# first four banks sit next to the band between the groups.
 set rows [list \
-    [expr {$side - 2 * $height}] [expr {$side - $height}] \
-    $height 0.0]
+    [expr {$side - $::core_margin - 2 * $height}] [expr {$side - $::core_margin - $height}] \
+    [expr {$::core_margin + $height}] $::core_margin]
 
 # Mirrored banks are snapped by place_macro, so their pins stay on track
 set bank 0
@@ -43,7 +43,7 @@ foreach inst [sram_banks] {
 # muxes sit next to their pins and room is left for hold buffers. The blockage
 # is also soft, so legalisation and repair may use the rest. create_blockage
 # takes one or the other, so it is made in odb.
-foreach group_bottom [list 0.0 [expr {$side - 2 * $height}]] {
+foreach group_bottom [list [lindex $rows 3] [lindex $rows 0]] {
     foreach pair_west [list $width [expr {3 * $width + $channel}]] {
         set blockage [odb::dbBlockage_create $block \
             [expr {round(($pair_west + $::sram_halo) * $dbu)}] \

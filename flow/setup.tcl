@@ -6,6 +6,9 @@ set ::sram_master fakeram_256x64
 # Halo kept free of rows around every SRAM, in um
 set ::sram_halo 2.16
 
+# Core inset from the north- and south-facing die edges, in um: four rows
+set ::core_margin 1.08
+
 # The SRAM instances, ordered by bank number. The number is the last integer
 # in the instance name (gen_bank[3].u_bank.u_ram, u_bank_3/u_ram and the like).
 proc sram_banks {} {
