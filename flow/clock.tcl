@@ -4,6 +4,15 @@ source $::env(DMAP_FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
 
+proc clock_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
 # SRAM clock buffers
 # Each SRAM gets a buffer of its own, fed by the net that feeds the leaf
 # buffer of the nearest flop that its root net drove before the tree
@@ -60,6 +69,79 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(DMAP_SDC)
 set_propagated_clock [all_clocks]
+
+# Port gates lifted
+# A port register under a clock gate is clocked a gate and its subtree after
+# the ungated port registers and the SRAMs (run r12). Each gate that clocks a
+# port register takes its clock from the net above its leaf buffer, one
+# level earlier.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[sta::pin_case_logic_value [sta::get_port_pin_error port $port]] in {0 1}} continue
+    lappend inputs $port
+}
+set port_flops {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend port_flops [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+        lappend port_flops [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+}
+set port_gates [dict create]
+foreach flop [lsort -unique $port_flops] {
+    set driver [clock_driver [[$flop findITerm CLK] getNet]]
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set driver [clock_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        dict set port_gates [$driver getName] $driver
+    }
+}
+foreach gate [dict values $port_gates] {
+    set clock_term [$gate findITerm CLK]
+    set leaf [clock_driver [$clock_term getNet]]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set leaf_net [$clock_term getNet]
+    set feed [[$leaf findITerm A] getNet]
+    $clock_term disconnect
+    $clock_term connect $feed
+    puts "dmap: [$gate getName] lifted from [$leaf_net getName] to [$feed getName]"
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+}
+
+# Drivers of the leaf buffers
+# The ungated tree's last level drives its leaf buffers over up to 150 um
+# with a BUFx8 (34 to 51 ps at SS, run r12). A BUFx16f drives them faster.
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "BUFx8_ASAP7_75t_SL"} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set drives_buffers 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+            set drives_buffers 1
+        }
+    }
+    if {!$drives_buffers} continue
+    set driver [clock_driver [[$inst findITerm A] getNet]]
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set driver [clock_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne ""} continue
+    $inst swapMaster $strong_master
+    incr upsized
+}
+puts "dmap: $upsized clock buffers above the leaf buffers upsized to BUFx16f"
 
 source $::env(DMAP_FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement

@@ -7,7 +7,13 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # the SDC is read again against the tree. Buffers in SLVT keep the insertion
 # delay under the 350 ps target.
 export PRE_CTS_TCL = $(DMAP_FLOW_DIR)/clock_pre.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# The tree builder puts the 224 clock gates on a tree of their own and pads
+# it to the register tree's latency. Its delay buffers overshot by up to
+# 120 ps and made the port registers and SRAMs later and more uneven (run
+# r10), so there is no latency padding. CTS_ARGS replaces the stock
+# arguments, which are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+	-buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # Routing: layers and the clock's layers
 export PRE_GLOBAL_ROUTE_TCL = $(DMAP_FLOW_DIR)/route_pre.tcl
