@@ -4,8 +4,8 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # Clock tree: SRAM clock pins join the register tree, and repair runs after
-# the SDC is read again against the tree. Buffers in SLVT keep the insertion
-# delay under the 350 ps target.
+# the SDC is read again against the tree. Buffers in SLVT shorten the
+# insertion delay.
 export PRE_CTS_TCL = $(DMAP_FLOW_DIR)/clock_pre.tcl
 # The tree builder puts the 224 clock gates on a tree of their own and pads
 # it to the register tree's latency. Its delay buffers overshot by up to
