@@ -24,10 +24,14 @@ set columns [list \
 
 # Rows: banks 0 to 7 in the northwest, flush with the core's north edge;
 # banks 8 to 15 in the southwest, flush with its south edge. In each group the
-# first four banks sit next to the band between the groups.
+# first four banks sit next to the band between the groups. The two banks of
+# a column stand 1.08 um apart: abutted, the router could not reach the
+# read-data pin on the outer bank's inner edge without an M4 spacing error
+# against the other bank (run r11).
+set bank_gap 1.08
 set rows [list \
-    [expr {$side - $::core_margin - 2 * $height}] [expr {$side - $::core_margin - $height}] \
-    [expr {$::core_margin + $height}] $::core_margin]
+    [expr {$side - $::core_margin - 2 * $height - $bank_gap}] [expr {$side - $::core_margin - $height}] \
+    [expr {$::core_margin + $height + $bank_gap}] $::core_margin]
 
 # Mirrored banks are snapped by place_macro, so their pins stay on track
 set bank 0
@@ -49,7 +53,7 @@ foreach group_bottom [list [lindex $rows 3] [lindex $rows 0]] {
             [expr {round(($pair_west + $::sram_halo) * $dbu)}] \
             [expr {round($group_bottom * $dbu)}] \
             [expr {round(($pair_west + $channel - $::sram_halo) * $dbu)}] \
-            [expr {round(($group_bottom + 2 * $height) * $dbu)}]]
+            [expr {round(($group_bottom + 2 * $height + $bank_gap) * $dbu)}]]
         $blockage setSoft
         $blockage setMaxDensity 33
     }
