@@ -146,13 +146,14 @@ puts "dmap: $upsized clock buffers above the leaf buffers upsized to BUFx16f"
 source $::env(DMAP_FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 
-# Scan enable tree
-# The SDC holds scan_en at 0, so no repair had buffered it, and one port
-# buffer drove all 16,286 scan and clock-gate enables. Freed for a moment,
-# it gets its tree from repair_design.
-unset_case_analysis [get_ports scan_en]
+# Test input trees
+# The SDC holds scan_en and test_mode at 0, so no repair had buffered them.
+# One port buffer drove all 16,286 scan and clock-gate enables, and an INVx1
+# on test_mode drove 184 AO21 gates at a slew of 2.5 ns (run r11). Freed for
+# a moment, they get their trees from repair_design.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair against the propagated clocks, then legalise what repair moved
 repair_timing_helper
