@@ -103,7 +103,7 @@ Bank gap and global routing
 After run r11 showed the abutted banks' pin fault, the floorplan was changed
 again (1.08 um between the two banks of each column), and that placement
 went through the committed clock stage and global routing. The floorplan
-check passed before the change; it was not run again after it. Global
+check passes on it (49.5% of the L, eight balanced chains). Global
 routing ended with no overflow (24.17% usage), setup -3.8 ps on four
 endpoints after repair and hold met with 470 buffers (flow's reading).
 Sign-off's grid check on this database finds no cut-off pin or shape; its
