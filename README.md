@@ -99,7 +99,7 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI: `test`, `coverage`, `mutants`, `place`, `check`, `early` |
+| `bash .ci/run` | the CI: `test`, `coverage`, `mutants`, `check-reset`, `place`, `check`, `early` |
 | `make test` | the SRAM model's bench, then sign-off's lock, design and bench checks on the RTL |
 | `make mutants` | sign-off's mutant check of the bench |
 | `make place` | synthesis, floorplan, global placement with scan stitching, detailed placement |
