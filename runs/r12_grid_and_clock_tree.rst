@@ -103,7 +103,8 @@ Bank gap and global routing
 After run r11 showed the abutted banks' pin fault, the floorplan was changed
 again (1.08 um between the two banks of each column), and that placement
 went through the committed clock stage and global routing. The floorplan
-check passes on it (49.5% of the L, eight balanced chains). Global
+check passes on it (49.5% of the L, eight balanced chains), and so does
+sign-off's early run (taps, sdc, constrained, exceptions). Global
 routing ended with no overflow (24.17% usage), setup -3.8 ps on four
 endpoints after repair and hold met with 470 buffers (flow's reading).
 Sign-off's grid check on this database finds no cut-off pin or shape; its
@@ -115,6 +116,5 @@ gets a buffer tree as ``scan_en`` does (sign-off's electrical check failed
 r11 on it). So the next run starts again from the clock tree on this
 placement, and that combination has not been run.
 
-Not run on these placements: detailed routing, the early run and the whole
-sign-off. The SRAM arrivals rest on the typical-only SRAM model and are
+Not run on these placements: detailed routing and the whole sign-off. The SRAM arrivals rest on the typical-only SRAM model and are
 estimates.
