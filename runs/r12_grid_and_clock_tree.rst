@@ -116,5 +116,5 @@ gets a buffer tree as ``scan_en`` does (sign-off's electrical check failed
 r11 on it). So the next run starts again from the clock tree on this
 placement, and that combination has not been run.
 
-Not run on these placements: detailed routing and the whole sign-off. The SRAM arrivals rest on the typical-only SRAM model and are
-estimates.
+Not run on these placements: detailed routing and the whole sign-off. The
+SRAM arrivals rest on the typical-only SRAM model and are estimates.
