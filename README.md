@@ -16,9 +16,11 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 ## Status
 
 The design is **not signed off**. The first whole sign-off run of the routed
-block (run r11, both modes at SS, TT and FF) ended in SIGNOFF FAIL, with 21 checks passed. Its
-figures come from the RTL of 3272251 and the flow of commit a1ae9c5, and
-each figure below names the run that made it (`runs/`).
+block (run r11, both modes at SS, TT and FF) ended in SIGNOFF FAIL, with 21
+checks passed. Its figures come from the RTL of 3272251 and the flow of
+commit a1ae9c5, and each figure below names the run that made it (`runs/`).
+The head commit's flow adds the floorplan and clock-stage fixes listed under
+Open (run r12), which have not been routed.
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
