@@ -113,8 +113,22 @@ stage ties. The clock targets were not read on this tree.
 
 The clock stage was changed once more after that run: ``test_mode`` now
 gets a buffer tree as ``scan_en`` does (sign-off's electrical check failed
-r11 on it). So the next run starts again from the clock tree on this
-placement, and that combination has not been run.
+r11 on it). The head's clock stage then ran on the same placement. Its
+test-input step put 664 buffers on 9 nets. The targets check reads SS
+insertion 370.8 ps and skew 123.8 ps, FF 270.0 and 99.8 ps, 51.8% of the L
+and hold cells at 1.9% of cell area. But the flow's repair did not close
+this tree::
+
+   final | ... |  -21.881 | ... |      1 | u_combiner.early_count\[0\]$_SDFF_PP0_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 3372 endpoints with hold violations.
+   final | 3 | 501 | 0 | +1.1% | -66.365 | -962.439 | u_config.gen_set[0].timeout[3]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Hold repair stopped after 501 buffers with -66.4 ps left at FF on scan
+inputs, where the earlier trees of this run took 4,300 to 4,500 buffers and
+met hold. The cause was not looked into; it has to be found before this
+tree is routed. Its database is in the build cache.
 
 Not run on these placements: detailed routing and the whole sign-off. The
 SRAM arrivals rest on the typical-only SRAM model and are estimates.
