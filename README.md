@@ -76,7 +76,10 @@ script judges it:
 * `test_mode` has no buffer tree. The functional SDC holds it at 0, so no
   repair buffered it, and one INVx1 drives 184 gates at a slew of 2.5 ns at
   SS, which fails sign-off's electrical check in both modes (run r11). The
-  clock stage now buffers it as it buffers `scan_en`, not yet run.
+  clock stage now buffers it as it buffers `scan_en`. On the r12 placement
+  that clock stage left -21.9 ps of setup and stopped hold repair at
+  -66.4 ps on scan inputs, which must be understood before the next route
+  (run r12).
 * Setup misses by 0.13 ps at SS on one endpoint (run r11).
 * The clock tree misses the insertion and skew targets (run r11). The
   committed clock stage removes the tree builder's latency padding, lifts
