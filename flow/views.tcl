@@ -11,16 +11,9 @@ switch -- $corner {
     default { error "VIEW_CORNER is \"$corner\", not slow, typical or fast" }
 }
 
-# Liberty of the corner, and the SRAM's typical-only view
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-    foreach name [list AO_${vt}_${lib_corner}_nldm_211120.lib.gz INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz \
-            OA_${vt}_${lib_corner}_nldm_211120.lib.gz SEQ_${vt}_${lib_corner}_nldm_220123.lib \
-            SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz] {
-        read_liberty $lib_dir/asap7sc7p5t_$name
-    }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
+# Liberty of the corner
+source $root/scripts/corner_liberty.tcl
+read_corner_liberty $lib_corner
 
 # Routed design
 read_db $::env(VIEW_DB)

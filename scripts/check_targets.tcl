@@ -37,16 +37,9 @@ if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
     set sdc_file $::env(CHECK_SDC)
 }
 
-# Liberty of the corner: LVT and SLVT, and the SRAM's typical-only view
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-    foreach name [list AO_${vt}_${lib_corner}_nldm_211120.lib.gz INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz \
-            OA_${vt}_${lib_corner}_nldm_211120.lib.gz SEQ_${vt}_${lib_corner}_nldm_220123.lib \
-            SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz] {
-        read_liberty $lib_dir/asap7sc7p5t_$name
-    }
-}
-read_liberty $lib_dir/$sram_master.lib
+# Liberty of the corner
+source $root/scripts/corner_liberty.tcl
+read_corner_liberty $lib_corner
 read_db $::env(CHECK_DESIGN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
