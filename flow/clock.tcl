@@ -13,6 +13,15 @@ proc clock_driver {net} {
     return ""
 }
 
+# The first cell above a clock net that is not a buffer, or "" at the port
+proc clock_source {net} {
+    set driver [clock_driver $net]
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set driver [clock_driver [[$driver findITerm A] getNet]]
+    }
+    return $driver
+}
+
 # SRAM clock buffers
 # Each SRAM gets a buffer of its own, fed by the net that feeds the leaf
 # buffer of the nearest flop that its root net drove before the tree
@@ -93,10 +102,7 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
 }
 set port_gates [dict create]
 foreach flop [lsort -unique $port_flops] {
-    set driver [clock_driver [[$flop findITerm CLK] getNet]]
-    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set driver [clock_driver [[$driver findITerm A] getNet]]
-    }
+    set driver [clock_source [[$flop findITerm CLK] getNet]]
     if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
         dict set port_gates [$driver getName] $driver
     }
@@ -133,11 +139,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$drives_buffers} continue
-    set driver [clock_driver [[$inst findITerm A] getNet]]
-    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set driver [clock_driver [[$driver findITerm A] getNet]]
-    }
-    if {$driver ne ""} continue
+    if {[clock_source [[$inst findITerm A] getNet]] ne ""} continue
     $inst swapMaster $strong_master
     incr upsized
 }
