@@ -12,6 +12,12 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
+# Clock slew
+# Every pin of both trees sees at most 60 ps. Leaves at 100 ps were the
+# latest sinks of the stock tree (run r12); at 60 ps the spread of leaf
+# delays stays well inside the 80 ps skew target.
+set_max_transition 60 -clock_path [get_clocks {core_clk apb_clk}]
+
 # Test pins
 # Scan shift is off and the synchronised resets follow the reset pins. The
 # flow reads this file too, so the scan enable tree is not timed at 1 GHz.
