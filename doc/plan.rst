@@ -678,9 +678,14 @@ crowded M4 where they cross the lane's candidate nets, so global routing
 lifts the rule from every clock net before it starts (run r08).
 
 The targets are at most 350 ps of insertion delay and 80 ps of skew across
-the ``core_clk`` port registers and SRAM clock pins, at SS and FF, with the
-5% late derate. ``make check-targets`` measures them. The SRAM figures rest on
-the abstract model and are estimates.
+every ``core_clk`` flop, gated or not, and every SRAM clock pin, at SS and FF,
+with the 5% late derate. Insertion is the latest arrival of the rising edge
+at any of these sinks, from the ``core_clk`` port, and skew is the latest
+minus the earliest of the same arrivals. ``make check-targets`` measures them
+and also holds every pin of both clock trees to the clock-path slew limit of
+the SDC, in both modes. ``make clock-report`` lists the arrivals at the SRAMs
+and port registers in *Clock arrival at the SRAMs and port registers*. The
+SRAM figures rest on the abstract model and are estimates.
 
 Crossings
 ~~~~~~~~~

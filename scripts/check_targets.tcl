@@ -1,12 +1,9 @@
-# Clock, hold-buffer, Vt and utilization targets of a dmap database at one corner
+# Clock, clock slew, hold-buffer, Vt and utilization targets of a dmap database at one corner and mode
 # CHECK_DESIGN=4_cts.odb CHECK_CORNER=slow openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
-set max_insertion 350.0
-set max_skew 80.0
 set max_hold_share 10.0
 set max_slvt_share 35.0
 set max_utilization 52.0
-set sram_master fakeram_256x64
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 set misses {}
@@ -18,7 +15,7 @@ proc verdict {failed} {
     return [expr {$failed ? "FAIL" : "PASS"}]
 }
 
-# Design and corner
+# Design, corner and mode
 if {![info exists ::env(CHECK_DESIGN)] || ![file exists $::env(CHECK_DESIGN)]} {
     puts "ERROR: CHECK_DESIGN names no file"
     exit 2
@@ -36,14 +33,29 @@ set sdc_file $root/constraints/dmap_func.sdc
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
     set sdc_file $::env(CHECK_SDC)
 }
+if {![file exists $sdc_file]} {
+    puts "ERROR: no SDC at $sdc_file"
+    exit 2
+}
+regexp {^dmap_(.*)\.sdc$} [file tail $sdc_file] -> mode
+if {![info exists mode]} {
+    set mode [file rootname [file tail $sdc_file]]
+}
+# CHECK_ONLY=slew measures the clock slew alone, as for the shift mode
+set slew_only [expr {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) eq "slew"}]
+if {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) ni {"" slew}} {
+    puts "ERROR: CHECK_ONLY is \"$::env(CHECK_ONLY)\", not slew"
+    exit 2
+}
 
 # Liberty of the corner
 source $root/scripts/corner_liberty.tcl
+source $root/scripts/clock_arrival.tcl
 read_corner_liberty $lib_corner
 read_db $::env(CHECK_DESIGN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-puts "Design: $::env(CHECK_DESIGN), corner $corner ($lib_corner)"
+puts "Design: $::env(CHECK_DESIGN), corner $corner ($lib_corner), mode $mode ([file tail $sdc_file])"
 
 # Standard cells: everything but SRAMs, fill and taps. Ties, clock buffers
 # and antenna diodes count.
@@ -54,18 +66,12 @@ set slvt_area 0.0
 set hold_count 0
 set hold_area 0.0
 set used_area 0.0
-set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set used_area [expr {$used_area + $area}]
-    if {[$master isBlock]} {
-        if {[$master getName] eq $sram_master} {
-            lappend srams [$inst getName]
-        }
-        continue
-    }
+    if {[$master isBlock]} continue
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
@@ -85,8 +91,9 @@ if {$cell_count == 0} {
     set cell_count 1
     set cell_area 1.0
 }
-if {[llength $srams] != 16} {
-    miss "[llength $srams] instances of $sram_master, not 16"
+set sram_pins [sram_clock_pins $block]
+if {[llength $sram_pins] != 16} {
+    miss "[llength $sram_pins] instances of $sram_master, not 16"
 }
 
 # Timing at this corner alone, so that no other corner's arrivals mix in
@@ -96,180 +103,116 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# Parasitics: a SPEF if given, else global routes, else the placement
-set routed_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        incr routed_nets
-    }
-}
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "SPEF $::env(CHECK_SPEF)"
-} elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    set parasitics "global routes"
-} elseif {$routed_nets} {
-    miss "$routed_nets nets are routed, but no SPEF is given and no global routes are stored"
-    estimate_parasitics -placement
-    set parasitics "placement estimate, on a routed database"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-}
-puts "Parasitics: $parasitics"
+# Parasitics
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set parasitics_dir [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : ""}]
+puts "Parasitics: [read_clock_parasitics $block $::env(CHECK_DESIGN) $lib_corner $spef $parasitics_dir]"
 
-# Clock sinks of core_clk: flops and SRAM clock pins
-set flop_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend flop_pins [get_full_name $pin]
-    }
-}
-set sram_pins {}
-foreach name $srams {
-    lappend sram_pins [get_full_name [get_pins $name/clk]]
-}
-
-# Registers on port paths: a flop whose D is reached from an input, or
-# whose output reaches an output port. Ports held by case analysis
-# (scan_en, test_mode) are left out, because they reach every flop's reset
-# logic in a mode that is never timed.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[sta::pin_case_logic_value [sta::get_port_pin_error port $port]] in {0 1}} continue
-    lappend inputs $port
-}
-set port_flops [dict create]
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[get_property $pin lib_pin_name] ne "D"} continue
-    dict set port_flops [get_full_name [get_cells -of_objects $pin]]/CLK 1
-}
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[get_property $pin is_port]} continue
-    dict set port_flops [get_full_name [get_cells -of_objects $pin]]/CLK 1
-}
-set port_pins {}
-foreach pin $flop_pins {
-    if {[dict exists $port_flops $pin]} {
-        lappend port_pins $pin
-    }
-}
-puts "Sinks of core_clk: [llength $flop_pins] flops, [llength $port_pins] of them on port paths, [llength $sram_pins] SRAMs"
-
-# Late arrival of the rising edge, derates included
-proc arrivals {pins} {
-    set found {}
-    set missing {}
-    foreach name $pins {
-        set arrival [get_property [get_pins $name] arrival_max_rise]
-        if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
-            lappend missing $name
-            continue
-        }
-        lappend found [list $name $arrival]
-    }
-    if {[llength $missing]} {
-        miss "no clock arrival at [llength $missing] pins, [lindex $missing 0] the first"
-    }
-    return $found
-}
-proc spread {label found} {
-    if {![llength $found]} {
-        miss "$label: no arrival measured"
-        return {}
-    }
-    set sorted [lsort -real -index 1 $found]
-    lassign [lindex $sorted 0] early_pin early
-    lassign [lindex $sorted end] late_pin late
-    puts [format "  %s: %d pins, %.1f to %.1f ps (earliest %s, latest %s)" \
-        $label [llength $found] $early $late $early_pin $late_pin]
-    return [list $early $late]
-}
-
-# Clock arrival at the port registers and SRAMs
-set tree_built 1
-set port_net [[$block findBTerm core_clk] getNet]
-foreach iterm [$port_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
-        set tree_built 0
-        break
-    }
-}
-set sram_found [arrivals $sram_pins]
-set port_found [arrivals $port_pins]
-set flop_found [arrivals $flop_pins]
-puts "Clock arrival of core_clk at $corner, late, rising edge:"
-spread "SRAM clock pins (estimate, typical-only SRAM model)" $sram_found
-spread "port registers" $port_found
-set target_range [spread "port registers and SRAMs" [concat $port_found $sram_found]]
-set all_range [spread "every flop and SRAM, for information" [concat $flop_found $sram_found]]
+# Sinks of core_clk
+set flop_pins [core_clock_flops]
+puts "Sinks of core_clk: [llength $flop_pins] flops, [llength $sram_pins] SRAMs"
+set tree_built [clock_tree_built $block]
 if {!$tree_built} {
     miss "sinks of core_clk sit on its port net, so the tree is missing or bypassed"
 }
-if {[llength $target_range] == 2} {
-    lassign $target_range early late
-    set skew [expr {$late - $early}]
-    set failed [expr {!$tree_built || $late > $max_insertion}]
-    puts [format "Clock insertion at %s, port registers and SRAMs (SRAMs estimated): %.1f ps, limit %.0f ps, %s" \
-        $corner $late $max_insertion [verdict $failed]]
-    if {$late > $max_insertion} {
-        miss [format "insertion %.1f ps is over %.0f ps" $late $max_insertion]
+
+# Insertion and skew over every flop and SRAM clock pin
+if {!$slew_only} {
+    set port_pins [port_register_pins $flop_pins]
+    set sram_found [clock_arrivals $sram_pins]
+    set flop_found [clock_arrivals $flop_pins]
+    set port_found [clock_arrivals $port_pins]
+    puts "Clock arrival of core_clk at $corner, late, rising edge:"
+    foreach {label found} [list "SRAM clock pins (estimate, typical-only SRAM model)" $sram_found \
+            "port registers" $port_found "every flop" $flop_found] {
+        set range [clock_spread $found]
+        if {![llength $range]} {
+            puts "  $label: none"
+            continue
+        }
+        lassign $range late skew early_pin late_pin
+        puts [format "  %s: %d pins, %.1f to %.1f ps (earliest %s, latest %s)" \
+            $label [llength $found] [expr {$late - $skew}] $late $early_pin $late_pin]
     }
-    set failed [expr {!$tree_built || $skew > $max_skew}]
-    puts [format "Clock skew at %s, port registers and SRAMs (SRAMs estimated): %.1f ps, limit %.0f ps, %s" \
-        $corner $skew $max_skew [verdict $failed]]
-    if {$skew > $max_skew} {
-        miss [format "skew %.1f ps is over %.0f ps" $skew $max_skew]
+    set range [clock_spread [concat $flop_found $sram_found]]
+    if {[llength $range]} {
+        lassign $range late skew
+        set failed [expr {!$tree_built || $late > $max_insertion}]
+        puts [format "Clock insertion at %s, every flop and SRAM (SRAMs estimated): %.1f ps, limit %.0f ps, %s" \
+            $corner $late $max_insertion [verdict $failed]]
+        if {$late > $max_insertion} {
+            miss [format "insertion %.1f ps is over %.0f ps" $late $max_insertion]
+        }
+        set failed [expr {!$tree_built || $skew > $max_skew}]
+        puts [format "Clock skew at %s, every flop and SRAM (SRAMs estimated): %.1f ps, limit %.0f ps, %s" \
+            $corner $skew $max_skew [verdict $failed]]
+        if {$skew > $max_skew} {
+            miss [format "skew %.1f ps is over %.0f ps" $skew $max_skew]
+        }
+    } else {
+        miss "no clock arrival measured at the flops and SRAMs"
     }
-} else {
-    puts "Clock insertion and skew at $corner: not measured, FAIL"
-}
-if {[llength $all_range] == 2} {
-    lassign $all_range early late
-    puts [format "Clock insertion and skew at %s, every flop and SRAM (information): %.1f ps, %.1f ps" \
-        $corner $late [expr {$late - $early}]]
 }
 
-# Clock-path slew, where the SDC limits it
-set channel [open $sdc_file]
-set sdc_text [read $channel]
-close $channel
-regsub -all {\\\n} $sdc_text " " sdc_text
-set slew_limits {}
-foreach line [regexp -all -inline -line {^\s*set_max_transition\s.*$} $sdc_text] {
-    if {[string match *-data_path* $line]} continue
-    if {![regexp {\s([0-9.]+)(\s|$)} $line -> value]} {
-        miss "no limit read from: [string trim $line]"
+# Clock-path slew at every pin of both clock networks
+set slew_limits [clock_slew_limits $sdc_file]
+set ::clock_data_pins 0
+foreach clock [lsort [lmap item [all_clocks] {get_property $item name}]] {
+    set tree [clock_network_pins $clock]
+    if {$clock eq "core_clk"} {
+        set unreached 0
+        foreach name [concat $flop_pins $sram_pins] {
+            if {![dict exists $tree $name]} {
+                incr unreached
+            }
+        }
+        if {$unreached} {
+            miss "$unreached core_clk flop and SRAM clock pins are not found on its network"
+        }
+    }
+    # A missing limit fails, so that it can't be dropped from an SDC unnoticed
+    if {![dict exists $slew_limits $clock]} {
+        puts "Clock-path slew of $clock at $corner in $mode: not checked, FAIL"
+        miss "[file tail $sdc_file] sets no clock-path slew limit (set_max_transition -clock_path) on $clock"
         continue
     }
-    lappend slew_limits $value
-}
-if {![llength $slew_limits]} {
-    puts "Clock-path slew: not applicable, the SDC sets no clock slew limit"
-} else {
-    set limit [tcl::mathfunc::min {*}$slew_limits]
-    set worst 0.0
-    set worst_pin ""
-    foreach name [concat $flop_pins $sram_pins] {
+    set limit [dict get $slew_limits $clock]
+    set measured {}
+    foreach name [dict keys $tree] {
         set slew [get_property [get_pins $name] slew_max]
         if {$slew eq "" || ![string is double $slew]} {
             miss "no slew at $name"
             continue
         }
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin $name
+        lappend measured [list $name $slew]
+    }
+    set over {}
+    foreach item [lsort -real -decreasing -index 1 $measured] {
+        if {[lindex $item 1] > $limit} {
+            lappend over $item
         }
     }
-    set failed [expr {$worst > $limit}]
-    puts [format "Clock-path slew at %s, at the flops and SRAMs: %.1f ps at %s, limit %s ps, %s" \
-        $corner $worst $worst_pin $limit [verdict $failed]]
-    if {$failed} {
-        miss [format "clock slew %.1f ps at %s is over %s ps" $worst $worst_pin $limit]
+    if {![llength $measured]} {
+        miss "no pin of $clock found for its slew"
+        continue
     }
+    lassign [lindex [lsort -real -decreasing -index 1 $measured] 0] worst_pin worst
+    puts [format "Clock-path slew of %s at %s in %s: %d pins, worst %.1f ps at %s, limit %s ps, %d over, %s" \
+        $clock $corner $mode [llength $measured] $worst $worst_pin $limit [llength $over] [verdict [llength $over]]]
+    foreach item $over {
+        miss [format "clock slew %.1f ps at %s is over %s ps" [lindex $item 1] [lindex $item 0] $limit]
+    }
+}
+if {$::clock_data_pins} {
+    puts "Note: the clocks reach $::clock_data_pins data pins, which are not followed"
+}
+if {$slew_only} {
+    if {[llength $misses]} {
+        puts "CLOCK SLEW CHECK FAIL at $corner in $mode: [llength $misses] misses"
+        exit 1
+    }
+    puts "CLOCK SLEW CHECK PASS at $corner in $mode"
+    exit 0
 }
 
 # Hold buffers against the standard-cell area
@@ -312,8 +255,8 @@ if {$failed} {
 
 # Verdict
 if {[llength $misses]} {
-    puts "TARGETS CHECK FAIL at $corner: [llength $misses] misses"
+    puts "TARGETS CHECK FAIL at $corner in $mode: [llength $misses] misses"
     exit 1
 }
-puts "TARGETS CHECK PASS at $corner"
+puts "TARGETS CHECK PASS at $corner in $mode"
 exit 0
