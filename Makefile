@@ -176,17 +176,38 @@ model:
 	$(MAKE) -C murphi model
 
 # Own physical checks
-# Clock, hold-buffer, Vt and utilization targets at SS and FF, one corner a
-# session. The SPEF beside the database is read when there is one.
-.PHONY: check-targets
-check-targets: DB ?= $(RESULTS_DIR)/6_final.odb
-check-targets: SPEF ?= $(wildcard $(basename $(DB)).spef)
+# Clock, clock slew, hold-buffer, Vt and utilization targets at SS and FF,
+# one corner a session, and the clock slew in the shift mode. On a routed
+# database each corner reads sign-off's SPEF of that corner when there is
+# one, else the SPEF beside the database.
+.PHONY: check-targets clock-report
+check-targets clock-report: DB ?= $(RESULTS_DIR)/6_final.odb
+check-targets clock-report: SPEF ?= $(wildcard $(basename $(DB)).spef)
+check-targets clock-report: PARASITICS ?= $(BUILD_DIR)/signoff/dmap/parasitics
+check_env = CHECK_DESIGN=$(DB) CHECK_SPEF=$(SPEF) CHECK_PARASITICS=$(PARASITICS)
 check-targets:
 	status=0; \
 	for corner in slow fast; do \
-		CHECK_DESIGN=$(DB) CHECK_SPEF=$(SPEF) CHECK_CORNER=$$corner \
+		$(check_env) CHECK_CORNER=$$corner \
+			openroad -no_init -no_splash -exit scripts/check_targets.tcl || status=1; \
+		$(check_env) CHECK_CORNER=$$corner CHECK_SDC=constraints/dmap_shift.sdc CHECK_ONLY=slew \
 			openroad -no_init -no_splash -exit scripts/check_targets.tcl || status=1; \
 	done; \
+	exit $$status
+
+# Clock arrival at the SRAMs and port registers at SS and FF. The report is
+# written even when a target is missed.
+clock-report: REPORT ?= doc/clock_arrival.rst
+clock-report:
+	mkdir -p $(BUILD_DIR)/clock
+	status=0; \
+	for corner in slow fast; do \
+		rm -f $(BUILD_DIR)/clock/$$corner.tsv; \
+		$(check_env) CHECK_CORNER=$$corner REPORT_DATA=$(BUILD_DIR)/clock/$$corner.tsv \
+			openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	python3 scripts/clock_report.py $(BUILD_DIR)/clock/slow.tsv $(BUILD_DIR)/clock/fast.tsv \
+		$(REPORT) || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block: Liberty at SS, TT and FF, one corner a

@@ -30,7 +30,7 @@ proc read_clock_parasitics {block design lib_corner spef parasitics_dir} {
             return "none"
         }
         read_spef $spef
-        return "one-corner SPEF $spef"
+        return "SPEF $spef"
     }
     if {[grt::have_routes]} {
         estimate_parasitics -global_routing

@@ -114,7 +114,8 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make signoff` | everything to GDS, the whole `signoff` run, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make check-reset` | four-state reset check of the RTL with Icarus (`checks/`) |
 | `make check-scan` | scan shift through every chain of a netlist (`NETLIST=`, default the routed one) |
-| `make check-targets` | clock insertion and skew, hold buffers, SLVT share and utilization of a database (`DB=`) at SS and FF |
+| `make check-targets` | clock insertion and skew over every flop and SRAM, hold buffers, SLVT share and utilization of a database (`DB=`) at SS and FF, and the clock-path slew in both modes |
+| `make clock-report` | clock arrival at the SRAMs and port registers at SS and FF, written to `doc/clock_arrival.rst` |
 | `make views` | hand-off views of the routed block after a whole sign-off run: Liberty at SS, TT and FF and the LEF abstract, in `build/views/` |
 | `make picture-routed` | the routed layout picture |
 | `make early` | sign-off's early run (constraints and taps) on the placed database |
