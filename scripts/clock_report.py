@@ -48,11 +48,14 @@ def grid_table(header, rows):
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: clock_report.py slow.tsv fast.tsv clock_arrival.rst")
-    slow, fast = (read_data(path) for path in sys.argv[1:3])
+    try:
+        slow, fast = (read_data(path) for path in sys.argv[1:3])
+    except (OSError, ValueError) as error:
+        sys.exit(f"CLOCK REPORT FAIL: {error}")
     if slow["corner"][0] != "slow" or fast["corner"][0] != "fast":
-        sys.exit("the data files are not of the slow and the fast corner")
+        sys.exit("CLOCK REPORT FAIL: the data files are not of the slow and the fast corner")
     if set(slow["rows"]) != set(fast["rows"]):
-        sys.exit("the corners list different pins")
+        sys.exit("CLOCK REPORT FAIL: the corners list different pins")
     corners = [("SS", slow), ("FF", fast)]
     design = Path(slow["design"][0]).name
     flops, srams = slow["sinks"]
