@@ -53,14 +53,15 @@ Extraction and libraries
 
 The final stage's SPEF and sign-off's SS, TT and FF SPEFs are the same file
 apart from the date line. Both run OpenRCX with the kit's
-``rcx_patterns.rules``. Sign-off sets the cut resistances before it
-extracts (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on
+``rcx_patterns.rules``. Sign-off sets the cut resistances before it extracts
+(0 on V0, 17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on
 V8 and V9), and the final stage loads the platform's ``setRC.tcl``, whose
 ``set_layer_rc -via`` lines put the same values on V1 to V8 before
-``extract_parasitics``. Signal routing stops at M7, so V9 does not matter.
-Via resistance is therefore not a source of the gap, and neither are the
-libraries: view c equals view a exactly on all 200 paths, setup and
-hold. The gap lies entirely between the estimates and the extraction.
+``extract_parasitics``. The cuts that only sign-off sets (V0 and V9) make no
+difference to the SPEF. Via resistance is therefore not a source of the gap,
+and neither are the libraries: view c equals view a exactly on all 200
+paths, setup and hold. The gap lies entirely between the estimates and the
+extraction.
 
 Setup at SS
 -----------
