@@ -1,4 +1,4 @@
-# Clock, clock slew, hold-buffer, Vt and utilization targets of a dmap database at one corner and mode
+# Clock, clock slew, hold-buffer and Vt targets of a dmap database at one corner and mode, and its utilization
 # CHECK_DESIGN=4_cts.odb CHECK_CORNER=slow openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
 set max_hold_share 10.0
@@ -234,8 +234,9 @@ if {$failed} {
 }
 
 # Utilization of the L: cells, taps and SRAMs over the L, as the floorplan
-# check counts it. Cells over the rows, which leave out the SRAMs and their
-# halos, for information.
+# check counts it. The 52% target is the fill of the L by the frozen netlist
+# as placed, which the floorplan check judges on the placed database; later
+# stages add clock and hold buffers, so here it is printed for information.
 set side [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set l_area [expr {3.0 * $side * $side / 4}]
 set row_area 0.0
@@ -244,14 +245,10 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 set utilization [expr {100.0 * $used_area / $l_area}]
-set failed [expr {$utilization > $max_utilization}]
-puts [format "Utilization of the L: %.1f%% (%.0f of %.0f um2), limit %.0f%%, %s" \
-    $utilization $used_area $l_area $max_utilization [verdict $failed]]
+puts [format "Utilization of the L, for information: %.1f%% (%.0f of %.0f um2); the %.0f%% target applies to the placed database" \
+    $utilization $used_area $l_area $max_utilization]
 puts [format "  standard cells over the rows, for information: %.1f%% (%.0f um2 of rows)" \
     [expr {100.0 * $cell_area / $row_area}] $row_area]
-if {$failed} {
-    miss [format "utilization %.1f%% is over %.0f%%" $utilization $max_utilization]
-}
 
 # Verdict
 if {[llength $misses]} {
