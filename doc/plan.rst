@@ -662,15 +662,34 @@ through an APB reset.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built for ``core_clk`` and ``apb_clk`` from SLVT buffers
-(BUFx12f, BUFx8, BUFx4f) and routed on M4 and M5, and its wires are estimated
-with M5's resistance until routing. The tree builder would put the SRAM clock
-pins on a macro tree of their own, balanced apart from the flops, so the flow
-takes them off the root before the tree and hangs each on a buffer of its
-own afterwards. That buffer is fed from the net that feeds the leaf buffer of
-the nearest flop, so an SRAM is clocked one leaf level down, like the flops
-around it. An SRAM clock pin (25 fF) on a shared leaf net slowed that leaf by
-about 50 ps in run r06.
+The tree builder makes the register tree for ``core_clk`` and ``apb_clk``
+from SLVT buffers (BUFx12f, BUFx8, BUFx4f), routed on M4 and M5, with its
+wires estimated at M5's resistance until routing. The flow then reworks the
+``core_clk`` tree in four steps, because most of its flops (13,937 of
+15,136) sit behind one of 224 clock gates. The builder hangs each gate on a
+leaf net like a flop, so a gated flop comes a gate and a subtree of two or
+three levels (35 to 115 ps at SS) after an ungated one.
+
+#. SRAMs. The builder would give the SRAM clock pins a macro tree of their
+   own, so the flow takes them off the root before the tree. Afterwards each
+   gets a BUFx12f beside its pin, fed by the nearest register tree net that
+   feeds leaf buffers, with a repeater halfway when that net's driver is
+   more than 50 um away. An SRAM clock pin (25 fF) on a shared leaf net
+   slowed that leaf by about 50 ps (run r06), and a buffer beside the feed's
+   driver left up to 240 ps of slew on the SRAM pin (run r14).
+#. Upper buffers. Every BUFx8 that drives clock buffers becomes a BUFx16f.
+#. Gate taps. Each gate comes off its leaf net. The gates are grouped by
+   place, about eight and at most ten to a group, and each group gets a tap
+   buffer beside the driver of an upper register tree net (or at the clock
+   pin) and a line of BUFx16f, one every 50 um, to the group. Groups with
+   the deepest subtrees choose first, from the earliest nets, and a net
+   takes at most three taps, so that its own flops keep their timing. A
+   gate hung straight on an upper net, with its wire, slowed the whole tree
+   by 60 ps or more (run r14).
+#. Calibration. The target is the 70th percentile of the gates' mean flop
+   arrival at SS. Gates that come early get a chain of BUFx4f in front of
+   their clock pin, in two passes, and then each ungated leaf buffer and
+   each SRAM buffer gets a chain by its own arrival.
 
 The tree builder gives its root nets a double-spacing rule. With the clock
 held to M4 and M5, the 72 slot-clock roots of the configuration tables

@@ -27,3 +27,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "dmap: double-spacing rule lifted from $ndr_nets nets"
+
+# Repair margins
+# On the worst 100 paths of the r11 routing, the global-route estimate read
+# setup up to 16.4 ps and hold up to 16.6 ps more optimistic than sign-off's
+# extraction, and the stage lost 2.2 ps of setup after its own repair (run
+# r13). This is the last repair before sign-off, so it covers the worst gap.
+set ::env(SETUP_SLACK_MARGIN) 19
+set ::env(HOLD_SLACK_MARGIN) 18
