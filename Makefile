@@ -210,6 +210,24 @@ clock-report:
 		$(REPORT) || status=1; \
 	exit $$status
 
+# Accumulate loop at SS and SRAM input hold at FF, written to
+# doc/timing_notes.rst. RUN names the run record of the database.
+.PHONY: timing-notes
+timing-notes: DB ?= $(RESULTS_DIR)/6_final.odb
+timing-notes: SPEF ?= $(wildcard $(basename $(DB)).spef)
+timing-notes: PARASITICS ?= $(BUILD_DIR)/signoff/dmap/parasitics
+timing-notes: NOTES ?= doc/timing_notes.rst
+timing-notes: BENCH_LOG ?= $(BUILD_DIR)/signoff/dmap.function/bench/run.test=forward.log
+timing-notes:
+	mkdir -p $(BUILD_DIR)/timing
+	for corner in slow fast; do \
+		rm -f $(BUILD_DIR)/timing/$$corner.tsv; \
+		$(check_env) CHECK_CORNER=$$corner REPORT_DATA=$(BUILD_DIR)/timing/$$corner.tsv \
+			openroad -no_init -no_splash -exit scripts/timing_notes.tcl || exit 1; \
+	done
+	python3 scripts/timing_notes.py $(BUILD_DIR)/timing/slow.tsv $(BUILD_DIR)/timing/fast.tsv \
+		$(NOTES) --run "$(RUN)" --bench-log "$(BENCH_LOG)"
+
 # Hand-off views of the routed block: Liberty at SS, TT and FF, one corner a
 # session, and the LEF abstract. Each corner reads the parasitics that
 # sign-off extracted for it, so a whole sign-off run comes first.
