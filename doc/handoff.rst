@@ -1,0 +1,282 @@
+Gijon-DMAP integration notes
+============================
+
+``dmap`` is handed to the chip as one flat, routed hard block: an L-shaped
+outline in a 267.84 um square, whose northeast quarter (133.92 um a side)
+belongs to the LDPC decoder's input buffer. The block holds about 114,000
+standard cells and 16 ``fakeram_256x64`` banks, runs ``core_clk`` at 1.0 GHz
+and ``apb_clk`` at 100 MHz, and is placed four times on the chip.
+
+These notes give what the top level needs to place, connect, time and check
+the block. The figures come from run r11, the last routed database, which is
+not the signed-off one. Where a figure must come from the signed-off
+database, the notes name the command that gives it and mark the place with
+*(signed-off run)*.
+
+Views
+-----
+
+Every view is made from the routed database
+(``build/orfs/results/asap7/dmap/base/6_final.odb``). The timing models read
+the parasitics that sign-off extracts for each corner, so a whole
+``make signoff`` comes before ``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - GDS
+     - ``build/orfs/results/asap7/dmap/base/6_final.gds``
+     - ``make final``
+   * - netlist
+     - ``build/orfs/results/asap7/dmap/base/6_final.v``
+     - ``make final``
+   * - parasitics, SS, TT and FF
+     - ``build/signoff/dmap/parasitics/{SS,TT,FF}.spef``
+     - ``make signoff``
+   * - Liberty timing model, SS, TT and FF
+     - ``build/views/dmap_{slow,typical,fast}.lib``
+     - ``make views``
+   * - LEF abstract
+     - ``build/views/dmap.lef``
+     - ``make views``
+   * - constraints of the block, modes ``func`` and ``shift``
+     - ``constraints/dmap_func.sdc``, ``constraints/dmap_shift.sdc``
+     - by hand
+
+``make views`` runs ``flow/views.tcl`` once a corner. Each session reads the
+corner's Liberty, the routed database, ``constraints/dmap_views.sdc`` and
+sign-off's SPEF of that corner, propagates the clocks and writes the timing
+model with ``write_timing_model``. The views SDC holds the clocks, the test
+pins at 0, and the reset and crossing exceptions of the ``func`` mode, and
+nothing else. The top brings its own drivers, loads, port budgets and
+derates, so none of the block's stand in the model. The slow session also
+writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. That
+command blocks the whole bounding box, notch included, so the script
+replaces every blockage with the L (the south half, and the west half of
+the north), which leaves the notch free to the decoder's input buffer.
+
+The views are checked by ``make check-views`` *(signed-off run)*.
+
+Clocks
+------
+
+Both clocks enter at ports with no divider. The roots are the ``core_clk``
+and ``apb_clk`` pins on the south edge (M3). ``core_clk`` and ``core_rst_n``
+sit just east of the west leg, between x = 134.9 and 137.9 um, and the
+``apb_`` pins fill the south edge from x = 157.9 um to the east end. One
+register tree of ``core_clk`` feeds the flops and the 16 SRAM clock pins,
+so there is no separate macro tree to balance at the top.
+
+The targets are at most 350 ps of insertion delay and 80 ps of skew over
+every ``core_clk`` flop and SRAM clock pin, at SS and FF, with the 5% late
+derate. ``make clock-report`` measures them and writes the arrivals at every
+SRAM and port register to *Clock arrival at the SRAMs and port registers*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, r11
+     - skew, r11
+     - signed-off run
+   * - SS
+     - 444.7 ps
+     - 149.2 ps
+     - ``make clock-report``
+   * - FF
+     - 304.7 ps
+     - 112.9 ps
+     - ``make clock-report``
+
+The r11 figures were measured with sign-off's SPEF of each corner, by the
+clock targets check, and include the SRAM clock pins, whose arrivals rest on
+the abstract SRAM model. r11 misses both targets. The clock stage has since
+been reworked, and on the placed database of run r14 its tree came to
+388.5 ps of insertion and 74.6 ps of skew at SS before repair, with
+placement parasitics, and it has not been routed. The top should balance its own clock to the signed-off insertion
+*(signed-off run)*, not to these.
+
+Port budgets
+------------
+
+The budgets of ``constraints/dmap_func.sdc`` are the share of the period
+that lies outside the block. Each is referred to the block's register
+nearest the mean clock arrival (``at_mean_arrival``), so the top's clock
+arrival at the pin need not be known. Every port is registered at the edge.
+Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay, max
+     - min
+   * - ``sym_*`` inputs, ``sym_ready``
+     - ``core_clk``
+     - 450 ps
+     - 0
+   * - ``llr_*`` outputs, ``llr_ready``
+     - ``core_clk``
+     - 400 ps
+     - 0
+   * - ``apb_*``
+     - ``apb_clk``
+     - 5,000 ps
+     - 0
+   * - ``test_mode``, ``scan_en``, ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``core_clk``
+     - 500 ps
+     - 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``apb_clk``
+     - 5,000 ps
+     - 0
+   * - ``core_rst_n``, ``apb_rst_n``
+     - own clock
+     - 500 ps, and a 1,000 ps bound without clock latency
+     - no hold check
+
+The symbol inputs come from the equalizer, one block away, and the LLR
+outputs go to the decoder's input buffer in the notch. In the ``shift`` mode
+(``constraints/dmap_shift.sdc``) both clocks run at 10 ns, every data and
+test port has 5,000 ps outside, and the resets keep their ``func`` budgets.
+
+Resets and test
+---------------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchroniser in its own domain, and every flop uses a synchronous
+reset. ``core_rst_n`` must be held for at least four ``core_clk`` cycles and
+``apb_rst_n`` for four ``apb_clk`` cycles. After a core reset the block
+clears its 4,096 buffer words, and ``sym_ready`` rises at the earliest 256
+cycles after the reset ends.
+
+``test_mode`` and ``scan_en`` are static and must be 0 in use. ``test_mode``
+holds the synchronised resets inactive, and ``scan_en`` selects shift in
+every scan flop and turns on every clock gate. Every flop is a scan flop,
+stitched into eight chains by location and, after the clock tree, again in
+the order of its clock leaves. SDFH has only QN, so the chains invert.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - length, placed database
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 5
+     - ``core_clk``
+     - 2,159
+     - inverted
+   * - 2, 4, 6
+     - ``core_clk``
+     - 2,160
+     - same
+   * - 7
+     - ``apb_clk``
+     - 870
+     - same
+
+The lengths were traced by ``make check-scan`` on the placed database. The
+chains of the signed-off netlist come from ``make check-scan`` on it
+*(signed-off run)*. Shift is timed at 100 MHz in the ``shift`` mode, where
+r11 met setup with 95 ps at SS and met hold (sign-off).
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the only supplies. The block's supply pins are its
+M8 and M9 straps: 1.6 um wide, 1.6 um apart, on a 21.6 um pitch from an
+offset of 2.0 um, with M8 running east-west and M9 north-south. Below them the grid has M7 straps on 21.6 um, M5 and M6 straps on 5.4 um,
+M1 and M2 rails in every row, and M5 straps on 2.7 um over each bank that
+reach its M4 supply pins. Signals use M1 to M7, so M8 and M9 are free over
+the block apart from the straps.
+
+Sign-off's ir check is a static analysis with ideal supplies at the 13 M9
+pin shapes of VDD.
+On r11 it gave a VDD drop of 1.79% (12.5 mV, at bank 7) against the limit
+of 3%. The SRAM currents in it come from a figure of 3 mW per bank, so the
+drop is an estimate. VSS was not computed on r11, because 300 VSS pins of
+the bottom row and of the row under the notch were cut off from the grid.
+The drop of both nets on the signed-off database comes from
+``make signoff`` *(signed-off run)*.
+
+Orientation
+-----------
+
+The chip places the block four times, and each instance's notch holds that
+instance's decoder input buffer, with its ``llr_`` pins facing it. The rows
+run east-west and so do the M8 supply pins, so we allow an instance to be
+flipped but not turned by 90 degrees. The banks inside stand R0 or MY in the block's
+own frame, and ``fakeram_256x64`` allows every orientation, so any flip of
+the block is legal for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance orientation
+     - notch
+     - ``llr_`` pins face
+     - ``sym_`` edge
+     - ``core_clk`` and ``apb_`` edge
+   * - R0
+     - northeast
+     - north, into the notch
+     - west
+     - south
+   * - MY
+     - northwest
+     - north, into the notch
+     - east
+     - south
+   * - MX
+     - southeast
+     - south, into the notch
+     - west
+     - north
+   * - R180
+     - southwest
+     - south, into the notch
+     - east
+     - north
+
+Which orientation each of the four instances takes is set by the chip's
+floorplan *(chip floorplan)*. The abstract that ``write_abstract_lef`` writes
+has no ``SYMMETRY`` statement, so the top must allow the flips it uses.
+
+Estimates
+---------
+
+The SRAM has only an abstract, typical-only model, which every corner uses
+with a 10% derate on its cell delays. Every figure that passes through an
+SRAM is therefore an estimate: the SRAM clock arrivals, insertion and skew
+(they include the SRAM pins), every timing path from or to a bank, the
+macros' power and the VDD drop. *Accumulate loop and SRAM hold timing*
+(``make timing-notes``) gives the paths of the accumulate loop and the hold
+on every SRAM input. On r11 the worst read-cycle slack at SS was 355.5 ps
+(bank 12, the farthest) and the worst SRAM input hold slack at FF was
+7.7 ps (bank 7). The SRAM clocks at FF arrive from 28.1 ps before to
+14.3 ps after the latest flop that launches into them, so no skew is spent
+on SRAM setup.
+
+Open items
+----------
+
+These are open on r11 and listed in ``signoff/pending``:
+
+* setup misses by 0.13 ps at SS on one endpoint
+  (``u_config.activation_index[0]`` to the release pointer)
+* clock insertion and skew over the targets
+* 300 VSS pins cut off from the grid, which also leaves one LVS open and no
+  VSS drop
+* 8 M4 spacing violations at ``rd_out[0]`` of banks 4 to 11
+* 191 to 209 pins over the slew limit on ``test_mode``, which has no buffer
+  tree
+* the cell count, about twice the requirements' estimate
+
+The fixes to the grid, the bank spacing, the ``test_mode`` tree and the
+clock stage are committed but have not been routed (run r12).
