@@ -13,7 +13,7 @@ BANK_INPUTS = 16 * 74
 
 
 def read_data(path):
-    data = {"banks": {}, "read": {}, "flight": {}, "write": {}, "worst": {}, "hold": {},
+    data = {"banks": {}, "read": {}, "other": {}, "flight": {}, "write": {}, "worst": {}, "hold": {},
             "arrival": {}, "misses": [], "complete": False}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
@@ -24,7 +24,7 @@ def read_data(path):
             number, name, orient, x, y, distance = fields[1:]
             data["banks"][int(number)] = {"name": name, "orient": orient, "x": float(x),
                                           "y": float(y), "distance": float(distance)}
-        elif key in ("read", "flight", "write", "worst"):
+        elif key in ("read", "other", "flight", "write", "worst"):
             values = fields[2:]
             if len(values) != len(STAGE_FIELDS):
                 raise ValueError(f"{path}: {key} record with {len(values)} fields: {line!r}")
@@ -54,7 +54,7 @@ def wrap(text):
 
 
 def short(pin):
-    return re.sub(r"^u_combiner\.", "", pin).replace("$_DFF_P_", "").replace("$_SDFF_PP0_", "")
+    return re.sub(r"\$_[A-Z0-9_]+_(?=/)", "", re.sub(r"^u_combiner\.", "", pin))
 
 
 def heading(text, rule):
@@ -83,7 +83,7 @@ def main():
               "misses in the data: " + "; ".join(slow["misses"] + fast["misses"]))
         banks = slow["banks"]
         check(len(banks) == 16 and set(banks) == set(fast["banks"]), "the corners list different banks")
-        for key in ("read", "flight", "write"):
+        for key in ("read", "other", "flight", "write"):
             check(set(slow[key]) == set(banks), f"{key} paths missing for some banks")
         for key in ("worst", "hold", "arrival"):
             check(set(fast[key]) == set(banks), f"{key} records missing for some banks")
@@ -205,6 +205,11 @@ def main():
         f"crossbar. The worst flight slack is {worst['flight'][1]['slack']:.1f} ps (bank "
         f"{worst['flight'][0]}) and the worst write-data slack {worst['write'][1]['slack']:.1f} ps "
         f"(bank {worst['write'][0]}).")
+    other = min(slow["other"].items(), key=lambda item: item[1]["slack"])
+    out += wrap(
+        f"Over every endpoint that read data reaches, the release's reads included, the worst "
+        f"slack from a bank is {other[1]['slack']:.1f} ps, from bank {other[0]} to "
+        f"``{short(other[1]['end'])}``.")
 
     # Hold at FF
     out += heading("SRAM input hold at FF", "-")

@@ -49,6 +49,9 @@ puts "Parasitics: $parasitics"
 # data path and of the capture clock, and the check's own terms. A line that
 # is not understood is a miss, so a change of the report format shows.
 proc path_report {args} {
+    set shown [lmap arg $args {
+        expr {[regexp {^_[0-9a-f]+_p_} $arg] ? "[get_full_name [lindex $arg 0]] ([llength $arg] pins)" : $arg}
+    }]
     sta::redirect_string_begin
     report_checks {*}$args -format full_clock_expanded -fields {input_pins} -digits 2
     set text [sta::redirect_string_end]
@@ -88,13 +91,13 @@ proc path_report {args} {
     }
     foreach key {slack arrival required uncertainty crpr library} {
         if {![dict exists $path $key]} {
-            miss "no $key in the path report of report_checks $args"
+            miss "no $key in the path report of report_checks $shown"
             return {}
         }
     }
     if {[llength [dict get $path edge]] != 2 || ![llength [dict get $path launch]]
             || ![llength [dict get $path capture]]} {
-        miss "no launch or capture clock in the path report of report_checks $args"
+        miss "no launch or capture clock in the path report of report_checks $shown"
         return {}
     }
     return $path
@@ -194,6 +197,7 @@ if {$corner eq "slow"} {
         lassign $bank number ram
         set groups [list \
             read [list -from [get_pins $ram/clk] -to $read_registers] \
+            other [list -from [get_pins $ram/clk]] \
             flight [list -to [get_pins "$ram/addr_in* $ram/ce_in $ram/we_in"]] \
             write [list -to [get_pins $ram/wd_in*]]]
         foreach {kind selection} $groups {
