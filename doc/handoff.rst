@@ -258,8 +258,8 @@ SRAM is therefore an estimate: the SRAM clock arrivals, insertion and skew
 macros' power and the VDD drop. *Accumulate loop and SRAM hold timing*
 (``make timing-notes``) gives the paths of the accumulate loop and the hold
 on every SRAM input. On r11 the worst read-cycle slack at SS was 355.5 ps
-(bank 12, the farthest) and the worst SRAM input hold slack at FF was
-7.7 ps (bank 7). The SRAM clocks at FF arrive from 28.1 ps before to
+into the accumulate stage and 243.9 ps into the release, both from bank 12,
+the farthest, and the worst SRAM input hold slack at FF was 7.7 ps (bank 7). The SRAM clocks at FF arrive from 28.1 ps before to
 14.3 ps after the latest flop that launches into them, so no skew is spent
 on SRAM setup.
 

@@ -55,7 +55,7 @@ proc path_report {args} {
     sta::redirect_string_begin
     report_checks {*}$args -format full_clock_expanded -fields {input_pins} -digits 2
     set text [sta::redirect_string_end]
-    set path [dict create section launch launch {} capture {} edge {} text $text]
+    set path [dict create section launch launch {} capture {} edge {}]
     set number {(-?[0-9]+\.[0-9]+)}
     foreach line [split $text \n] {
         if {[regexp {^\s*$|^-+$|^\s+\(.*\)$|^(Startpoint|Endpoint|Path Group|Path Type):|^\s*Delay\s+Time\s+Description} $line]} {
@@ -121,7 +121,7 @@ proc path_stages {path} {
         return {}
     }
     lassign [lindex $points $start] - launch
-    lassign [lindex $points [expr {$start + 1}]] clock_to_output output_time output_pin
+    lassign [lindex $points [expr {$start + 1}]] clock_to_output - output_pin
     lassign [lindex $points [expr {$start + 2}]] first_wire first_time
     set cells 0
     foreach point [lrange $points [expr {$start + 2}] end] {
@@ -131,7 +131,7 @@ proc path_stages {path} {
         }
     }
     lassign [dict get $path edge] launch_edge capture_edge
-    lassign [lindex [dict get $path capture] end] - capture capture_pin
+    lassign [lindex [dict get $path capture] end] - capture
     set arrival [dict get $path arrival]
     return [list \
         [expr {$launch - $launch_edge}] $clock_to_output $first_wire [expr {$arrival - $first_time}] \
