@@ -21,7 +21,7 @@ ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all synth floorplan place cts grt route final check picture picture-routed signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco check picture picture-routed signoff clean FORCE
 all: place check picture
 
 # Stage inputs. A stage runs again when the hash of its inputs, which
@@ -36,6 +36,8 @@ cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.t
 grt_inputs = $(STAMP_DIR)/cts.key flow/route_pre.tcl
 route_inputs = $(STAMP_DIR)/grt.key
 final_inputs = $(STAMP_DIR)/route.key flow/final_pre.tcl
+eco_inputs = $(STAMP_DIR)/final.key flow/eco.tcl signoff/dmap.toml signoff/dmap.design.toml
+eco_settings = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REROUTE_NETS)
 
 $(STAMP_DIR)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -47,6 +49,7 @@ $(STAMP_DIR)/cts.key: $(STAMP_DIR)/place.key
 $(STAMP_DIR)/grt.key: $(STAMP_DIR)/cts.key
 $(STAMP_DIR)/route.key: $(STAMP_DIR)/grt.key
 $(STAMP_DIR)/final.key: $(STAMP_DIR)/route.key
+$(STAMP_DIR)/eco.key: $(STAMP_DIR)/final.key
 
 # Synthesis
 synth: $(STAMP_DIR)/synth.done
@@ -102,6 +105,34 @@ $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.key $(STAMP_DIR)/route.done
 	$(ORFS_LATE) do-gds
 	cp $< $@
 
+# ECO on the routed block: setup, hold and slew repair against sign-off's
+# parasitics of the final database, with the margins in ps, and a new route
+# of the changed nets. The flow's results stay as they are. The ECO writes
+# the variant eco, whose final report and GDS are made again, and sign-off
+# judges that variant.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 20
+ECO_DIR = $(BUILD_DIR)/orfs/results/asap7/dmap/eco
+ECO_PARASITICS = $(BUILD_DIR)/signoff/dmap.parasitics
+# The router's checker marks M4 spacing at rd_out[0] of banks 4 to 11, where
+# the pin lies on the edge that abuts the next bank (run r11)
+ECO_REROUTE_NETS = $(foreach bank,4 5 6 7 8 9 10 11,u_combiner.gen_bank[$(bank)].u_bank.read_data[0])
+eco: $(STAMP_DIR)/eco.done
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.key $(STAMP_DIR)/final.done
+	signoff run signoff/dmap.toml --only parasitics --out $(ECO_PARASITICS)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_DIR)/5_route.sdc
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_DIR)/6_1_fill.sdc
+	ECO_START=$(RESULTS_DIR)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
+		$(ORFS_LATE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_LATE) FLOW_VARIANT=eco PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl \
+		do-6_final.sdc do-6_report
+	$(ORFS_LATE) FLOW_VARIANT=eco do-gds
+	cp $< $@
+
 # Floorplan and scan targets on the placed design
 check: $(STAMP_DIR)/place.done
 	CHECK_DESIGN=$(RESULTS_DIR)/3_place.odb openroad -no_init -no_splash -exit \
@@ -114,8 +145,8 @@ picture: $(STAMP_DIR)/place.done
 		openroad -gui -no_splash scripts/picture.tcl
 
 # Layout picture of the routed design
-picture-routed: $(STAMP_DIR)/final.done
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(RESULTS_DIR)/6_final.odb \
+picture-routed: $(STAMP_DIR)/eco.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO_DIR)/6_final.odb \
 		PICTURE_FILE=$(BUILD_DIR)/dmap_routed.png \
 		openroad -gui -no_splash scripts/picture.tcl
 
@@ -136,14 +167,15 @@ early: $(STAMP_DIR)/place.done
 	signoff run signoff/dmap.toml --early $(RESULTS_DIR)/3_place.odb \
 		--out $(BUILD_DIR)/signoff/dmap.early
 
-# Whole sign-off of the routed design in both modes, then the project's own
-# checks. Every check runs even after one has failed. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
-signoff: $(STAMP_DIR)/final.done
+# Whole sign-off of the routed design after its ECO in both modes, then the
+# project's own checks on the same database. Every check runs even after one
+# has failed. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
+signoff: $(STAMP_DIR)/eco.done
 	status=0; \
-	signoff run signoff/dmap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/dmap || status=1; \
+	signoff run signoff/dmap_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/dmap-eco || status=1; \
 	for check in check-reset check-scan check-targets; do \
-		$(MAKE) $$check || { echo "=== $$check failed"; status=1; }; \
+		$(MAKE) $$check DB=$(ECO_DIR)/6_final.odb NETLIST=$(ECO_DIR)/6_final.v || { echo "=== $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -193,10 +225,10 @@ check-targets:
 # session, and the LEF abstract. Each corner reads the parasitics that
 # sign-off extracted for it, so a whole sign-off run comes first.
 .PHONY: views
-VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/dmap/parasitics
-views: $(STAMP_DIR)/final.done
+VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/dmap-eco/parasitics
+views: $(STAMP_DIR)/eco.done
 	for corner in slow typical fast; do \
-		VIEW_DB=$(RESULTS_DIR)/6_final.odb VIEW_CORNER=$$corner \
+		VIEW_DB=$(ECO_DIR)/6_final.odb VIEW_CORNER=$$corner \
 			VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(BUILD_DIR)/views \
 			openroad -no_init -no_splash -exit flow/views.tcl || exit 1; \
 	done
