@@ -111,11 +111,12 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make check` | floorplan and scan targets on the placed database |
 | `make coverage` | sign-off's line and branch coverage of the RTL by the bench |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing, final database and GDS |
-| `make signoff` | everything to GDS, the whole `signoff` run, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make eco` | the ECO on the routed block (document "ECO stage"): sign-off's extraction of the final database, setup, hold and slew repair on it, a new route of the changed nets, and the ECO's final database and GDS |
+| `make signoff` | everything to GDS and the ECO, the whole `signoff` run on the ECO's database (`signoff/dmap_eco.toml`), then the project's own checks on it (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make check-reset` | four-state reset check of the RTL with Icarus (`checks/`) |
 | `make check-scan` | scan shift through every chain of a netlist (`NETLIST=`, default the routed one) |
 | `make check-targets` | clock insertion and skew, hold buffers, SLVT share and utilization of a database (`DB=`) at SS and FF |
-| `make views` | hand-off views of the routed block after a whole sign-off run: Liberty at SS, TT and FF and the LEF abstract, in `build/views/` |
+| `make views` | hand-off views of the routed block after its ECO and a whole sign-off run: Liberty at SS, TT and FF and the LEF abstract, in `build/views/` |
 | `make picture-routed` | the routed layout picture |
 | `make early` | sign-off's early run (constraints and taps) on the placed database |
 | `make picture` | the layout picture |
