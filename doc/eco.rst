@@ -93,10 +93,15 @@ a routed ECO.
 
 Note that the hold margin sets the size of the ECO. On the r11 block the
 two-corner session read hold at -11.2 ps on scan inputs that sign-off reads
-as met at FF, and 8,907 endpoints lay under 20 ps. Their 8,542 hold buffers
-put 16,737 nets into the route, which passed 30 GB in its first pass on 4
-threads (run r13). The router's cost follows the number and spread of the
-changed nets, so a large hold repair belongs in the flow's own stages. ``ECO_REROUTE_NETS`` takes net names as the router's checker
+as met at FF, and 8,907 endpoints lay under 20 ps, which took 8,542 hold
+buffers (run r13).
+
+The route is the weak step. After the incremental global route every net
+has a guide, and ``detailed_route`` takes up the whole block: with 116
+changed nets its first pass used as much time and memory (21 GB at 10%, on
+4 threads) as with 16,737. Until the router is given only the changed nets,
+an ECO route on this block costs about as much as the flow's own detailed
+route, which peaked at 38 GB on 8 threads. ``ECO_REROUTE_NETS`` takes net names as the router's checker
 prints them, and the Makefile sets it to the nets at the M4 spacing markers
 of run r11.
 
