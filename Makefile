@@ -37,12 +37,14 @@ grt_inputs = $(STAMP_DIR)/cts.key flow/route_pre.tcl
 route_inputs = $(STAMP_DIR)/grt.key
 final_inputs = $(STAMP_DIR)/route.key flow/final_pre.tcl
 eco_inputs = $(STAMP_DIR)/final.key flow/eco.tcl signoff/dmap.toml signoff/dmap.design.toml
-eco_settings = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REROUTE_NETS)
+eco_settings = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MOVES) $(ECO_BUFFERS) $(ECO_REROUTE_NETS)
 
+# The keys are worked out under make -n too, so that a dry run lists only
+# the stages whose inputs changed.
 $(STAMP_DIR)/%.key: FORCE
-	@mkdir -p $(@D)
-	@{ echo '$($*_settings)'; cat $($*_inputs); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@{ echo '$($*_settings)'; cat $($*_inputs); } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMP_DIR)/floorplan.key: $(STAMP_DIR)/synth.key
 $(STAMP_DIR)/place.key: $(STAMP_DIR)/floorplan.key
 $(STAMP_DIR)/cts.key: $(STAMP_DIR)/place.key
@@ -105,18 +107,28 @@ $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.key $(STAMP_DIR)/route.done
 	$(ORFS_LATE) do-gds
 	cp $< $@
 
-# ECO on the routed block: setup, hold and slew repair against sign-off's
-# parasitics of the final database, with the margins in ps, and a new route
-# of the changed nets. The flow's results stay as they are. The ECO writes
-# the variant eco, whose final report and GDS are made again, and sign-off
-# judges that variant.
+# ECO on the routed block against sign-off's parasitics of the final
+# database, one corner a session: setup at slow, then hold at fast. By
+# default only masters of the same routing geometry are swapped in, so no
+# wire changes. ECO_BUFFERS=1 adds buffers and routes the block again. The
+# flow's results stay as they are. The ECO writes the variant eco, whose
+# final report and GDS are made again. When it changed nothing, the flow's
+# results are copied there and sign-off judges them under dmap.toml.
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 0
+ECO_SETUP_MOVES ?= vt_swap
+ECO_BUFFERS ?= 0
 ECO_DIR = $(BUILD_DIR)/orfs/results/asap7/dmap/eco
 ECO_PARASITICS = $(BUILD_DIR)/signoff/dmap.parasitics
 # The router's checker marks M4 spacing at rd_out[0] of banks 4 to 11, where
-# the pin lies on the edge that abuts the next bank (run r11)
+# the pin lies on the edge that abuts the next bank (run r11). They are
+# routed again only with ECO_BUFFERS=1.
 ECO_REROUTE_NETS = $(foreach bank,4 5 6 7 8 9 10 11,u_combiner.gen_bank[$(bank)].u_bank.read_data[0])
+ECO_RUN = ECO_PARASITICS=$(ECO_PARASITICS)/parasitics \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" ECO_BUFFERS=$(ECO_BUFFERS) \
+	ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
+	$(ORFS_LATE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 eco: $(STAMP_DIR)/eco.done
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.key $(STAMP_DIR)/final.done
 	signoff run signoff/dmap.toml --only parasitics --out $(ECO_PARASITICS)
@@ -124,13 +136,20 @@ $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.key $(STAMP_DIR)/final.done
 	mkdir -p $(ECO_DIR)
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_DIR)/5_route.sdc
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_DIR)/6_1_fill.sdc
-	ECO_START=$(RESULTS_DIR)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
-		$(ORFS_LATE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS_LATE) FLOW_VARIANT=eco PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl \
-		do-6_final.sdc do-6_report
-	$(ORFS_LATE) FLOW_VARIANT=eco do-gds
+	ECO_CORNER=slow ECO_START=$(RESULTS_DIR)/6_final.odb ECO_RESULT=$(ECO_DIR)/5_4_eco_slow.odb \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_slow run
+	ECO_CORNER=fast ECO_START=$(ECO_DIR)/5_4_eco_slow.odb ECO_RESULT=$(ECO_DIR)/6_1_fill.odb \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_fast run
+	changes=$$(cat $(ECO_DIR)/5_4_eco_slow.odb.changes $(ECO_DIR)/6_1_fill.odb.changes) || exit 1; \
+	if echo "$$changes" | grep -qv ' 0$$'; then \
+		$(ORFS_LATE) FLOW_VARIANT=eco PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
+			PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl do-6_final.sdc do-6_report && \
+		$(ORFS_LATE) FLOW_VARIANT=eco do-gds; \
+	else \
+		cp $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v \
+			$(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.sdc $(ECO_DIR)/ && \
+		touch $(ECO_DIR)/unchanged; \
+	fi
 	cp $< $@
 
 # Floorplan and scan targets on the placed design
@@ -168,14 +187,20 @@ early: $(STAMP_DIR)/place.done
 		--out $(BUILD_DIR)/signoff/dmap.early
 
 # Whole sign-off of the routed design after its ECO in both modes, then the
-# project's own checks on the same database. Every check runs even after one
+# project's own checks on the same database. An ECO that changed nothing is
+# judged as the flow's own database under dmap.toml, since the frozen check
+# refuses a start that equals the final layout. Every check runs even after one
 # has failed. SIGNOFF_ARGS=--record writes the run's figures to
 # runs/signoff.csv.
+# Make runs a line that names $(MAKE) even under make -n, so the checks'
+# make goes by another name and a dry run lists the line instead.
+OWN_CHECK = $(MAKE)
 signoff: $(STAMP_DIR)/eco.done
 	status=0; \
-	signoff run signoff/dmap_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/dmap-eco || status=1; \
+	if [ -e $(ECO_DIR)/unchanged ]; then config=dmap name=dmap; else config=dmap_eco name=dmap-eco; fi; \
+	signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$$name || status=1; \
 	for check in check-reset check-scan check-targets; do \
-		$(MAKE) $$check DB=$(ECO_DIR)/6_final.odb NETLIST=$(ECO_DIR)/6_final.v || { echo "=== $$check failed"; status=1; }; \
+		$(OWN_CHECK) $$check DB=$(ECO_DIR)/6_final.odb NETLIST=$(ECO_DIR)/6_final.v || { echo "=== $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -225,7 +250,7 @@ check-targets:
 # session, and the LEF abstract. Each corner reads the parasitics that
 # sign-off extracted for it, so a whole sign-off run comes first.
 .PHONY: views
-VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/dmap-eco/parasitics
+VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/$(if $(wildcard $(ECO_DIR)/unchanged),dmap,dmap-eco)/parasitics
 views: $(STAMP_DIR)/eco.done
 	for corner in slow typical fast; do \
 		VIEW_DB=$(ECO_DIR)/6_final.odb VIEW_CORNER=$$corner \

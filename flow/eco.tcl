@@ -1,12 +1,10 @@
-# ECO on the routed block: repair against sign-off's parasitics, route what changed
+# ECO on the routed block, one corner a session: setup at slow, hold at fast
 
-# Libraries of both corners
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $lib
-    }
-}
+source $::env(DMAP_FLOW_DIR)/../scripts/corner_liberty.tcl
+set corner $::env(ECO_CORNER)
+set lib_corner [dict get {slow SS fast FF} $corner]
+set buffers [expr {$::env(ECO_BUFFERS) eq "1"}]
+read_corner_liberty $lib_corner
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -16,122 +14,199 @@ source $::env(DMAP_FLOW_DIR)/route_pre.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The SPEF goes in ahead of the SDC. The port budgets count from the mean
+# clock arrival, whose reference pin is picked when the SDC is read, and
+# without the tree's parasitics it is the wrong one: hold at FF then read
+# -10.5 ps at scan_in[4], where sign-off reads +0.14 ps (run r15).
+read_spef $::env(ECO_PARASITICS)/$lib_corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(DMAP_SDC)
 set_propagated_clock [all_clocks]
 
-# Sign-off's extraction, one file for each corner. The corner names follow
-# the flow (slow, fast) and the files follow sign-off (SS, FF).
-read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
-
-# Timing before
-puts "dmap eco: before"
-report_worst_slack -max -digits 4
-report_worst_slack -min -digits 4
-report_tns -digits 4
+puts "dmap eco: $corner corner, before"
+if {$corner eq "slow"} {
+    report_worst_slack -max -digits 4
+    report_tns -max -digits 4
+} else {
+    report_worst_slack -min -digits 4
+    report_tns -min -digits 4
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Routing geometry of a master: size, pin shapes and obstructions on routing
+# and cut layers. LVT and SLVT masters differ only in their implant layers.
+set geometry_cache {}
+proc routing_geometry {master} {
+    global geometry_cache
+    set name [$master getName]
+    if {[dict exists $geometry_cache $name]} {
+        return [dict get $geometry_cache $name]
+    }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend pins [list [$mterm getName] [lsort $shapes]]
+    }
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set key [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins] [lsort $obstructions]]
+    dict set geometry_cache $name $key
+    return $key
+}
 
 # Start cells
 set start_masters {}
+set start_places {}
 foreach inst [$block getInsts] {
-    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+    dict set start_masters [$inst getName] [$inst getMaster]
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair with margins in ps. Buffer removal would take start cells away.
+# Global routing must follow the repair even when no net changes, since
+# swapping a master marks its nets for global routing, which crashes
+# outside an incremental session (GlobalRouter::addDirtyNet)
 global_route -start_incremental
 
-# The SDC holds scan_en and test_mode at 0, and repair_design leaves a
-# constant net alone, so they are freed while it runs, as in the clock stage
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Repair. Only masters of the same routing geometry are allowed, so that
+# every wire still meets its pins. Buffers and the nets they split come
+# only with ECO_BUFFERS=1.
+if {$corner eq "slow"} {
+    if {$buffers} {
+        # The SDC holds scan_en and test_mode at 0, and repair_design leaves a
+        # constant net alone, so they are freed while it runs
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_design -match_cell_footprint
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
+    set setup_args [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
+        -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
+    if {!$buffers} {
+        lappend setup_args -skip_buffering
+    }
+    repair_timing {*}$setup_args
+} elseif {$buffers} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+} else {
+    set hold_misses [llength [sta::find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+    puts "dmap eco: $hold_misses hold misses left, since buffers need ECO_BUFFERS=1"
+}
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# New and resized cells
-set changed {}
-set resized 0
-set added 0
+# Changed cells. A master of other geometry is refused.
+set added {}
+set swapped {}
+set refused {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_masters $name]} {
-        dict set changed $name $inst
-        incr added
-    } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-        dict set changed $name $inst
-        incr resized
+        dict set added $name $inst
+        continue
+    }
+    set start_master [dict get $start_masters $name]
+    if {$start_master eq [$inst getMaster]} continue
+    if {[routing_geometry $start_master] eq [routing_geometry [$inst getMaster]]} {
+        dict set swapped $name $inst
+    } else {
+        lappend refused "$name ([$start_master getName] to [[$inst getMaster] getName])"
     }
 }
-puts "dmap eco: $added cells added, $resized resized"
+puts "dmap eco: [dict size $added] cells added, [dict size $swapped] masters swapped in place"
+if {[llength $refused]} {
+    puts "dmap eco: [llength $refused] masters of other routing geometry:"
+    puts [join $refused \n]
+    error "dmap eco: the repair changed the geometry of start cells"
+}
 
-# Only new and resized cells move. A resized cell that still fits where it
-# stands is left there by the legalizer. With nothing changed, the fillers
-# stay as they are and the database is written back unchanged.
-if {[dict size $changed]} {
+# New cells are placed with every start cell locked, and their nets routed
+# again. With only swapped masters, every wire still meets its pins and the
+# database is written as it stands.
+if {[dict size $added]} {
     remove_fillers
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
-}
-check_placement -verbose
+    check_placement -verbose
 
-# Wires of every net on a changed cell are taken up, and global routing
-# gives those nets new guides
-set rerouted {}
-foreach inst [dict values $changed] {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set rerouted [$net getName] $net
+    set rerouted {}
+    foreach inst [dict values $added] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set rerouted [$net getName] $net
+        }
     }
-}
-# Nets that the router's checker marked are routed again too. Their names
-# are given as the checker prints them, without the escapes of the database.
-foreach net [$block getNets] {
-    if {[string map {\\ {}} [$net getName]] in $::env(ECO_REROUTE_NETS)} {
-        dict set rerouted [$net getName] $net
+    # Nets that the router's checker marked, named as it prints them,
+    # without the escapes of the database
+    foreach net [$block getNets] {
+        if {[string map {\\ {}} [$net getName]] in $::env(ECO_REROUTE_NETS)} {
+            dict set rerouted [$net getName] $net
+        }
     }
-}
-foreach net [dict values $rerouted] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach net [dict values $rerouted] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-}
-puts "dmap eco: [dict size $rerouted] nets to route again"
-global_route -end_incremental
+    puts "dmap eco: [dict size $rerouted] nets to route again"
+    global_route -end_incremental
 
-# On a machine shared with other runs, the router waits for free memory.
-# Detailed routing of the whole block took 39 GB with 8 threads.
-if {[info exists ::env(ECO_ROUTE_FREE_GB)]} {
-    while {[lindex [exec grep MemAvailable /proc/meminfo] 1] < $::env(ECO_ROUTE_FREE_GB) * 1048576} {
-        puts "dmap eco: waiting for $::env(ECO_ROUTE_FREE_GB) GB of free memory"
-        after 60000
+    # On a machine shared with other runs, the router waits for free memory
+    if {[info exists ::env(ECO_ROUTE_FREE_GB)]} {
+        while {[lindex [exec grep MemAvailable /proc/meminfo] 1] < $::env(ECO_ROUTE_FREE_GB) * 1048576} {
+            puts "dmap eco: waiting for $::env(ECO_ROUTE_FREE_GB) GB of free memory"
+            after 60000
+        }
     }
-}
-if {[dict size $rerouted]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-}
-
-if {[dict size $changed]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
+} else {
+    global_route -end_incremental
 }
-check_placement
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# No start cell may have moved
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name]
+        && [dict get $start_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    error "dmap eco: [llength $moved] start cells moved: [lrange $moved 0 9]"
+}
 
-# Timing after, with the repair's estimates on new and changed nets
-puts "dmap eco: after"
-report_worst_slack -max -digits 4
-report_worst_slack -min -digits 4
-report_tns -digits 4
+write_db $::env(ECO_RESULT)
+set changes [open $::env(ECO_RESULT).changes w]
+puts $changes "added [dict size $added]"
+puts $changes "swapped [dict size $swapped]"
+close $changes
+
+# Timing after. Only masters changed on nets that are not new, so the
+# parasitics read above still hold for them.
+puts "dmap eco: $corner corner, after"
+if {$corner eq "slow"} {
+    report_worst_slack -max -digits 4
+    report_tns -max -digits 4
+} else {
+    report_worst_slack -min -digits 4
+    report_tns -min -digits 4
+}
