@@ -36,7 +36,8 @@ cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.t
 grt_inputs = $(STAMP_DIR)/cts.key flow/route_pre.tcl
 route_inputs = $(STAMP_DIR)/grt.key
 final_inputs = $(STAMP_DIR)/route.key flow/final_pre.tcl
-eco_inputs = $(STAMP_DIR)/final.key flow/eco.tcl signoff/dmap.toml signoff/dmap.design.toml
+eco_inputs = $(STAMP_DIR)/final.key flow/eco.tcl flow/eco_apply.tcl flow/eco_geometry.tcl \
+	signoff/dmap.toml signoff/dmap.design.toml
 eco_settings = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MOVES) $(ECO_BUFFERS) $(ECO_REROUTE_NETS)
 
 # The keys are worked out under make -n too, so that a dry run lists only
@@ -129,6 +130,9 @@ ECO_RUN = ECO_PARASITICS=$(ECO_PARASITICS)/parasitics \
 	ECO_SETUP_MOVES="$(ECO_SETUP_MOVES)" ECO_BUFFERS=$(ECO_BUFFERS) \
 	ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
 	$(ORFS_LATE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+# A session that added no cell lists its swaps, and they are made on a fresh
+# copy of its start
+ECO_APPLY = $(ORFS_LATE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl
 eco: $(STAMP_DIR)/eco.done
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.key $(STAMP_DIR)/final.done
 	signoff run signoff/dmap.toml --only parasitics --out $(ECO_PARASITICS)
@@ -138,8 +142,16 @@ $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.key $(STAMP_DIR)/final.done
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_DIR)/6_1_fill.sdc
 	ECO_CORNER=slow ECO_START=$(RESULTS_DIR)/6_final.odb ECO_RESULT=$(ECO_DIR)/5_4_eco_slow.odb \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_slow run
+	if [ -e $(ECO_DIR)/5_4_eco_slow.odb.swaps ]; then \
+		ECO_START=$(RESULTS_DIR)/6_final.odb ECO_RESULT=$(ECO_DIR)/5_4_eco_slow.odb \
+			$(ECO_APPLY) RUN_LOG_NAME_STEM=5_4_eco_slow_apply run; \
+	fi
 	ECO_CORNER=fast ECO_START=$(ECO_DIR)/5_4_eco_slow.odb ECO_RESULT=$(ECO_DIR)/6_1_fill.odb \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_fast run
+	if [ -e $(ECO_DIR)/6_1_fill.odb.swaps ]; then \
+		ECO_START=$(ECO_DIR)/5_4_eco_slow.odb ECO_RESULT=$(ECO_DIR)/6_1_fill.odb \
+			$(ECO_APPLY) RUN_LOG_NAME_STEM=5_4_eco_fast_apply run; \
+	fi
 	changes=$$(cat $(ECO_DIR)/5_4_eco_slow.odb.changes $(ECO_DIR)/6_1_fill.odb.changes) || exit 1; \
 	if echo "$$changes" | grep -qv ' 0$$'; then \
 		$(ORFS_LATE) FLOW_VARIANT=eco PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \

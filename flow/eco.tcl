@@ -1,6 +1,7 @@
 # ECO on the routed block, one corner a session: setup at slow, hold at fast
 
 source $::env(DMAP_FLOW_DIR)/../scripts/corner_liberty.tcl
+source $::env(DMAP_FLOW_DIR)/eco_geometry.tcl
 set corner $::env(ECO_CORNER)
 set lib_corner [dict get {slow SS fast FF} $corner]
 set buffers [expr {$::env(ECO_BUFFERS) eq "1"}]
@@ -33,37 +34,6 @@ if {$corner eq "slow"} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Routing geometry of a master: size, pin shapes and obstructions on routing
-# and cut layers. LVT and SLVT masters differ only in their implant layers.
-set geometry_cache {}
-proc routing_geometry {master} {
-    global geometry_cache
-    set name [$master getName]
-    if {[dict exists $geometry_cache $name]} {
-        return [dict get $geometry_cache $name]
-    }
-    set pins {}
-    foreach mterm [$master getMTerms] {
-        set shapes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        lappend pins [list [$mterm getName] [lsort $shapes]]
-    }
-    set obstructions {}
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-            lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set key [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins] [lsort $obstructions]]
-    dict set geometry_cache $name $key
-    return $key
-}
-
 # Start cells
 set start_masters {}
 set start_places {}
@@ -72,9 +42,11 @@ foreach inst [$block getInsts] {
     dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Global routing must follow the repair even when no net changes, since
-# swapping a master marks its nets for global routing, which crashes
-# outside an incremental session (GlobalRouter::addDirtyNet)
+# A master swap marks the cell's nets for the global router, which crashes
+# outside an incremental session (GlobalRouter::addDirtyNet). Inside one,
+# the detailed wires of those nets are lost (91 nets in run r15), so when no
+# cell was added this session only lists the swaps, and eco_apply.tcl makes
+# them on a fresh copy of the start.
 global_route -start_incremental
 
 # Repair. Only masters of the same routing geometry are allowed, so that
@@ -126,9 +98,26 @@ if {[llength $refused]} {
     error "dmap eco: the repair changed the geometry of start cells"
 }
 
+puts "dmap eco: $corner corner, after"
+if {$corner eq "slow"} {
+    report_worst_slack -max -digits 4
+    report_tns -max -digits 4
+} else {
+    report_worst_slack -min -digits 4
+    report_tns -min -digits 4
+}
+
+if {![dict size $added]} {
+    set swaps [open $::env(ECO_RESULT).swaps w]
+    dict for {name inst} $swapped {
+        puts $swaps "$name [[$inst getMaster] getName]"
+    }
+    close $swaps
+    exit
+}
+
 # New cells are placed with every start cell locked, and their nets routed
-# again. With only swapped masters, every wire still meets its pins and the
-# database is written as it stands.
+# again
 if {[dict size $added]} {
     remove_fillers
     foreach inst [$block getInsts] {
@@ -177,8 +166,6 @@ if {[dict size $added]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
-} else {
-    global_route -end_incremental
 }
 
 # No start cell may have moved
@@ -199,14 +186,3 @@ set changes [open $::env(ECO_RESULT).changes w]
 puts $changes "added [dict size $added]"
 puts $changes "swapped [dict size $swapped]"
 close $changes
-
-# Timing after. Only masters changed on nets that are not new, so the
-# parasitics read above still hold for them.
-puts "dmap eco: $corner corner, after"
-if {$corner eq "slow"} {
-    report_worst_slack -max -digits 4
-    report_tns -max -digits 4
-} else {
-    report_worst_slack -min -digits 4
-    report_tns -min -digits 4
-}
