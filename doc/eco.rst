@@ -33,9 +33,15 @@ fast.
      - ``build/signoff/dmap.parasitics/parasitics/{SS,TT,FF}.spef``
    * - ``flow/eco.tcl`` at slow
      - ``base/6_final.odb``, ``SS.spef``
+     - ``eco/5_4_eco_slow.odb.swaps``
+   * - ``flow/eco_apply.tcl``
+     - ``base/6_final.odb``, the swaps
      - ``eco/5_4_eco_slow.odb``
    * - ``flow/eco.tcl`` at fast
      - ``eco/5_4_eco_slow.odb``, ``FF.spef``
+     - ``eco/6_1_fill.odb.swaps``
+   * - ``flow/eco_apply.tcl``
+     - ``eco/5_4_eco_slow.odb``, the swaps
      - ``eco/6_1_fill.odb``
    * - final report and GDS, when a cell changed
      - ``eco/6_1_fill.odb``
@@ -48,10 +54,13 @@ that a whole sign-off run writes, and took 17 minutes on the routed block,
 since the check also times every corner. ASAP7 has one set of extraction
 rules, so the three files are equal.
 
-Each session writes a ``.changes`` file beside its database with the
-number of cells added and masters swapped. When both are zero, the flow's
-own ``6_final`` files are copied into ``eco/`` together with a file named
-``unchanged``, and no final report or GDS is made again.
+A repair session that added no cell writes only its list of swaps (one
+cell and its new master a line), and ``flow/eco_apply.tcl`` makes them on
+a fresh copy of the session's start (see below). Each database gets a
+``.changes`` file beside it with the number of cells added and masters
+swapped. When both are zero, the flow's own ``6_final`` files are copied
+into ``eco/`` together with a file named ``unchanged``, and no final report
+or GDS is made again.
 
 The script
 ----------
@@ -71,20 +80,28 @@ At slow the script runs ``repair_timing -setup`` with the setup margin and
 the moves in ``ECO_SETUP_MOVES`` (``vt_swap`` by default), with pin
 swaps, cloning, buffering and buffer removal switched off. At fast it
 counts the hold misses and leaves them, since hold repair only adds
-buffers. Global routing is held in incremental mode around the repair even
-when no net changes, because a master swap marks its nets for the global
-router, and outside an incremental session that crashed OpenROAD in
-``GlobalRouter::addDirtyNet``.
+buffers.
 
-Footprint check
-~~~~~~~~~~~~~~~
+A master swap by the repair marks the cell's nets for the global router.
+Outside an incremental global route that crashed OpenROAD in
+``GlobalRouter::addDirtyNet``, and inside one the detailed wires of those
+nets were lost: after 32 swaps, 91 nets had no wires left. The frozen check
+passed that database and only counted the nets as rerouted, and a timing
+readout with the start's SPEF can't see it either (run r15). The repair
+session therefore writes no database when it added no cell. It lists its
+swaps, and ``flow/eco_apply.tcl`` reads the start again and swaps the
+masters with plain ``swapMaster`` calls, which leave every wire alone.
 
-After the repair, every start cell whose master changed is compared with
-its start master on the geometry that routing sees: width, height, the
-shapes of every pin, and obstructions on routing and cut layers. Implant
-layers are left out, since they are all that tells an LVT master from its
-SLVT twin. Any difference stops the stage with the list of cells, and no
-database is written.
+Footprint and wire checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the repair, and again before each swap in ``flow/eco_apply.tcl``,
+every start cell whose master changed is compared with its start master on
+the geometry that routing sees (``flow/eco_geometry.tcl``): width, height,
+the shapes of every pin, and obstructions on routing and cut layers.
+Implant layers are left out, since they are all that tells an LVT master
+from its SLVT twin. Any difference stops the stage with the list of cells,
+and no database is written.
 
 ``-match_cell_footprint`` alone does not keep the footprint in this kit,
 because the ASAP7 Liberty has no ``cell_footprint`` attribute. With
@@ -97,12 +114,19 @@ two cells to wider masters, and the check failed as it should::
    Error: eco.tcl, 123 dmap eco: the repair changed the geometry of start cells
 
 That run is the check's bad input. To see it fail again, run the stage with
-``ECO_SETUP_MOVES="vt_swap sizeup"`` on a block with a setup miss. In ASAP7
-no two drive strengths of a used cell share a geometry, so ``vt_swap`` is
-the only footprint-keeping move.
+``ECO_SETUP_MOVES="vt_swap sizeup"`` on a block with a setup miss, or give
+``flow/eco_apply.tcl`` a list with a wider master, as in run r15
+(``_145733_ AND2x4_ASAP7_75t_SL``). In ASAP7 only a few clock inverters
+(``CKINVDC``), the ``ICG*DC`` gates and ``INVxp33`` with ``INVxp67`` share a
+geometry across drive strengths, so ``vt_swap`` is in practice the only
+footprint-keeping move.
 
-Last, every start cell is checked for a changed place or orientation, which
-also stops the stage.
+``flow/eco_apply.tcl`` also compares every net's wire (the number of
+entries and shapes in it) before and after the swaps, and stops on any
+difference. It was seen to fail on the repair session that lost 91 wires,
+where the same comparison ran before it moved into this script (run r15).
+With buffers, every start cell is checked for a changed place or
+orientation.
 
 Buffers and routing
 -------------------

@@ -127,12 +127,12 @@ with the clock tree propagated. Runs use 8 threads.
      - 0 after global routing
      - not run
      - L 51.8% after the tree
-   * - r13
+   * - r15
      - 3272251 (r11 database)
-     - ECO stage on r11: repair done, detailed route stopped (memory, time)
-     - -0.13 before; +10.3 after repair (repair's view, estimate)
-     - not read
-     - not read after the ECO
+     - ECO stage on r11: VT swaps only, no route
+     - -0.13 before; +10.28 after (r11's SPEF)
+     - -0.0001 before; 0 after
+     - +0.14 at FF before and after (r11's SPEF)
      - not run
-     - not run after the ECO
-     - 10 cells added, 31 resized (hold margin 0)
+     - unchanged (no wire changed)
+     - 32 masters swapped, none added or moved

@@ -1,145 +1,174 @@
-r13: ECO stage on the routed r11 block
+r15: ECO stage on the routed r11 block
 ======================================
 
 The ECO stage (``flow/eco.tcl``, ``make eco``) ran on a copy of the r11
 final database (RTL of 3272251), with sign-off's r11 parasitics, on 4
-threads. The stage's recipe was run by hand step by step, since the build
-folder held only the r11 results and no stamps.
+threads. The sessions of the stage were run by hand through the flow's
+``run`` target, since the build folder held only the r11 results and no
+stamps. Sign-off's r11 figures are the start: setup -0.13 ps at SS on one
+endpoint (``pointer[15]``), hold +0.14 ps at FF, and 209 pins over the slew
+limit at SS (191 at FF), nearly all of them loads of ``test_mode``.
 
-Parasitics
-----------
-
-``signoff run signoff/dmap.toml --only parasitics`` on the r11 database
-passed (3 of 3 items) in 1003 s at a peak of 2.9 GB, and wrote
-``SS.spef``, ``TT.spef`` and ``FF.spef``. The body of ``SS.spef`` equals
-that of the whole r11 run. The flow's own ``6_final.spef`` of r11 has the
-same body too, so the final report's extraction of the ECO's database is
-the same parasitics source as sign-off's.
-
-Timing before
+First attempt
 -------------
 
-``scripts/report_eco_timing.tcl`` on the r11 database with sign-off's SPEF,
-one corner a session, reads what sign-off read::
+The stage as first written loaded both corners in one session, resized
+freely, added buffers and routed the changed nets again. It failed in three
+ways:
 
+* Setup repair resized 31 cells, and two of them (``_145733_``,
+  ``clone18681``) no longer fitted where they stood, so the legalizer moved
+  them and the frozen check failed (6 of 7 items).
+* Hold read -11.2 ps at ``point_x[9]/SI`` where sign-off reads +0.14 ps, and
+  a 20 ps hold margin took 8,542 hold buffers.
+* With 116 changed nets, detailed routing took up the whole block (track
+  assignment over 535,014 vertical and 381,199 horizontal wires, 20.9 GB at
+  10% of the first pass after 5 minutes 52 seconds). It was stopped there,
+  as was an earlier route of 16,737 nets at 31.5 GB.
+
+Cause of the hold reading
+-------------------------
+
+A one-corner session at FF still read -10.5 ps on the same path, so the
+second corner was not the cause. The SDC picks the reference pin of the
+mean clock arrival when it is read, and the script read the SDC before the
+SPEF. The input delay of ``scan_in[4]`` then counted from
+``gen_lane[0].u_lane.distance_i[14]`` (193.97 ps) instead of the register
+that sign-off picks. With the SPEF read first, the session reads +0.1367 ps,
+as sign-off does. ``flow/eco.tcl`` now reads the SPEF first.
+
+Footprint-keeping repair
+------------------------
+
+The stage now repairs setup at slow alone, with VT swaps only, and checks
+the routing geometry of every swapped master. With size-ups allowed
+(``vt_swap sizeup`` and ``-match_cell_footprint``) the check stopped the
+stage, since the kit's Liberty has no footprints::
+
+   [INFO RSZ-0051] Resized 41 instances: 2 up, 0 up match, 0 down, 39 VT
+   dmap eco: 2 masters of other routing geometry:
+   _122311_ (AO21x1_ASAP7_75t_SL to AO21x2_ASAP7_75t_SL)
+   _145733_ (AND2x2_ASAP7_75t_SL to AND2x4_ASAP7_75t_SL)
+
+With ``vt_swap`` alone (the default)::
+
+   dmap eco: slow corner, before
    worst slack max -0.1256
-   tns max -0.1256
-   setup violators: 1
-   Endpoint: u_combiner.u_release.pointer[15]$_SDFF_PP0_
-   worst slack min 0.1367        (FF)
+   [INFO RSZ-0051] Resized 32 instances: 0 up, 0 up match, 0 down, 32 VT
+   dmap eco: 0 cells added, 32 masters swapped in place
+   dmap eco: slow corner, after
+   worst slack max 10.2843
+   dmap eco: 32 masters swapped, 0 nets with changed wires
+   dmap eco: fast corner, before
+   worst slack min 0.1367
+   dmap eco: 0 hold misses left, since buffers need ECO_BUFFERS=1
+   dmap eco: 0 cells added, 0 masters swapped in place
+   dmap eco: 0 masters swapped, 0 nets with changed wires
 
-and 209 pins over the slew limit at SS (191 at FF), nearly all of them
-loads of ``test_mode``.
+The repair sessions took 3 minutes 10 seconds at 3.4 GB (slow) and 3
+minutes 8 seconds at 3.1 GB (fast), and each swap session 14 seconds at
+0.6 GB. No cell was added or moved, so no placement or routing ran.
 
-Repair with the default margins
+Wires lost by the global router
 -------------------------------
 
-With both corners in one session, the ECO read the same setup slack but a
-hold slack of -11.2 ps, on scan inputs (``.../point_x[9]$_DFF_P_/SI``),
-which sign-off at FF alone reads as met. This is the trap of several
-corners in one session that the flow's clock stage also meets. The repair
-then ran as follows::
+Without an incremental global route, the first VT swap crashed OpenROAD
+(``GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``). With
+one opened before the repair and closed after it, the frozen check passed
+the database (7 of 7 items) but counted 91 rerouted nets, and its DEF had
+109 nets without routing where the start has 18. Leaving the session open
+did not help. The wire comparison, then at the end of the repair session,
+stopped the stage::
 
-   repair_design          8 buffers in 3 nets, 1 cell resized
-   repair_timing -setup   31 cells resized (4 up, 27 Vt), 15 pin swaps,
-                          WNS -0.126 to +10.284 ps (10 ps margin), 0 buffers
-   repair_timing -hold    8,907 endpoints under the 20 ps margin,
-                          8,542 hold buffers (+2.2% area)
+   dmap eco: 0 cells added, 32 masters swapped in place
+   dmap eco: 91 nets with changed wires
+   Error: eco.tcl, 219 dmap eco: wires changed without new cells: _000519_ ...
 
-Detailed placement moved only the 8,581 new and resized cells (largest move
-18.4 um), and 16,737 nets were taken up for routing. The incremental
-detailed route had finished pin access (73,000 groups, 26 minutes) and 10%
-of its first pass, with no violations, when its memory passed 30 GB. It was
-stopped there, at 31.5 GB, after 48 minutes for the whole stage. The full
-route of r11 peaked at 38 GB on 8 threads, so a route that touches 16,737
-nets across the block costs nearly as much memory as a fresh one. The 20 ps
-hold margin can't be afforded on this machine until the gap between the
-two-corner session and sign-off is understood.
+A timing readout with the start's SPEF can't see lost wires, since the SPEF
+still holds them. A plain session that read the start and called
+``swapMaster`` for the same 32 cells changed none of the 93 nets on them,
+with or without the flow's layer settings. The repair session now writes
+only its list of swaps, and ``flow/eco_apply.tcl`` makes them on a fresh
+copy of the start and compares every wire. Given a list with a wider
+master, it stopped as it should::
 
-Repair without a hold margin
-----------------------------
+   dmap eco: 1 masters of other routing geometry:
+   _145733_ (AND2x2_ASAP7_75t_SL to AND2x4_ASAP7_75t_SL)
+   Error: eco_apply.tcl, 45 dmap eco: a swap would change the geometry of start cells
 
-With ``ECO_HOLD_MARGIN=0`` and everything else as before, the repair was
-small::
+Timing after, on the same parasitics
+------------------------------------
 
-   repair_design          8 buffers in 3 nets, 1 cell resized
-   repair_timing -setup   31 cells resized, 15 pin swaps, WNS +10.284 ps
-   repair_timing -hold    1 endpoint (-11.2 ps, the scan input above),
-                          2 hold buffers
-   dmap eco: 10 cells added, 31 resized
-   dmap eco: 116 nets to route again
-
-Detailed placement moved the 41 new and resized cells by 0.9 um at most.
-The 116 nets include the eight ``read_data[0]`` nets at the M4 markers.
-
-The route did not become smaller with the change. Track assignment again
-took the whole block (535,014 vertical and 381,199 horizontal wires), and
-the first pass reached 10% in 5 minutes 52 seconds at 20.9 GB, as it had
-with 16,737 nets. The router evidently re-examines every net that has a
-guide in the database, and after the incremental global route every net has
-one. The run was stopped at 10% of that pass (22.6 GB, 33 minutes into the
-stage), since the pass alone would have taken about an hour. No ECO
-database was written, so the final report, the timing after the ECO and the
-DRC count after it were not run.
+Since no wire changed, sign-off's r11 SPEF still describes the ECO
+database. ``scripts/report_eco_timing.tcl`` read the ECO database with it,
+one corner a session:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - r11
-     - after repair (repair's view)
-     - after route
-   * - setup, SS, ``pointer[15]``
-     - -0.126 ps (sign-off's SPEF)
-     - met; block WNS +10.284 ps
-     - not run
-   * - hold, FF alone
-     - +0.137 ps
-     - not read
-     - not run
-   * - pins over the slew limit, SS
-     - 209
-     - 3 nets repaired
-     - not run
-   * - router violations
-     - 8 (M4, ``rd_out[0]``)
-     - not applicable
-     - not run
-
-The repair's view has sign-off's parasitics on unchanged nets and wire-load
-estimates on the changed ones (EST-0027), so the setup figure after repair
-is an estimate until the routed database is extracted.
+     - r11 (sign-off's SPEF)
+     - after the ECO (same SPEF)
+   * - setup WNS, SS
+     - -0.1256 ps
+     - +10.2843 ps
+   * - setup TNS, SS
+     - -0.1256 ps
+     - 0
+   * - setup violators, SS
+     - 1
+     - 0
+   * - hold WNS, FF
+     - +0.1367 ps (``scan_in[4]`` to ``point_x[9]/SI``)
+     - +0.1367 ps (same path)
+   * - pins over the slew limit, SS and FF
+     - 209 and 191
+     - 209 and 191
+   * - cells changed
+     - none
+     - 32 masters swapped, none added or moved
 
 Frozen check
 ------------
 
-The check refuses a start that equals the final layout, so it was run on a
-second ECO database: the same script and settings with the detailed route
-left out (a run-time copy of the script), written as the variant's
-``6_final.odb``. ``signoff run signoff/dmap_eco.toml --only frozen`` took
-283 s and failed 6 of 7 items::
+The ECO database (the last swap session's ``6_1_fill.odb``, copied to
+``eco/6_final.odb``) against ``base/6_final.odb``, with ``signoff run
+signoff/dmap_eco.toml --only frozen``::
 
-   FAIL placement  2 changes: _145733_ (was 101.52 112.05 MX, is 101.304 112.05 MX),
-                   clone18681 (was 52.65 158.22 R0, is 52.866 157.95 MX)
-   pass ports, pins, outline, layer/M8, layer/V8, layer/M9
-   cells_added 10, cells_removed 0, cells_resized 31, cells_moved 2
+   PASS  frozen       7 of 7 items passed, 316 s
+   cells_added 0, cells_removed 0, cells_resized 32, cells_moved 0, nets_rerouted 0
 
-Both moved cells were resized by the setup repair and no longer fitted where
-they stood, so the legalizer moved them. Fillers were taken out and put back
-without a change that the check counts. The script must keep a resized
-start cell in place, by allowing only sizes that fit or by undoing a resize
-that would move.
+A database equal to the start is refused by the check (``frozen.start is
+the final layout itself``, 19 s), which is why ``make signoff`` judges an
+unchanged ECO under ``signoff/dmap.toml``.
 
-Open
-----
+Dry run of make signoff
+-----------------------
 
-* A resized start cell must not move (frozen check above).
-* The router must see only the changed nets. Either the guides of every
-  other net are cleared before ``detailed_route``, or the other nets are held
-  as special nets in a scratch session from the DEF, and the new wiring is
-  spliced back. Neither was tried.
-* The hold reading of the two-corner session (-11.2 ps on scan inputs)
-  differs from sign-off's at FF alone (+0.137 ps). Hold repair should run
-  with the fast corner alone.
-* The hold margin of 20 ps gave 8,542 buffers. It must come from a
-  measurement of the gap on a routed ECO.
+On a scratch build folder whose stamps all match, ``make -n signoff`` lists
+the hashing of the eight keys and then only the sign-off recipe::
+
+   status=0; \
+   if [ -e .../eco/unchanged ]; then config=dmap name=dmap; else config=dmap_eco name=dmap-eco; fi; \
+   signoff run signoff/$config.toml -j 8  --out .../signoff/$name || status=1; \
+   for check in check-reset check-scan check-targets; do \
+   ...
+
+With ``ECO_SETUP_MARGIN=5`` it lists the ECO stage and then sign-off,
+and no earlier stage. Before the change, the sign-off recipe, whose line
+named ``$(MAKE)``, was run for real by ``make -n``.
+
+Not run
+-------
+
+* The final report and GDS of the ECO variant, a new extraction and a whole
+  sign-off of it. The frozen check and the timing readout on r11's SPEF are
+  all that was run on it.
+* ``make eco`` and ``make signoff`` themselves, since the build folder had
+  no stamps. The Makefile's lines were checked only by ``make -n``.
+* The slew misses on ``test_mode`` stay. They need a buffer tree, hence a
+  route, and the committed clock stage already gives ``test_mode`` one.
+* ``ECO_BUFFERS=1`` was not run again, since its route can't be limited to
+  the changed nets and costs a whole detailed route of the block.
+* The M4 spacing markers at ``rd_out[0]`` of banks 4 to 11 stay, since their
+  nets are routed again only with ``ECO_BUFFERS=1``.
