@@ -127,3 +127,12 @@ with the clock tree propagated. Runs use 8 threads.
      - 0 after global routing
      - not run
      - L 51.8% after the tree
+   * - r15
+     - 3272251 (r11 database)
+     - ECO stage on r11: VT swaps only, no route
+     - -0.13 before; +10.28 after (r11's SPEF)
+     - -0.0001 before; 0 after
+     - +0.14 at FF before and after (r11's SPEF)
+     - not run
+     - unchanged (no wire changed)
+     - 32 masters swapped, none added or moved
