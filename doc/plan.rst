@@ -677,7 +677,10 @@ three levels (35 to 115 ps at SS) after an ungated one.
    more than 50 um away. An SRAM clock pin (25 fF) on a shared leaf net
    slowed that leaf by about 50 ps (run r06), and a buffer beside the feed's
    driver left up to 240 ps of slew on the SRAM pin (run r14).
-#. Upper buffers. Every BUFx8 that drives clock buffers becomes a BUFx16f.
+#. Upper buffers and long wires. Every BUFx8 that drives clock buffers
+   becomes a BUFx16f. Repeaters, one each 70 um, carry the clock from the
+   pin to the root buffer, and the loads of a register tree net that see
+   more than 45 ps of slew get a BUFx16f of their own at their centre.
 #. Gate taps. Each gate comes off its leaf net. The gates are grouped by
    place, about eight and at most ten to a group, and each group gets a tap
    buffer beside the driver of an upper register tree net (or at the clock
@@ -686,10 +689,11 @@ three levels (35 to 115 ps at SS) after an ungated one.
    takes at most three taps, so that its own flops keep their timing. A
    gate hung straight on an upper net, with its wire, slowed the whole tree
    by 60 ps or more (run r14).
-#. Calibration. The target is the 70th percentile of the gates' mean flop
+#. Calibration. The target is 45 ps before the latest gate's mean flop
    arrival at SS. Gates that come early get a chain of BUFx4f in front of
-   their clock pin, in two passes, and then each ungated leaf buffer and
-   each SRAM buffer gets a chain by its own arrival.
+   their clock pin, in two passes. Then every ungated leaf buffer gets the
+   same chain, by the ungated flops' median, and each SRAM buffer a chain by
+   its own arrival.
 
 The tree builder gives its root nets a double-spacing rule. With the clock
 held to M4 and M5, the 72 slot-clock roots of the configuration tables

@@ -5,7 +5,7 @@ source $::env(DMAP_FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 
 proc clock_driver {net} {
     if {$net eq "NULL" || $net eq ""} {
@@ -265,7 +265,83 @@ foreach inst [$block getInsts] {
     incr upsized
 }
 puts "dmap: $upsized clock buffers above leaf buffers upsized to BUFx16f"
+
+# Long clock wires
+# The root buffer sits 137 um from the pin, at 131 ps of slew at SS behind
+# the SDC's port driver, so repeaters carry the clock to it, one each 70 um
+# from a BUFx16f at the pin. Last-level nets of the register tree run 60 um
+# and more from their driver to nine leaf buffers, at up to 150 ps of slew
+# (run r14). The loads of such a net that see more than 45 ps get a BUFx16f
+# of their own at their centre, twice over. The tree builder's
+# repair_clock_nets buffered the whole tree and made the ungated flops
+# 100 ps later, and splitting the gates' subtrees too made the latest gates
+# 20 ps later.
+set port_net [$block findNet core_clk]
+set box [[$block findBTerm core_clk] getBBox]
+set px [expr {([$box xMin] + [$box xMax]) / 2}]
+set py [expr {[$box yMax] + int(2 * $dbu)}]
+set root_terms {}
+foreach term [$port_net getITerms] {
+    if {[$term isInputSignal]} {
+        lappend root_terms $term
+    }
+}
+lassign [[[lindex $root_terms 0] getInst] getLocation] rx ry
+set count [expr {1 + int((abs($rx - $px) + abs($ry - $py)) / (70.0 * $dbu))}]
+foreach term $root_terms {
+    $term disconnect
+}
+set root_net [buffer_chain $strong_master clock_root_repeater $count $port_net $px $py \
+    [expr {$px + ($rx - $px) * ($count - 1) / $count}] [expr {$py + ($ry - $py) * ($count - 1) / $count}]]
+foreach term $root_terms {
+    $term connect $root_net
+}
+puts "dmap: $count repeaters from the clock pin to the root buffer"
+
 estimate_parasitics -placement
+set split_number 0
+foreach pass {1 2} {
+    set splits {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || ![on_core_tree $out]} continue
+        set slow {}
+        foreach term [$out getITerms] {
+            if {![$term isInputSignal]} continue
+            set load [$term getInst]
+            set pin [get_pins -quiet [$load getName]/[[$term getMTerm] getName]]
+            if {$pin ne "" && [get_property $pin slew_max_rise] > 45.0} {
+                lappend slow $term
+            }
+        }
+        if {[llength $slow] > 1} {
+            lappend splits [list $out $slow]
+        }
+    }
+    foreach split $splits {
+        lassign $split net terms
+        set sx 0
+        set sy 0
+        foreach term $terms {
+            lassign [[$term getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+            $term disconnect
+        }
+        set cx [expr {$sx / [llength $terms]}]
+        set cy [expr {$sy / [llength $terms]}]
+        set branch [buffer_chain $strong_master clock_split_$split_number 1 $net $cx $cy $cx $cy]
+        foreach term $terms {
+            $term connect $branch
+        }
+        incr split_number
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "dmap: $split_number clock nets split for slew"
 
 # Gate taps
 # The tree builder hangs the 224 core_clk clock gates on leaf nets like
@@ -360,8 +436,11 @@ estimate_parasitics -placement
 
 # Calibration
 # Gates whose flops come early against the target get delay buffers in
-# front of their clock pin, in two passes. The target is the 70th percentile
-# of the gates' mean arrivals, since the later gates can't be made earlier.
+# front of their clock pin, in two passes. The later gates can't be made
+# earlier, so the target is 45 ps before the latest gate's mean arrival,
+# which leaves room for the spread within a gate and within a leaf. The
+# 70th percentile of the gates' means left 111 ps of skew when the latest
+# gate stood 68 ps above it (run r14).
 # The ungated flops' leaf buffers and the SRAM buffers then get delay
 # buffers to the same target: every leaf by the ungated flops' median,
 # since a leaf by its own mean moved its far flops past the target, and each
@@ -376,7 +455,7 @@ dict for {gate values} $arrivals {
     }
 }
 set means [lsort -real $means]
-set target [lindex $means [expr {int(0.7 * ([llength $means] - 1))}]]
+set target [expr {max([lindex $means end] - 45.0, [median $means])}]
 puts [format "dmap: gated flops arrive %.1f to %.1f ps on average by gate, target %.1f ps" \
     [lindex $means 0] [lindex $means end] $target]
 set delay_number 0

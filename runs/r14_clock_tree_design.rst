@@ -138,6 +138,45 @@ r12), they left 128 to 240 ps of slew on the SRAM pins, so each now sits
 beside its pin, with a repeater halfway when the feed is more than 50 um
 away.
 
+The SDC's new 60 ps limit on clock slew found two more faults in f5 (91
+pins over at SS, worst 151.3 ps). Last-level nets of the register tree ran
+60 um and more from their driver to nine leaf buffers, and the root buffer
+sat 137 um from the pin. The tree builder's ``repair_clock_nets`` buffered
+the whole tree and made the ungated flops about 100 ps later (f6, f7, the
+latest gate mean 469.2 ps and more). A buffer of their own for the slow
+loads of a net, twice over, left 27 pins over (worst 131.2 ps at the root
+buffer) but made the latest gates 20 ps later when it split the gates'
+subtrees too (f8). The committed stage splits register tree nets only and
+puts repeaters from the pin to the root buffer (f9). Its calibration target,
+the 70th percentile of the gates' means, then stood 68 ps below the latest
+gate, and skew came to 110.9 ps, so the target is now 45 ps below the
+latest gate's mean. That last version was not run before the flow's clock
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - change
+     - insertion
+     - skew
+     - pins over 60 ps of clock slew
+   * - f5
+     - as committed first
+     - 388.5
+     - 74.6
+     - 91 (worst 151.3 ps)
+   * - f8
+     - slow loads split on every clock net
+     - 409.2
+     - 104.0
+     - 27 (worst 131.2 ps)
+   * - f9
+     - slow loads split on register tree nets, root repeaters
+     - 395.2
+     - 110.9
+     - not read
+
 Two variants of the committed stage did worse and were dropped: splitting
 the groups to ten gates at most (the gates' latest mean rose from 380.6 to
 382.3 ps and the target with it), and padding each ungated leaf by its own
