@@ -210,17 +210,29 @@ clock-report:
 		$(REPORT) || status=1; \
 	exit $$status
 
-# Hand-off views of the routed block: Liberty at SS, TT and FF, one corner a
-# session, and the LEF abstract. Each corner reads the parasitics that
-# sign-off extracted for it, so a whole sign-off run comes first.
+# Hand-off views of the routed block in build/views: Liberty at SS, TT and FF,
+# one corner a session, the LEF abstract, the GDS, the netlist, sign-off's
+# SPEF of each corner and the integration SDC. Each corner reads the
+# parasitics that sign-off extracted for it, so a whole sign-off run comes
+# first. VIEW_DB names another routed database, with its GDS and netlist
+# beside it.
 .PHONY: views
+VIEW_DB ?= $(RESULTS_DIR)/6_final.odb
 VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/dmap/parasitics
-views: $(STAMP_DIR)/final.done
+VIEW_DIR ?= $(BUILD_DIR)/views
+views:
+	mkdir -p $(VIEW_DIR)
 	for corner in slow typical fast; do \
-		VIEW_DB=$(RESULTS_DIR)/6_final.odb VIEW_CORNER=$$corner \
-			VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(BUILD_DIR)/views \
+		VIEW_DB=$(VIEW_DB) VIEW_CORNER=$$corner \
+			VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
 			openroad -no_init -no_splash -exit flow/views.tcl || exit 1; \
 	done
+	cp $(basename $(VIEW_DB)).gds $(VIEW_DIR)/dmap.gds
+	cp $(basename $(VIEW_DB)).v $(VIEW_DIR)/dmap.v
+	for lib_corner in SS TT FF; do \
+		cp $(VIEW_PARASITICS)/$$lib_corner.spef $(VIEW_DIR)/dmap_$$lib_corner.spef || exit 1; \
+	done
+	cp constraints/dmap_integration.sdc $(VIEW_DIR)/dmap.sdc
 
 # Own checks
 # Four-state reset check on the RTL with Icarus (RESET_ARGS=--elaborated runs

@@ -11,11 +11,13 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Reset pins and crossings, as in functional mode
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
+# Reset pins
+# No bound without clock latency here, unlike the functional mode: the model
+# can't carry one, since its setup arcs hold the insertion. The resets get
+# ordinary setup arcs, and the top times them against its balanced tree.
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# Crossings, as in functional mode
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]

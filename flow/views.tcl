@@ -1,5 +1,5 @@
-# Hand-off views of the routed dmap: Liberty timing model at one corner a
-# session, and the LEF abstract with the slow one.
+# Hand-off views of the routed dmap: Liberty timing model and its early twin
+# at one corner a session, and the LEF abstract with the slow one.
 # VIEW_DB=6_final.odb VIEW_CORNER=slow VIEW_PARASITICS=dir VIEW_DIR=views openroad -exit flow/views.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -28,7 +28,71 @@ set_propagated_clock [all_clocks]
 
 # Views
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name dmap_$corner $::env(VIEW_DIR)/dmap_$corner.lib
+set lib_file $::env(VIEW_DIR)/dmap_$corner.lib
+write_timing_model -library_name dmap_$corner $lib_file
+
+# Output arcs
+# The model's clock-to-output table evaluates the port's driver alone at
+# each load, so the block's own wire to the pin drops out, and hold at the
+# top would use the late path. Every output's table is measured afresh on
+# the block with the load set on the pin and an output delay of 0: the late
+# arrival goes into the model, the early one into its early twin, which the
+# top reads with read_liberty -min. Rise and fall take the worse of the two.
+set channel [open $lib_file]
+set model [read $channel]
+close $channel
+set related [dict create]
+foreach {match name clock} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;[^\}]*?related_pin : "([^"]+)"} $model] {
+    dict set related $name $clock
+}
+if {![dict size $related]} {
+    error "no clocked output found in $lib_file"
+}
+dict for {name clock} $related {
+    set_output_delay 0 -clock $clock [get_ports $name]
+}
+regexp {index_1\("([^"]+)"\)} $model -> axis
+set loads [split [string map {" " ""} $axis] ,]
+set arrivals [dict create]
+foreach load $loads {
+    set_load $load [all_outputs]
+    dict for {name clock} $related {
+        set period [get_property [get_clocks $clock] period]
+        set late [get_property [get_ports $name] slack_max]
+        set early [get_property [get_ports $name] slack_min]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            error "output $name has no arrival at $load fF"
+        }
+        dict lappend arrivals $name,late [format %.5f [expr {$period - $late}]]
+        dict lappend arrivals $name,early [format %.5f $early]
+    }
+}
+foreach side {late early} {
+    set pin ""
+    set table ""
+    set lines {}
+    foreach line [split $model \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set table ""
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        } elseif {[regexp {^(\s*)values\(} $line -> indent] && $table in {cell_rise cell_fall}
+                && [dict exists $arrivals $pin,$side]} {
+            set line "${indent}values(\"[join [dict get $arrivals $pin,$side] ,]\");"
+        }
+        lappend lines $line
+    }
+    set text [join $lines \n]
+    if {$side eq "early"} {
+        regsub {library \(dmap_\w+\)} $text "library (dmap_${corner}_early)" text
+        set file $::env(VIEW_DIR)/dmap_${corner}_early.lib
+    } else {
+        set file $lib_file
+    }
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}
+puts "dmap: [dict size $related] output tables measured at [llength $loads] loads"
 if {$corner eq "slow"} {
     set lef_file $::env(VIEW_DIR)/dmap.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
@@ -36,6 +100,9 @@ if {$corner eq "slow"} {
     # The abstract blocks the whole bounding box on every layer, notch
     # included, but the notch belongs to the decoder's input buffer. Each
     # blockage becomes the L: the south half, and the west half of the north.
+    # The supply pins keep their M8 and M9 straps only, since the top
+    # connects there and the rail and strap ends on the outline are no
+    # place to connect to.
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set side [expr {double([[[ord::get_db_block] getDieArea] xMax]) / $dbu}]
     set half [expr {$side / 2}]
@@ -45,6 +112,10 @@ if {$corner eq "slow"} {
     set shaped {}
     set in_obs 0
     set replaced 0
+    set supply ""
+    set layer ""
+    set kept 0
+    set dropped 0
     foreach line $lines {
         if {[regexp {^\s*OBS\s*$} $line]} {
             set in_obs 1
@@ -57,13 +128,44 @@ if {$corner eq "slow"} {
             incr replaced
             continue
         }
+
+        if {[regexp {^  (PIN|END) (\S+)} $line -> keyword name]} {
+            set supply ""
+            set layer ""
+        } elseif {[regexp {^\s*USE (POWER|GROUND) ;} $line]} {
+            set supply $name
+        } elseif {$supply ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+            if {$layer in {M8 M9}} {
+                lappend shaped $line
+            }
+            continue
+        } elseif {$supply ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            # Strap ends stand 9 nm past the outline; they are cut back to it
+            if {$layer in {M8 M9}} {
+                set clipped {}
+                foreach value [list $x0 $y0 $x1 $y1] {
+                    lappend clipped [expr {min(max($value, 0.0), $side)}]
+                }
+                lappend shaped "${indent}RECT [join $clipped] ;"
+                incr kept
+            } else {
+                incr dropped
+            }
+            continue
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set layer ""
+        }
         lappend shaped $line
     }
     if {!$replaced} {
         error "no blockage found in $lef_file"
     }
+    if {!$kept} {
+        error "no M8 or M9 supply shape found in $lef_file"
+    }
     set channel [open $lef_file w]
     puts -nonewline $channel [join $shaped \n]
     close $channel
     puts "dmap: $replaced blockages of the abstract shaped as the L"
+    puts "dmap: $kept M8 and M9 supply shapes kept, $dropped on lower layers dropped"
 }
