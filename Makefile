@@ -234,6 +234,41 @@ views:
 	done
 	cp constraints/dmap_integration.sdc $(VIEW_DIR)/dmap.sdc
 
+# Checks of the views: the abstract's pins against the routed database, and
+# the models' port timing and clock insertion against the flat block with
+# the same SPEF, at SS and FF, one session each. The trial top follows.
+.PHONY: check-views trial-top trial-netlists
+VIEW_DATA = $(BUILD_DIR)/checks/views
+check-views:
+	mkdir -p $(VIEW_DATA)
+	status=0; \
+	for corner in slow fast; do \
+		for view in flat model; do \
+			rm -f $(VIEW_DATA)/$${view}_$$corner.tsv; \
+			CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_DESIGN=$(VIEW_DB) \
+				CHECK_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
+				REPORT_DATA=$(VIEW_DATA)/$${view}_$$corner.tsv \
+				openroad -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
+		done; \
+	done; \
+	python3 scripts/check_views.py $(VIEW_DIR) $(VIEW_DATA) || status=1; \
+	$(MAKE) --no-print-directory trial-top || status=1; \
+	exit $$status
+
+# Four channels placed from the abstract and timed by the models with the
+# integration SDC, at SS and FF
+trial-top:
+	status=0; \
+	for corner in slow fast; do \
+		TRIAL_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+			openroad -no_init -no_splash -exit scripts/trial_top.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The trial top's netlists, from the ports of the SS model
+trial-netlists:
+	python3 scripts/gen_trial_top.py $(VIEW_DIR)/dmap_slow.lib tests/cases
+
 # Own checks
 # Four-state reset check on the RTL with Icarus (RESET_ARGS=--elaborated runs
 # it on a Yosys elaboration of the RTL), and scan shift on a netlist

@@ -26,18 +26,43 @@ if {![file exists $spef]} {
 read_spef $spef
 set_propagated_clock [all_clocks]
 
+# Output arrivals
+# The model's clock-to-output table evaluates the port's driver alone, so
+# the block's own wire to the pin drops out, while the pin's capacitance
+# holds that net and loads it again at the top. Hold at the top would also
+# use the late path. Each output is therefore timed here at the integration
+# SDC's load of 5 fF, with an output delay of 0 on its own clock, and the
+# tables are shifted below to the late arrival, the worse of rise and fall.
+# An early twin, which the top reads with read_liberty -min, is shifted to
+# the early arrival. The load is set before anything is timed, because
+# OpenSTA keeps the reduced output net of the first update when the load
+# changes later.
+set top_load 5.0
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
+set output_clocks [dict create]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    dict set output_clocks $name [expr {$port in $apb_outputs ? "apb_clk" : "core_clk"}]
+    set_output_delay 0 -clock [dict get $output_clocks $name] $port
+}
+set_load $top_load [all_outputs]
+set arrivals [dict create]
+dict for {name clock} $output_clocks {
+    set period [get_property [get_clocks $clock] period]
+    set late [get_property [get_ports $name] slack_max]
+    set early [get_property [get_ports $name] slack_min]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        error "output $name has no arrival"
+    }
+    dict set arrivals $name [list [expr {$period - $late}] $early]
+}
+
 # Views
 file mkdir $::env(VIEW_DIR)
 set lib_file $::env(VIEW_DIR)/dmap_$corner.lib
 write_timing_model -library_name dmap_$corner $lib_file
 
-# Output arcs
-# The model's clock-to-output table evaluates the port's driver alone at
-# each load, so the block's own wire to the pin drops out, and hold at the
-# top would use the late path. Every output's table is measured afresh on
-# the block with the load set on the pin and an output delay of 0: the late
-# arrival goes into the model, the early one into its early twin, which the
-# top reads with read_liberty -min. Rise and fall take the worse of the two.
+# Each output's clock in the model must be the one it was timed on
 set channel [open $lib_file]
 set model [read $channel]
 close $channel
@@ -45,28 +70,45 @@ set related [dict create]
 foreach {match name clock} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;[^\}]*?related_pin : "([^"]+)"} $model] {
     dict set related $name $clock
 }
-if {![dict size $related]} {
-    error "no clocked output found in $lib_file"
-}
-dict for {name clock} $related {
-    set_output_delay 0 -clock $clock [get_ports $name]
-}
-regexp {index_1\("([^"]+)"\)} $model -> axis
-set loads [split [string map {" " ""} $axis] ,]
-set arrivals [dict create]
-foreach load $loads {
-    set_load $load [all_outputs]
-    dict for {name clock} $related {
-        set period [get_property [get_clocks $clock] period]
-        set late [get_property [get_ports $name] slack_max]
-        set early [get_property [get_ports $name] slack_min]
-        if {![string is double -strict $late] || ![string is double -strict $early]} {
-            error "output $name has no arrival at $load fF"
-        }
-        dict lappend arrivals $name,late [format %.5f [expr {$period - $late}]]
-        dict lappend arrivals $name,early [format %.5f $early]
+dict for {name clock} $output_clocks {
+    if {![dict exists $related $name] || [dict get $related $name] ne $clock} {
+        error "output $name is clocked by [expr {[dict exists $related $name] ? [dict get $related $name] : "nothing"}] in the model, not $clock"
     }
 }
+
+# Table values of each output at the load, by linear interpolation
+regexp {index_1\("([^"]+)"\)} $model -> axis
+set loads [split [string map {" " ""} $axis] ,]
+proc at_load {values loads load} {
+    for {set index 1} {$index < [llength $loads] - 1 && [lindex $loads $index] < $load} {incr index} {}
+    set x0 [lindex $loads [expr {$index - 1}]]
+    set x1 [lindex $loads $index]
+    set y0 [lindex $values [expr {$index - 1}]]
+    set y1 [lindex $values $index]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+set tables [dict create]
+set pin ""
+set table ""
+foreach line [split $model \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set table ""
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $table in {cell_rise cell_fall}
+            && [dict exists $related $pin]} {
+        dict set tables $pin $table [split [string map {" " ""} $values] ,]
+    }
+}
+
+set shifts [dict create]
+dict for {name arrival} $arrivals {
+    lassign $arrival late early
+    set rise [at_load [dict get $tables $name cell_rise] $loads $top_load]
+    set fall [at_load [dict get $tables $name cell_fall] $loads $top_load]
+    dict set shifts $name late [expr {$late - max($rise, $fall)}]
+    dict set shifts $name early [expr {$early - min($rise, $fall)}]
+}
+
 foreach side {late early} {
     set pin ""
     set table ""
@@ -74,10 +116,17 @@ foreach side {late early} {
     foreach line [split $model \n] {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set table ""
+        } elseif {[regexp {^(\s*)capacitance : } $line -> indent] && [dict exists $shifts $pin]} {
+            # The tables hold the block's own net, so the pin adds no load
+            set line "${indent}capacitance : 0.0000;"
         } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
         } elseif {[regexp {^(\s*)values\(} $line -> indent] && $table in {cell_rise cell_fall}
-                && [dict exists $arrivals $pin,$side]} {
-            set line "${indent}values(\"[join [dict get $arrivals $pin,$side] ,]\");"
+                && [dict exists $shifts $pin]} {
+            set shifted {}
+            foreach value [dict get $tables $pin $table] {
+                lappend shifted [format %.5f [expr {$value + [dict get $shifts $pin $side]}]]
+            }
+            set line "${indent}values(\"[join $shifted ,]\");"
         }
         lappend lines $line
     }
@@ -92,7 +141,16 @@ foreach side {late early} {
     puts -nonewline $channel $text
     close $channel
 }
-puts "dmap: [dict size $related] output tables measured at [llength $loads] loads"
+set late_shifts {}
+set early_shifts {}
+dict for {name shift} $shifts {
+    lappend late_shifts [dict get $shift late]
+    lappend early_shifts [dict get $shift early]
+}
+puts [format "dmap: %d output tables shifted at %.1f fF, late %+.1f to %+.1f ps, early %+.1f to %+.1f ps" \
+    [dict size $shifts] $top_load [tcl::mathfunc::min {*}$late_shifts] [tcl::mathfunc::max {*}$late_shifts] \
+    [tcl::mathfunc::min {*}$early_shifts] [tcl::mathfunc::max {*}$early_shifts]]
+
 if {$corner eq "slow"} {
     set lef_file $::env(VIEW_DIR)/dmap.lef
     write_abstract_lef -bloat_occupied_layers $lef_file

@@ -1,0 +1,43 @@
+# Timing dmap by its views: the model's clock insertion and the LEF abstract
+
+# Rising-edge insertion of a clock pin of the model, {min max} in ps, from
+# its min and max clock tree path arcs
+proc model_clock_tree {lib_file clock} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$clock\")" $text]
+    if {$start < 0} {
+        error "$lib_file has no pin $clock"
+    }
+    set next [string first "pin(" $text [expr {$start + 1}]]
+    set body [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+    set insertion {}
+    foreach side {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} $side]
+        if {![regexp $pattern $body -> value]} {
+            error "$lib_file has no ${side}_clock_tree_path rise on $clock"
+        }
+        lappend insertion $value
+    }
+    return $insertion
+}
+
+# The outside registers of the integration constraints run at the block's
+# mean insertion
+proc set_outside_latency {lib_file} {
+    foreach clock {core_clk apb_clk} {
+        lassign [model_clock_tree $lib_file $clock] early late
+        set ::dmap_outside_latency($clock) [expr {($early + $late) / 2.0}]
+        puts "Outside registers on $clock: latency $::dmap_outside_latency($clock) ps"
+    }
+}
+
+# Technology and the abstract, no standard cell
+proc read_view_abstract {lef_file} {
+    if {![file exists $lef_file]} {
+        error "no abstract at $lef_file"
+    }
+    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+    read_lef $lef_file
+}
