@@ -116,7 +116,9 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make check-scan` | scan shift through every chain of a netlist (`NETLIST=`, default the routed one) |
 | `make check-targets` | clock insertion and skew over every flop and SRAM, hold buffers, SLVT share and utilization of a database (`DB=`) at SS and FF, and the clock-path slew in both modes |
 | `make clock-report` | clock arrival at the SRAMs and port registers at SS and FF, written to `doc/clock_arrival.rst` |
-| `make views` | hand-off views of the routed block after a whole sign-off run: Liberty at SS, TT and FF and the LEF abstract, in `build/views/` |
+| `make views` | hand-off views of the routed block after a whole sign-off run, in `build/views/`: GDS, LEF abstract, netlist, Liberty at SS, TT and FF with early twins for hold, sign-off's SPEF and the integration SDC (`VIEW_DB=` for another routed database) |
+| `make check-views` | the abstract's pins against the routed database, and the models' port timing and clock insertion against the flat block at SS and FF, then `make trial-top` |
+| `make trial-top` | four channels placed from the abstract and timed by the models with the integration SDC, at SS and FF |
 | `make picture-routed` | the routed layout picture |
 | `make early` | sign-off's early run (constraints and taps) on the placed database |
 | `make picture` | the layout picture |
