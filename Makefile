@@ -297,17 +297,64 @@ timing-notes:
 	python3 scripts/timing_notes.py $(BUILD_DIR)/timing/slow.tsv $(BUILD_DIR)/timing/fast.tsv \
 		$(NOTES) --run "$(RUN)" --bench-log "$(BENCH_LOG)"
 
-# Hand-off views of the routed block: Liberty at SS, TT and FF, one corner a
-# session, and the LEF abstract. Each corner reads the parasitics that
-# sign-off extracted for it, so a whole sign-off run comes first.
+# Hand-off views of the routed block in build/views: Liberty at SS, TT and FF,
+# one corner a session, the LEF abstract, the GDS, the netlist, sign-off's
+# SPEF of each corner and the integration SDC. Each corner reads the
+# parasitics that sign-off extracted for it, so a whole sign-off run comes
+# first, and the target starts no flow stage. VIEW_DB names another routed
+# database, with its GDS and netlist beside it.
 .PHONY: views
+VIEW_DB ?= $(ECO_DIR)/6_final.odb
 VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/$(if $(wildcard $(ECO_DIR)/unchanged),dmap,dmap-eco)/parasitics
-views: $(STAMP_DIR)/eco.done
+VIEW_DIR ?= $(BUILD_DIR)/views
+views:
+	mkdir -p $(VIEW_DIR)
 	for corner in slow typical fast; do \
-		VIEW_DB=$(ECO_DIR)/6_final.odb VIEW_CORNER=$$corner \
-			VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(BUILD_DIR)/views \
+		VIEW_DB=$(VIEW_DB) VIEW_CORNER=$$corner \
+			VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
 			openroad -no_init -no_splash -exit flow/views.tcl || exit 1; \
 	done
+	cp $(basename $(VIEW_DB)).gds $(VIEW_DIR)/dmap.gds
+	cp $(basename $(VIEW_DB)).v $(VIEW_DIR)/dmap.v
+	for lib_corner in SS TT FF; do \
+		cp $(VIEW_PARASITICS)/$$lib_corner.spef $(VIEW_DIR)/dmap_$$lib_corner.spef || exit 1; \
+	done
+	cp constraints/dmap_integration.sdc $(VIEW_DIR)/dmap.sdc
+
+# Checks of the views: the abstract's pins against the routed database, and
+# the models' port timing and clock insertion against the flat block with
+# the same SPEF, at SS and FF, one session each. The trial top follows.
+.PHONY: check-views trial-top trial-netlists
+VIEW_DATA = $(BUILD_DIR)/checks/views
+check-views:
+	mkdir -p $(VIEW_DATA)
+	status=0; \
+	for corner in slow fast; do \
+		for view in flat model; do \
+			rm -f $(VIEW_DATA)/$${view}_$$corner.tsv; \
+			CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_DESIGN=$(VIEW_DB) \
+				CHECK_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
+				REPORT_DATA=$(VIEW_DATA)/$${view}_$$corner.tsv \
+				openroad -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
+		done; \
+	done; \
+	python3 scripts/check_views.py $(VIEW_DIR) $(VIEW_DATA) || status=1; \
+	$(MAKE) --no-print-directory trial-top || status=1; \
+	exit $$status
+
+# Four channels placed from the abstract and timed by the models with the
+# integration SDC, at SS and FF
+trial-top:
+	status=0; \
+	for corner in slow fast; do \
+		TRIAL_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+			openroad -no_init -no_splash -exit scripts/trial_top.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The trial top's netlists, from the ports of the SS model
+trial-netlists:
+	python3 scripts/gen_trial_top.py $(VIEW_DIR)/dmap_slow.lib tests/cases
 
 # Own checks
 # Four-state reset check on the RTL with Icarus (RESET_ARGS=--elaborated runs
