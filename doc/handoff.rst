@@ -16,49 +16,61 @@ database, the notes name the command that gives it and mark the place with
 Views
 -----
 
-Every view is made from the routed database
-(``build/orfs/results/asap7/dmap/base/6_final.odb``). The timing models read
-the parasitics that sign-off extracts for each corner, so a whole
-``make signoff`` comes before ``make views``.
+``make views`` writes every view into ``build/views/`` from the routed
+database after its ECO (``build/orfs/results/asap7/dmap/eco/6_final.odb``,
+or ``VIEW_DB=`` for another). The timing models read the parasitics that
+sign-off extracts for each corner, so a whole ``make signoff`` comes first,
+and the target itself starts no flow stage.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - made by
+     - file in ``build/views/``
    * - GDS
-     - ``build/orfs/results/asap7/dmap/base/6_final.gds``
-     - ``make final``
+     - ``dmap.gds``
    * - netlist
-     - ``build/orfs/results/asap7/dmap/base/6_final.v``
-     - ``make final``
+     - ``dmap.v``
    * - parasitics, SS, TT and FF
-     - ``build/signoff/dmap/parasitics/{SS,TT,FF}.spef``
-     - ``make signoff``
+     - ``dmap_SS.spef``, ``dmap_TT.spef``, ``dmap_FF.spef`` (sign-off's)
    * - Liberty timing model, SS, TT and FF
-     - ``build/views/dmap_{slow,typical,fast}.lib``
-     - ``make views``
+     - ``dmap_slow.lib``, ``dmap_typical.lib``, ``dmap_fast.lib``
+   * - early twin of each model, read with ``read_liberty -min`` for hold
+     - ``dmap_slow_early.lib``, ``dmap_typical_early.lib``, ``dmap_fast_early.lib``
    * - LEF abstract
-     - ``build/views/dmap.lef``
-     - ``make views``
-   * - constraints of the block, modes ``func`` and ``shift``
-     - ``constraints/dmap_func.sdc``, ``constraints/dmap_shift.sdc``
-     - by hand
+     - ``dmap.lef``
+   * - integration constraints with the port budgets
+     - ``dmap.sdc`` (a copy of ``constraints/dmap_integration.sdc``)
 
-``make views`` runs ``flow/views.tcl`` once a corner. Each session reads the
-corner's Liberty, the routed database, ``constraints/dmap_views.sdc`` and
-sign-off's SPEF of that corner, propagates the clocks and writes the timing
-model with ``write_timing_model``. The views SDC holds the clocks, the test
-pins at 0, and the reset and crossing exceptions of the ``func`` mode, and
-nothing else. The top brings its own drivers, loads, port budgets and
-derates, so none of the block's stand in the model. The slow session also
-writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. That
-command blocks the whole bounding box, notch included, so the script
-replaces every blockage with the L (the south half, and the west half of
-the north), which leaves the notch free to the decoder's input buffer.
+``flow/views.tcl`` runs once a corner. Each session reads the corner's
+Liberty, the routed database, ``constraints/dmap_views.sdc`` and sign-off's
+SPEF of that corner, propagates the clocks and writes the timing model with
+``write_timing_model``. The views SDC holds the clocks, the test pins at 0
+and the crossing exceptions, and nothing else, so the top brings its own
+drivers, loads, budgets and derates. The resets are timed as ordinary
+inputs there, since a model can't carry a bound that ignores clock latency.
 
-The views are checked by ``make check-views`` *(signed-off run)*.
+OpenSTA's model leaves the block's wire to each output pin out of the table
+and counts that wire again as the pin's capacitance, and it uses the late
+path for hold. On r11 that made the outputs up to 27.1 ps optimistic for
+hold and 11.7 ps for setup. The script therefore shifts each output's table
+to the flat block's arrival at a 5 fF load, sets the pin capacitance to 0,
+and writes the early arrivals into the early twin. The slow session also
+writes the abstract with ``write_abstract_lef -bloat_occupied_layers``, which
+blocks the whole bounding box, so the script replaces every blockage with the
+L and cuts the M8 and M9 supply pins to it. The notch stays free on every
+layer for the decoder's input buffer. The kit's technology LEF has no
+overlap layer, so the abstract's size is the whole box.
+
+``make check-views`` holds the views to the routed block: the abstract's
+pins equal the database's in name, layer and place, and the models time
+every port within 10 ps of the flat block at SS and FF (setup and hold,
+input and output) and carry the block's clock insertion. It then runs
+``make trial-top``, four channels placed from the abstract alone and timed
+by the models with the integration SDC. On r11's views both passed (trials,
+since r11 is not signed off); the figures are in the project's own checks
+document. The check's limits are listed there too, among them that the
+models are compared at the 5 fF load only.
 
 Clocks
 ------
@@ -137,7 +149,8 @@ Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
      - 0
    * - ``core_rst_n``, ``apb_rst_n``
      - own clock
-     - 500 ps, and a 1,000 ps bound without clock latency
+     - 500 ps, and a 1,000 ps bound without clock latency in the block's
+       own SDC (the views time them as ordinary inputs)
      - no hold check
 
 The symbol inputs come from the equalizer, one block away, and the LLR
@@ -244,6 +257,11 @@ the block is legal for them.
      - east
      - north
 
+With the decoders in a row north of the channels, R0 and MY keep the notch
+against its decoder and the M8 straps on the same rows. MX and R180 turn it
+away. MY mirrors the M9 straps, so VSS lies 3.2 um east of VDD rather than
+west, and one pitch of top straps can't meet R0 and MY channels alike. The
+trial top places four R0 channels at a 280.8 um step, 13 strap pitches.
 Which orientation each of the four instances takes is set by the chip's
 floorplan *(chip floorplan)*. The abstract that ``write_abstract_lef`` writes
 has no ``SYMMETRY`` statement, so the top must allow the flips it uses.
