@@ -127,6 +127,24 @@ with the clock tree propagated. Runs use 8 threads.
      - 0 after global routing
      - not run
      - L 51.8% after the tree
+   * - r13
+     - 3272251 (r11 database)
+     - timing of r11 under the flow's estimates against sign-off's extraction
+     - -0.13 (sign-off); the flow's estimates up to 16.4 more optimistic
+     - not read
+     - +0.14 at FF (sign-off); the estimates up to 16.6 more optimistic
+     - not run
+     - not run
+     - repair margins derived
+   * - r14
+     - 3272251, r12 placement
+     - clock tree experiments, before repair
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - all-sink skew at SS 166.4 to 74.6 ps, insertion 410.7 to 388.5 ps
    * - r15
      - 3272251 (r11 database)
      - ECO stage on r11: VT swaps only, no route
@@ -136,3 +154,12 @@ with the clock tree propagated. Runs use 8 threads.
      - not run
      - unchanged (no wire changed)
      - 32 masters swapped, none added or moved
+   * - r16
+     - 3272251, flow of 7f9aad3
+     - clock tree and global routing; detailed routing started
+     - +19.06 (flow, global routing)
+     - 0
+     - +17.44 at FF (flow, global routing)
+     - 0 after global routing
+     - not run
+     - 13,736 hold buffers (5.8%), L 53.5%; clock 416.2 ps and 111.5 ps at SS
