@@ -146,3 +146,86 @@ now settles. The runs named in the last column are testbench runs
        falls, and the core takes a request that is high after its reset as
        new.
      - ``resets`` (a core reset in each cycle after a commit)
+
+Closure review of the routed block
+----------------------------------
+
+A reading of the specification, constraints, flow, checks and run records
+after the first whole sign-off run (r11) and the clock-tree runs of r12 gave
+cases C1 to C8. The last column names the run or check that covers each,
+and whether it is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The clock targets were judged on the port registers and SRAM pins
+       only. Over every flop the r07 tree spread 155 ps at SS, so a tree
+       could pass while gated flops sat 150 ps apart.
+     - high
+     - ``make check-targets`` judges insertion and skew over every
+       ``core_clk`` flop, gated or not, and every SRAM clock pin, at SS and
+       FF. The clock report keeps the port registers and SRAMs.
+     - the check on r11 and on the r16 tree, and its bad input (own checks
+       document); closed
+   * - C2
+     - The stock tree: gated flops a gate and a two- or three-level subtree
+       (35 to 115 ps) after ungated ones, 150 um leaf nets, 370 to 436 ps of
+       insertion at SS.
+     - high
+     - A designed clock stage: gate taps beside upper register tree nets
+       with repeated lines, calibration of gates, leaves and SRAMs, SRAM
+       buffers beside their pins, repeaters from the pin, split slow nets
+       (specification, Clock tree).
+     - runs r14 and r16; open, skew 111.5 ps and insertion 416.2 ps at SS
+       after global routing
+   * - C3
+     - The flow's repair carried no setup margin, and sign-off read -0.13 ps
+       of setup and +0.14 ps of hold where the flow read met.
+     - high
+     - The gap between the flow's estimates and sign-off's extraction was
+       measured on r11 (16.4 ps setup and 16.6 ps hold at worst after global
+       routing), and the repairs carry margins that cover it.
+     - run r13, and r16's repair; routed result open
+   * - C4
+     - Hold repair stopped at -66.4 ps after what its log called 501
+       buffers on the head clock stage.
+     - medium
+     - The cause is the 166 ps of skew between ungated and gated flops, and
+       the count was the last pass's only. The reworked tree lowers the
+       skew; global routing's repair then met hold with its margin.
+     - runs r14 and r16; the clock stage's own repair still stalls on one
+       scan input (-32.4 ps), open
+   * - C5
+     - No slew limit on the clock, and leaves at 100 ps of slew at SS.
+     - medium
+     - A 60 ps clock-path limit in both SDCs, judged by ``make
+       check-targets`` at every pin of both trees in both modes.
+     - run r16; open, 129 pins over at SS
+   * - C6
+     - The 52% utilization target was read as a ceiling on the routed block.
+     - low
+     - The target is the fill of the L by the frozen netlist as placed
+       (49.4%, run r09), and the outline is a locked limit; the routed
+       figure stands beside it.
+     - specification, Die size; floorplan check; closed
+   * - C7
+     - About 107,000 cells with one lane against the requirements' 50,000.
+     - low
+     - The planned size is corrected to the one-lane synthesis; nothing is
+       padded or cut.
+     - specification, Cell count; the pending row stays
+   * - C8
+     - No ECO stage for the last violations of the route.
+     - medium
+     - ``make eco`` on the routed database: VT swaps on sign-off's
+       extraction, start cells held, and its own sign-off configuration
+       with a frozen table.
+     - run r15 (setup -0.13 to +10.28 ps on r11, frozen check 7 of 7); not
+       yet run on a new route
