@@ -15,80 +15,84 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 ## Status
 
-The design is **not signed off**. The first whole sign-off run of the routed
+The design is **not signed off**. The last whole sign-off run of the routed
 block (run r11, both modes at SS, TT and FF) ended in SIGNOFF FAIL, with 21
 checks passed. Its figures come from the RTL of 3272251 and the flow of
 commit a1ae9c5, and each figure below names the run that made it (`runs/`).
-The head commit's flow adds the floorplan and clock-stage fixes listed under
-Open (run r12), which have not been routed.
+The head flow (commit 7f9aad3 and later) carries the fixes listed under
+Open. It has been run through global routing (run r16); its detailed
+routing, final stage and sign-off have not finished.
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
 a 267.84 um square, whose northeast quarter (133.92 um a side) is left to the
-decoder's input buffer, so the L covers 53,804 um2. The routed block uses
-52.1% of the L (run r11).
+decoder's input buffer, so the L covers 53,804 um2. The frozen netlist filled
+49.4% of it as placed (run r09), against the 52% target, and the outline is
+now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, `core_clk` | 1.0 GHz | setup -0.13 ps at SS on one endpoint (sign-off); +161 ps at TT, +216 ps at FF | r11 |
-| hold | 0 | +0.14 ps at FF, worst of both modes (sign-off) | r11 |
+| clock, head flow | 1.0 GHz | setup +19.06 ps at SS after global routing (flow's estimate, 19 ps margin) | r16 |
+| hold | 0 | +0.14 ps at FF, worst of both modes (sign-off); head flow +17.44 ps (flow's estimate) | r11, r16 |
 | scan shift | 100 MHz | setup +95 ps at SS, hold met (sign-off, mode `shift`) | r11 |
 | throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r11, bench `workload` |
 | throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r11, bench `sf5` |
 | accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | bench `forward` |
-| utilization of the L | 52% | 52.1% after routing (miss) | r11 |
-| cells | about 50,000 (limit 100,000) | 113,842 routed, 106,570 synthesised | r11 |
-| SLVT share | at most 35% of cells | 7.1% | r11 |
-| hold buffers | under 10% of cell area | 2.7% (6,031 cells) | r11 |
-| clock insertion, port registers and SRAMs | 350 ps | 435.9 ps at SS, 304.7 ps at FF (SRAM pins estimated) | r11 |
-| clock skew, same set | 80 ps | 124.6 ps at SS, 97.3 ps at FF | r11 |
+| utilization of the L at RTL freeze | 52% | 49.4% as placed; 52.1% routed (r11) and 53.5% after global routing (r16), for information | r09 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 113,842 routed, 106,570 synthesised | r11 |
+| SLVT share | at most 35% of cells | 7.1% (r11); 8.0% (r16) | r11, r16 |
+| hold buffers | under 10% of cell area | 2.7% (r11); 5.8% (r16) | r11, r16 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 444.7 ps at SS, 304.7 ps at FF (r11 routed); 416.2 and 295.0 ps after global routing (r16) | r11, r16 |
+| clock skew, same set | 80 ps | 149.2 ps at SS, 112.9 ps at FF (r11 routed); 111.5 and 88.6 ps after global routing (r16) | r11, r16 |
+| clock slew | 60 ps | 129 tree pins over at SS, worst 105.6 ps, after global routing | r16 |
 | testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r11 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `make coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r11 |
-| routing | no overflow, no DRC | no overflow; 8 M4 spacing violations at SRAM pins after detailed routing | r11 |
+| routing | no overflow, no DRC | no overflow; 8 M4 spacing violations at SRAM pins after detailed routing (r11); no overflow (r16) | r11, r16 |
 | static IR drop | 3% per rail | VDD 1.79% (estimate); VSS not computed, its grid is cut off | r11 |
 | DRC, LVS | clean | DRC clean on the windows that sign-off sampled; LVS one open (VSS, bottom row) | r11 |
 
-Closed: the specification and interface, the review table, the Murphi models
-of the combine buffer (`make model`), the reference model and the bench,
-coverage and the mutant bars, `LLR_LANES` (1, from the first synthesis, run
-r01), the constraints for `func` and `shift`, the RTL (frozen), and the flow
-from RTL to GDS (`make final`). On the routed block sign-off's lock, design,
-bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, parasitics, corners, sdc, constrained, exceptions and power checks
-pass (run r11), and so do the project's own reset and scan checks
-(the scan check after a fix to its trace, commit 9ab2c45). The whole
-sign-off run took 62 minutes on 10 cores.
+Clock figures over every flop and SRAM and the clock slew come from `make
+check-targets`, whose r11 figures were read afterwards with sign-off's
+parasitics; the SRAM pins in them are estimates.
+
+Closed: the specification and interface, the review tables (the closure
+findings C1 to C8 included), the Murphi models of the combine buffer (`make
+model`), the reference model and the bench, coverage and the mutant bars,
+`LLR_LANES` (1, from the first synthesis, run r01), the constraints for
+`func` and `shift`, the RTL (frozen), the utilization target (at RTL
+freeze), and the flow from RTL to GDS (`make final`). On the routed block of
+r11 sign-off's lock, design, bench, coverage, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, parasitics, corners, sdc,
+constrained, exceptions and power checks pass, and so do the project's own
+reset and scan checks. The whole sign-off run took 62 minutes on 10 cores.
+The ECO stage (`make eco`) met setup on r11 by VT swaps alone, with the
+frozen check passing (run r15). The views, their check and a trial top of
+four channels, and the timing notes, ran on r11's database as trials.
 
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
-* The rails of the bottom row and of the row under the notch lay on the
-  die's edge and got no vias, so 300 VSS pins are cut off in the routed
-  block. That fails sign-off's grid check, its LVS (one open on VSS) and its
-  drop analysis on VSS (run r11). The floorplan now keeps the rows 1.08 um
-  from those edges, and the grid check passes on the new placement (run
-  r12), which has not been routed.
-* Detailed routing leaves 8 M4 spacing violations, all at the read-data pin
-  `rd_out[0]` of banks 4 to 11, which lies on the edge that abuts the next
-  bank (run r11). The floorplan now leaves 1.08 um between those banks, not
-  yet routed.
-* `test_mode` has no buffer tree. The functional SDC holds it at 0, so no
-  repair buffered it, and one INVx1 drives 184 gates at a slew of 2.5 ns at
-  SS, which fails sign-off's electrical check in both modes (run r11). The
-  clock stage now buffers it as it buffers `scan_en`. On the r12 placement
-  that clock stage left -21.9 ps of setup and stopped hold repair at
-  -66.4 ps on scan inputs, which must be understood before the next route
-  (run r12).
-* Setup misses by 0.13 ps at SS on one endpoint (run r11).
-* The clock tree misses the insertion and skew targets (run r11). The
-  committed clock stage removes the tree builder's latency padding, lifts
-  the clock gates of port registers by one level and upsizes the upper tree,
-  which took insertion at SS from 478.9 to 378.3 ps on one placement (run
-  r12). Skew is still about 120 ps at SS.
-* The block has about twice the planned 50,000 cells. Every unit's
-  arithmetic came out above its budget in the architecture plan (run r01),
-  the LLR lane most of all.
+* The grid, LVS and drop failures of r11 (300 VSS pins cut off on the die's
+  edge), its 8 M4 spacing violations at abutted SRAM pins, and its
+  `test_mode` slew of 2.5 ns. The head flow insets the core 1.08 um from the
+  north- and south-facing edges, leaves 1.08 um between the banks of a
+  column and buffers `test_mode`; the grid check passed on its placement
+  (run r12), and the rest waits for its route.
+* Setup missed by 0.13 ps at SS on one endpoint (run r11). The head flow's
+  repairs carry margins measured against sign-off's extraction (run r13),
+  and the ECO stage swaps VT on sign-off's parasitics.
+* The clock tree misses insertion (416.2 ps at SS) and skew (111.5 ps at SS,
+  88.6 ps at FF) over every flop and SRAM after global routing, and 129 tree
+  pins are over the 60 ps slew limit (run r16). The reworked clock stage
+  read 74.6 ps of skew before repair (run r14); the latest sinks are the
+  output queue's clock gates near the south edge.
+* The clock stage's own hold repair still stalls on one scan input
+  (-32.4 ps); global routing's repair met hold (run r16).
+* The block has about twice the requirements' 50,000 cells. Every unit's
+  arithmetic came out above its budget (run r01); the planned size is
+  corrected to the one-lane synthesis.
 
 The block is one flat level, so sign-off's timing sees every path, and there
 is no flat timing check across a hierarchy. The SRAM figures (power, drop,
