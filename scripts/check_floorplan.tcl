@@ -9,18 +9,10 @@ set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk
 set tail_exclude {*_sync.meta*}
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-set misses {}
-proc miss {text} {
-    lappend ::misses $text
-    puts "MISS: $text"
-}
+source $root/scripts/check_setup.tcl
 
 # Design
-if {![info exists ::env(CHECK_DESIGN)] || ![file exists $::env(CHECK_DESIGN)]} {
-    puts "ERROR: CHECK_DESIGN names no file"
-    exit 2
-}
-set design $::env(CHECK_DESIGN)
+set design [check_design]
 if {[file extension $design] eq ".def"} {
     set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
     foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {

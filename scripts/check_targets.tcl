@@ -6,29 +6,15 @@ set max_slvt_share 35.0
 set max_utilization 52.0
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-set misses {}
-proc miss {text} {
-    lappend ::misses $text
-    puts "MISS: $text"
-}
+source $root/scripts/check_setup.tcl
 proc verdict {failed} {
     return [expr {$failed ? "FAIL" : "PASS"}]
 }
 
 # Design, corner and mode
-if {![info exists ::env(CHECK_DESIGN)] || ![file exists $::env(CHECK_DESIGN)]} {
-    puts "ERROR: CHECK_DESIGN names no file"
-    exit 2
-}
-set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
-switch -- $corner {
-    slow { set lib_corner SS }
-    fast { set lib_corner FF }
-    default {
-        puts "ERROR: CHECK_CORNER is \"$corner\", not slow or fast"
-        exit 2
-    }
-}
+check_design
+set lib_corner [check_corner]
+set corner $::env(CHECK_CORNER)
 set sdc_file $root/constraints/dmap_func.sdc
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
     set sdc_file $::env(CHECK_SDC)

@@ -3,30 +3,13 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-set misses {}
-proc miss {text} {
-    lappend ::misses $text
-    puts "MISS: $text"
-}
+source $root/scripts/check_setup.tcl
 
 # Design and corner
-if {![info exists ::env(CHECK_DESIGN)] || ![file exists $::env(CHECK_DESIGN)]} {
-    puts "ERROR: CHECK_DESIGN names no file"
-    exit 2
-}
-if {![info exists ::env(REPORT_DATA)] || $::env(REPORT_DATA) eq ""} {
-    puts "ERROR: REPORT_DATA names no file to write"
-    exit 2
-}
-set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
-switch -- $corner {
-    slow { set lib_corner SS }
-    fast { set lib_corner FF }
-    default {
-        puts "ERROR: CHECK_CORNER is \"$corner\", not slow or fast"
-        exit 2
-    }
-}
+check_design
+report_data_file
+set corner $::env(CHECK_CORNER)
+set lib_corner [check_corner]
 
 source $root/scripts/corner_liberty.tcl
 source $root/scripts/clock_arrival.tcl
