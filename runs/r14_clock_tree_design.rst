@@ -9,7 +9,9 @@ parasitics and clock wires at M5's resistance, over all 15,152 ``core_clk``
 sinks (15,136 flops and 16 SRAM clock pins, the SRAMs being estimates). The
 experiments ran the tree builder and the clock stage's steps in one
 OpenROAD session on a copy of the placed database, so each took about eight
-minutes.
+minutes. Their scripts were kept outside the repository; the committed
+clock stage holds the steps that were kept, and f-runs are that stage itself
+run the same way.
 
 Cause
 -----
