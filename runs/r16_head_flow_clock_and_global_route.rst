@@ -25,8 +25,10 @@ inputs and 39 input port registers (``u_ingest.incoming``, -10.7 ps at
 worst), which take the input budget against the mean clock arrival and are
 clocked later than the mean. The stalled path launches at
 ``u_config.gen_set[0].timeout[8]``, under the deepest gate, at 194.8 ps and
-captures at an ungated flop of the release; we did not find why the repair
-could not add delay there. Global routing's repair fixed every one of them.
+captures at an ungated flop of the release. Setup does not block it: the
+hold buffer already on that net drives the scan input and one gate of
+``u_config.idle_timeout[8]``, with 824.7 and 720.2 ps of setup slack at SS.
+We did not find why the repair could not add delay there. Global routing's repair fixed every one of them.
 
 Global routing
 --------------
