@@ -193,5 +193,9 @@ latest sinks are the 29 output queue gates near the south edge, whose taps
 are 150 um of line away from any upper net (380.6 ps on average before
 calibration), the far flops of long ungated leaves, and one SRAM. A tap at
 the clock pin for those gates made it worse (the deepest groups took it,
-and the latest gate mean rose to 395.8 ps). Skew meets 80 ps only before
+and the latest gate mean rose to 395.8 ps). On the committed stage (latest
+gate mean 385.4 ps before calibration) neither lines of BUFx24 every 80 um
+(383.7 ps) nor five taps a net (387.1 ps) moved the latest gate, so the
+lines and the taps' load are not what holds it; the gates' own subtrees
+were not looked at. Skew meets 80 ps only before
 repair and routing, and FF has not been read for these trees.
