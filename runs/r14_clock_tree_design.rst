@@ -195,7 +195,10 @@ calibration), the far flops of long ungated leaves, and one SRAM. A tap at
 the clock pin for those gates made it worse (the deepest groups took it,
 and the latest gate mean rose to 395.8 ps). On the committed stage (latest
 gate mean 385.4 ps before calibration) neither lines of BUFx24 every 80 um
-(383.7 ps) nor five taps a net (387.1 ps) moved the latest gate, so the
-lines and the taps' load are not what holds it; the gates' own subtrees
-were not looked at. Skew meets 80 ps only before
+(383.7 ps) nor five taps a net (387.1 ps), nor letting the groups with
+the latest best case choose first (386.7 ps), moved the latest gate, so the
+lines, the taps' load and their order are not what holds it. Those gates
+(the output queue's, at the south edge) see their clock at 293 to 303 ps at
+SS and add 29 ps for the gate and 52 to 55 ps for the subtree; the
+subtrees were not looked at further. Skew meets 80 ps only before
 repair and routing, and FF has not been read for these trees.
