@@ -83,6 +83,6 @@ from the 22 ps hold margin of the clock stage; they are 5.8% of the cell
 area against the 10% limit.
 
 Detailed routing of this database started on 8 threads after global
-routing. Its first pass left 31,291 violations, against 31,368 for r11, at
-34.6 GB; the run did not finish within this record, and its result is not
-part of it.
+routing. Its first pass took 34 minutes and left 31,291 violations,
+against 31,368 for r11, with a peak of 37.9 GB; the run did not finish
+within this record, and its result is not part of it.
