@@ -84,5 +84,6 @@ area against the 10% limit.
 
 Detailed routing of this database started on 8 threads after global
 routing. Its first pass took 34 minutes and left 31,291 violations,
-against 31,368 for r11, with a peak of 37.9 GB; the run did not finish
-within this record, and its result is not part of it.
+against 31,368 for r11, with a peak of 37.9 GB. The second left 4,857
+(r11: 5,184). The run did not finish within this record, and its result is
+not part of it.
