@@ -24,14 +24,15 @@ set ::clock_tree_built 1
 read_sdc $::env(DMAP_SDC)
 set_propagated_clock [all_clocks]
 
-puts "dmap eco: $corner corner, before"
-if {$corner eq "slow"} {
-    report_worst_slack -max -digits 4
-    report_tns -max -digits 4
-} else {
-    report_worst_slack -min -digits 4
-    report_tns -min -digits 4
+# Setup at slow, hold at fast
+proc report_corner_slack {corner} {
+    set side [expr {$corner eq "slow" ? "-max" : "-min"}]
+    report_worst_slack $side -digits 4
+    report_tns $side -digits 4
 }
+
+puts "dmap eco: $corner corner, before"
+report_corner_slack $corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Start cells
@@ -99,13 +100,7 @@ if {[llength $refused]} {
 }
 
 puts "dmap eco: $corner corner, after"
-if {$corner eq "slow"} {
-    report_worst_slack -max -digits 4
-    report_tns -max -digits 4
-} else {
-    report_worst_slack -min -digits 4
-    report_tns -min -digits 4
-}
+report_corner_slack $corner
 
 if {![dict size $added]} {
     set swaps [open $::env(ECO_RESULT).swaps w]
@@ -118,55 +113,53 @@ if {![dict size $added]} {
 
 # New cells are placed with every start cell locked, and their nets routed
 # again
-if {[dict size $added]} {
-    remove_fillers
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
-
-    set rerouted {}
-    foreach inst [dict values $added] {
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set rerouted [$net getName] $net
-        }
-    }
-    # Nets that the router's checker marked, named as it prints them,
-    # without the escapes of the database
-    foreach net [$block getNets] {
-        if {[string map {\\ {}} [$net getName]] in $::env(ECO_REROUTE_NETS)} {
-            dict set rerouted [$net getName] $net
-        }
-    }
-    foreach net [dict values $rerouted] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "dmap eco: [dict size $rerouted] nets to route again"
-    global_route -end_incremental
-
-    # On a machine shared with other runs, the router waits for free memory
-    if {[info exists ::env(ECO_ROUTE_FREE_GB)]} {
-        while {[lindex [exec grep MemAvailable /proc/meminfo] 1] < $::env(ECO_ROUTE_FREE_GB) * 1048576} {
-            puts "dmap eco: waiting for $::env(ECO_ROUTE_FREE_GB) GB of free memory"
-            after 60000
-        }
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
 }
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+set rerouted {}
+foreach inst [dict values $added] {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+# Nets that the router's checker marked, named as it prints them,
+# without the escapes of the database
+foreach net [$block getNets] {
+    if {[string map {\\ {}} [$net getName]] in $::env(ECO_REROUTE_NETS)} {
+        dict set rerouted [$net getName] $net
+    }
+}
+foreach net [dict values $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "dmap eco: [dict size $rerouted] nets to route again"
+global_route -end_incremental
+
+# On a machine shared with other runs, the router waits for free memory
+if {[info exists ::env(ECO_ROUTE_FREE_GB)]} {
+    while {[lindex [exec grep MemAvailable /proc/meminfo] 1] < $::env(ECO_ROUTE_FREE_GB) * 1048576} {
+        puts "dmap eco: waiting for $::env(ECO_ROUTE_FREE_GB) GB of free memory"
+        after 60000
+    }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 # No start cell may have moved
 set moved {}
