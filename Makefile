@@ -212,7 +212,8 @@ signoff: $(STAMP_DIR)/eco.done
 	if [ -e $(ECO_DIR)/unchanged ]; then config=dmap name=dmap; else config=dmap_eco name=dmap-eco; fi; \
 	signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$$name || status=1; \
 	for check in check-reset check-scan check-targets; do \
-		$(OWN_CHECK) $$check DB=$(ECO_DIR)/6_final.odb NETLIST=$(ECO_DIR)/6_final.v || { echo "=== $$check failed"; status=1; }; \
+		$(OWN_CHECK) $$check DB=$(ECO_DIR)/6_final.odb NETLIST=$(ECO_DIR)/6_final.v \
+			PARASITICS=$(BUILD_DIR)/signoff/$$name/parasitics || { echo "=== $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
