@@ -93,11 +93,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "dmap eco: [dict size $added] cells added, [dict size $swapped] masters swapped in place"
-if {[llength $refused]} {
-    puts "dmap eco: [llength $refused] masters of other routing geometry:"
-    puts [join $refused \n]
-    error "dmap eco: the repair changed the geometry of start cells"
-}
+refuse_other_geometry $refused "the repair changed the geometry of start cells"
 
 puts "dmap eco: $corner corner, after"
 report_corner_slack $corner
@@ -174,8 +170,4 @@ if {[llength $moved]} {
     error "dmap eco: [llength $moved] start cells moved: [lrange $moved 0 9]"
 }
 
-write_db $::env(ECO_RESULT)
-set changes [open $::env(ECO_RESULT).changes w]
-puts $changes "added [dict size $added]"
-puts $changes "swapped [dict size $swapped]"
-close $changes
+write_eco_result [dict size $added] [dict size $swapped]

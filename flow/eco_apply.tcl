@@ -38,11 +38,7 @@ foreach line $swaps {
     $inst swapMaster $master
     incr swapped
 }
-if {[llength $refused]} {
-    puts "dmap eco: [llength $refused] masters of other routing geometry:"
-    puts [join $refused \n]
-    error "dmap eco: a swap would change the geometry of start cells"
-}
+refuse_other_geometry $refused "a swap would change the geometry of start cells"
 
 # Every wire as it was
 set rewired {}
@@ -57,8 +53,4 @@ if {[llength $rewired]} {
     error "dmap eco: the swaps changed wires: [lrange $rewired 0 9]"
 }
 
-write_db $::env(ECO_RESULT)
-set changes [open $::env(ECO_RESULT).changes w]
-puts $changes "added 0"
-puts $changes "swapped $swapped"
-close $changes
+write_eco_result 0 $swapped

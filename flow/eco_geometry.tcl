@@ -28,3 +28,20 @@ proc routing_geometry {master} {
     dict set geometry_cache $name $key
     return $key
 }
+
+# Stop where a master of other routing geometry was chosen
+proc refuse_other_geometry {refused message} {
+    if {![llength $refused]} return
+    puts "dmap eco: [llength $refused] masters of other routing geometry:"
+    puts [join $refused \n]
+    error "dmap eco: $message"
+}
+
+# The ECO's database, and its count of changes for make
+proc write_eco_result {added swapped} {
+    write_db $::env(ECO_RESULT)
+    set changes [open $::env(ECO_RESULT).changes w]
+    puts $changes "added $added"
+    puts $changes "swapped $swapped"
+    close $changes
+}

@@ -7,14 +7,13 @@ set max_utilization 52.0
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 source $root/scripts/check_setup.tcl
+source $root/scripts/corner_liberty.tcl
+source $root/scripts/clock_arrival.tcl
 proc verdict {failed} {
     return [expr {$failed ? "FAIL" : "PASS"}]
 }
 
-# Design, corner and mode
-check_design
-set lib_corner [check_corner]
-set corner $::env(CHECK_CORNER)
+# Mode
 set sdc_file $root/constraints/dmap_func.sdc
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
     set sdc_file $::env(CHECK_SDC)
@@ -34,12 +33,8 @@ if {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) ni {"" slew}} {
     exit 2
 }
 
-# Liberty of the corner
-source $root/scripts/corner_liberty.tcl
-source $root/scripts/clock_arrival.tcl
-read_corner_liberty $lib_corner
-read_db $::env(CHECK_DESIGN)
-set block [ord::get_db_block]
+# Design and corner
+set block [read_corner_design]
 set dbu [$block getDbUnitsPerMicron]
 puts "Design: $::env(CHECK_DESIGN), corner $corner ($lib_corner), mode $mode ([file tail $sdc_file])"
 
@@ -82,17 +77,8 @@ if {[llength $sram_pins] != 16} {
     miss "[llength $sram_pins] instances of $sram_master, not 16"
 }
 
-# Timing at this corner alone, so that no other corner's arrivals mix in
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-
-# Parasitics
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-set parasitics_dir [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : ""}]
-puts "Parasitics: [read_clock_parasitics $block $::env(CHECK_DESIGN) $lib_corner $spef $parasitics_dir]"
+# Timing at this corner alone
+time_corner $block $lib_corner $sdc_file
 
 # Sinks of core_clk
 set flop_pins [core_clock_flops]

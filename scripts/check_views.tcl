@@ -12,25 +12,11 @@ proc need_env {name} {
     return $::env($name)
 }
 set view [need_env CHECK_VIEW]
-set corner [need_env CHECK_CORNER]
+set lib_corner [view_corner CHECK_CORNER]
+set corner $::env(CHECK_CORNER)
 set view_dir [need_env VIEW_DIR]
 set data_file [need_env REPORT_DATA]
-switch -- $corner {
-    slow { set lib_corner SS }
-    fast { set lib_corner FF }
-    default {
-        puts "ERROR: CHECK_CORNER is \"$corner\", not slow or fast"
-        exit 2
-    }
-}
-set model_lib $view_dir/dmap_$corner.lib
-set early_lib $view_dir/dmap_${corner}_early.lib
-foreach file [list $model_lib $early_lib] {
-    if {![file exists $file]} {
-        puts "ERROR: no model at $file"
-        exit 2
-    }
-}
+lassign [view_models $view_dir $corner] model_lib early_lib
 
 # Libraries and the design
 source $root/scripts/corner_liberty.tcl

@@ -44,6 +44,32 @@ proc read_clock_parasitics {block design lib_corner spef parasitics_dir} {
     return "placement estimate"
 }
 
+# Liberty of CHECK_CORNER and the database CHECK_DESIGN. Sets corner and
+# lib_corner.
+proc read_corner_design {} {
+    check_design
+    set ::corner $::env(CHECK_CORNER)
+    set ::lib_corner [check_corner]
+    read_corner_liberty $::lib_corner
+    read_db $::env(CHECK_DESIGN)
+    return [ord::get_db_block]
+}
+
+# Timing of CHECK_DESIGN at one corner alone, so that no other corner's
+# arrivals mix in. CHECK_SPEF and CHECK_PARASITICS choose the parasitics.
+proc time_corner {block lib_corner sdc_file} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    uplevel #0 [list source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+    set_wire_rc -clock -layer M5
+    set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+    set parasitics_dir [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : ""}]
+    set parasitics [read_clock_parasitics $block $::env(CHECK_DESIGN) $lib_corner $spef $parasitics_dir]
+    puts "Parasitics: $parasitics"
+    return $parasitics
+}
+
 # Clock pins of the core_clk flops (scan or not, gated or not) and of the SRAMs
 proc core_clock_flops {} {
     set pins {}

@@ -10,25 +10,37 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def read_data(path):
-    data = {"rows": {}, "misses": [], "complete": False}
+def read_records(path, data, plain_keys, record):
+    """Reads a data file of tab-separated records into data. End, miss and
+    the plain keys are kept here, and record(data, key, fields) takes the
+    rest or returns False for a record that it does not know."""
+    data.update(misses=[], complete=False)
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         key = fields[0]
         if key == "end":
             data["complete"] = True
-        elif key in ("sram", "port"):
-            name, x, y, leaf, leaf_cell, early, late = fields[1:]
-            data["rows"][name] = (key, x, y, leaf, leaf_cell, early, late)
         elif key == "miss":
             data["misses"].append(fields[1])
-        elif key in ("design", "corner", "parasitics", "sinks", "insertion", "skew"):
+        elif key in plain_keys:
             data[key] = fields[1:]
-        else:
+        elif not record(data, key, fields):
             raise ValueError(f"{path}: unknown record {line!r}")
     if not data["complete"]:
         raise ValueError(f"{path}: no end record, the run did not finish")
     return data
+
+
+def read_data(path):
+    def record(data, key, fields):
+        if key not in ("sram", "port"):
+            return False
+        name, x, y, leaf, leaf_cell, early, late = fields[1:]
+        data["rows"][name] = (key, x, y, leaf, leaf_cell, early, late)
+        return True
+
+    plain_keys = ("design", "corner", "parasitics", "sinks", "insertion", "skew")
+    return read_records(path, {"rows": {}}, plain_keys, record)
 
 
 def grid_table(header, rows):

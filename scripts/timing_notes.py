@@ -5,7 +5,7 @@ import re
 import textwrap
 from pathlib import Path
 
-from clock_report import grid_table
+from clock_report import grid_table, read_records
 
 STAGE_FIELDS = ["launch", "clock_to_output", "first_wire", "rest", "cells", "capture", "library",
                 "uncertainty", "crpr", "slack", "start", "end"]
@@ -13,21 +13,15 @@ BANK_INPUTS = 16 * 74
 
 
 def read_data(path):
-    data = {"banks": {}, "read": {}, "other": {}, "flight": {}, "write": {}, "worst": {}, "hold": {},
-            "arrival": {}, "misses": [], "complete": False}
-    for line in Path(path).read_text().splitlines():
-        fields = line.split("\t")
-        key = fields[0]
-        if key == "end":
-            data["complete"] = True
-        elif key == "bank":
+    def record(data, key, fields):
+        if key == "bank":
             number, name, orient, x, y, distance = fields[1:]
             data["banks"][int(number)] = {"name": name, "orient": orient, "x": float(x),
                                           "y": float(y), "distance": float(distance)}
         elif key in ("read", "other", "flight", "write", "worst"):
             values = fields[2:]
             if len(values) != len(STAGE_FIELDS):
-                raise ValueError(f"{path}: {key} record with {len(values)} fields: {line!r}")
+                raise ValueError(f"{path}: {key} record with {len(values)} fields: {fields!r}")
             row = dict(zip(STAGE_FIELDS, values))
             for name in STAGE_FIELDS[:10]:
                 row[name] = float(row[name])
@@ -38,15 +32,12 @@ def read_data(path):
         elif key == "arrival":
             number, count, *values = fields[1:]
             data["arrival"][int(number)] = (int(count), *map(float, values))
-        elif key == "miss":
-            data["misses"].append(fields[1])
-        elif key in ("design", "corner", "parasitics", "registers"):
-            data[key] = fields[1:]
         else:
-            raise ValueError(f"{path}: unknown record {line!r}")
-    if not data["complete"]:
-        raise ValueError(f"{path}: no end record, the run did not finish")
-    return data
+            return False
+        return True
+
+    tables = {name: {} for name in ("banks", "read", "other", "flight", "write", "worst", "hold", "arrival")}
+    return read_records(path, tables, ("design", "corner", "parasitics", "registers"), record)
 
 
 def wrap(text):

@@ -4,29 +4,15 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 source $root/scripts/check_setup.tcl
-
-# Design and corner
-check_design
-report_data_file
-set corner $::env(CHECK_CORNER)
-set lib_corner [check_corner]
-
 source $root/scripts/corner_liberty.tcl
 source $root/scripts/clock_arrival.tcl
-read_corner_liberty $lib_corner
-read_db $::env(CHECK_DESIGN)
-set block [ord::get_db_block]
+
+# Design and corner
+report_data_file
+set block [read_corner_design]
 
 # Timing at this corner alone
-set ::clock_tree_built 1
-read_sdc $root/constraints/dmap_func.sdc
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-set parasitics_dir [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : ""}]
-set parasitics [read_clock_parasitics $block $::env(CHECK_DESIGN) $lib_corner $spef $parasitics_dir]
-puts "Parasitics: $parasitics"
+set parasitics [time_corner $block $lib_corner $root/constraints/dmap_func.sdc]
 
 # One reported path as a dict: slack, the clock edges, the points of the
 # data path and of the capture clock, and the check's own terms. A line that

@@ -10,29 +10,13 @@ proc miss {text} {
     puts "MISS: $text"
 }
 
-foreach name {TRIAL_CORNER VIEW_DIR} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "ERROR: $name is not set"
-        exit 2
-    }
+if {![info exists ::env(VIEW_DIR)] || $::env(VIEW_DIR) eq ""} {
+    puts "ERROR: VIEW_DIR is not set"
+    exit 2
 }
+set lib_corner [view_corner TRIAL_CORNER]
 set corner $::env(TRIAL_CORNER)
-switch -- $corner {
-    slow { set lib_corner SS }
-    fast { set lib_corner FF }
-    default {
-        puts "ERROR: TRIAL_CORNER is \"$corner\", not slow or fast"
-        exit 2
-    }
-}
-set model_lib $::env(VIEW_DIR)/dmap_$corner.lib
-set early_lib $::env(VIEW_DIR)/dmap_${corner}_early.lib
-foreach file [list $model_lib $early_lib] {
-    if {![file exists $file]} {
-        puts "ERROR: no model at $file"
-        exit 2
-    }
-}
+lassign [view_models $::env(VIEW_DIR) $corner] model_lib early_lib
 
 # Views only: abstract, model and the kit's Liberty for the port drivers
 source $root/scripts/corner_liberty.tcl

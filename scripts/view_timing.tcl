@@ -1,5 +1,31 @@
 # Timing dmap by its views: the model's clock insertion and the LEF abstract
 
+# Liberty corner of slow or fast, from the environment variable named
+proc view_corner {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "ERROR: $name is not set"
+        exit 2
+    }
+    switch -- $::env($name) {
+        slow { return SS }
+        fast { return FF }
+    }
+    puts "ERROR: $name is \"$::env($name)\", not slow or fast"
+    exit 2
+}
+
+# Late and early models of the block at one corner
+proc view_models {view_dir corner} {
+    set models [list $view_dir/dmap_$corner.lib $view_dir/dmap_${corner}_early.lib]
+    foreach file $models {
+        if {![file exists $file]} {
+            puts "ERROR: no model at $file"
+            exit 2
+        }
+    }
+    return $models
+}
+
 # Rising-edge insertion of a clock pin of the model, {min max} in ps, from
 # its min and max clock tree path arcs
 proc model_clock_tree {lib_file clock} {
