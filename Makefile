@@ -251,9 +251,14 @@ model:
 # database each corner reads sign-off's SPEF of that corner when there is
 # one, else the SPEF beside the database.
 .PHONY: check-targets clock-report
-check-targets clock-report: DB ?= $(RESULTS_DIR)/6_final.odb
+# By default the checks and reports read the database that make signoff
+# judges, with the parasitics of that sign-off run. Sign-off judges the
+# ECO's database under dmap.toml when the ECO changed nothing.
+SIGNED_DB ?= $(ECO_DIR)/6_final.odb
+SIGNED_RUN ?= $(BUILD_DIR)/signoff/$(if $(wildcard $(ECO_DIR)/unchanged),dmap,dmap-eco)
+check-targets clock-report: DB ?= $(SIGNED_DB)
 check-targets clock-report: SPEF ?= $(wildcard $(basename $(DB)).spef)
-check-targets clock-report: PARASITICS ?= $(BUILD_DIR)/signoff/dmap/parasitics
+check-targets clock-report: PARASITICS ?= $(SIGNED_RUN)/parasitics
 check_env = CHECK_DESIGN=$(DB) CHECK_SPEF=$(SPEF) CHECK_PARASITICS=$(PARASITICS)
 check-targets:
 	status=0; \
@@ -283,11 +288,11 @@ clock-report:
 # Accumulate loop at SS and SRAM input hold at FF, written to
 # doc/timing_notes.rst. RUN names the run record of the database.
 .PHONY: timing-notes
-timing-notes: DB ?= $(RESULTS_DIR)/6_final.odb
+timing-notes: DB ?= $(SIGNED_DB)
 timing-notes: SPEF ?= $(wildcard $(basename $(DB)).spef)
-timing-notes: PARASITICS ?= $(BUILD_DIR)/signoff/dmap/parasitics
+timing-notes: PARASITICS ?= $(SIGNED_RUN)/parasitics
 timing-notes: NOTES ?= doc/timing_notes.rst
-timing-notes: BENCH_LOG ?= $(BUILD_DIR)/signoff/dmap.function/bench/run.test=forward.log
+timing-notes: BENCH_LOG ?= $(SIGNED_RUN)/bench/run.test=forward.log
 timing-notes:
 	mkdir -p $(BUILD_DIR)/timing
 	for corner in slow fast; do \
@@ -305,8 +310,8 @@ timing-notes:
 # first, and the target starts no flow stage. VIEW_DB names another routed
 # database, with its GDS and netlist beside it.
 .PHONY: views
-VIEW_DB ?= $(ECO_DIR)/6_final.odb
-VIEW_PARASITICS ?= $(BUILD_DIR)/signoff/$(if $(wildcard $(ECO_DIR)/unchanged),dmap,dmap-eco)/parasitics
+VIEW_DB ?= $(SIGNED_DB)
+VIEW_PARASITICS ?= $(SIGNED_RUN)/parasitics
 VIEW_DIR ?= $(BUILD_DIR)/views
 views:
 	mkdir -p $(VIEW_DIR)
@@ -364,6 +369,6 @@ trial-netlists:
 check-reset:
 	FLOW_HOME=$(FLOW_HOME) python3 checks/reset_x.py --build $(BUILD_DIR)/checks/reset $(RESET_ARGS)
 
-check-scan: NETLIST ?= $(RESULTS_DIR)/6_final.v
+check-scan: NETLIST ?= $(basename $(SIGNED_DB)).v
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py $(NETLIST) --build $(BUILD_DIR)/checks/scan

@@ -118,10 +118,10 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make eco` | the ECO on the routed block (document "ECO stage"): sign-off's extraction of the final database, setup repair at SS and a hold reading at FF on it by swapping VT only, and the ECO's final database and GDS (`ECO_BUFFERS=1` adds buffers and routes the block again) |
 | `make signoff` | everything to GDS and the ECO, the whole `signoff` run on the ECO's database (`signoff/dmap_eco.toml`, or `signoff/dmap.toml` when the ECO changed nothing), then the project's own checks on it (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make check-reset` | four-state reset check of the RTL with Icarus (`checks/`) |
-| `make check-scan` | scan shift through every chain of a netlist (`NETLIST=`, default the routed one) |
-| `make check-targets` | clock insertion and skew over every flop and SRAM, hold buffers and SLVT share of a database (`DB=`) at SS and FF, its utilization for information, and the clock-path slew in both modes |
-| `make clock-report` | clock arrival at the SRAMs and port registers at SS and FF, written to `doc/clock_arrival.rst` |
-| `make timing-notes` | the accumulate loop at the far banks (SS) and SRAM input hold (FF), written to `doc/timing_notes.rst` |
+| `make check-scan` | scan shift through every chain of a netlist (`NETLIST=`, default the one that `make signoff` judges) |
+| `make check-targets` | clock insertion and skew over every flop and SRAM, hold buffers and SLVT share of a database (`DB=`, default the one that `make signoff` judges, with that run's parasitics) at SS and FF, its utilization for information, and the clock-path slew in both modes |
+| `make clock-report` | clock arrival at the SRAMs and port registers at SS and FF, written to `doc/clock_arrival.rst`, on the same database and parasitics as `make check-targets` |
+| `make timing-notes` | the accumulate loop at the far banks (SS) and SRAM input hold (FF), written to `doc/timing_notes.rst`, on the same database and parasitics as `make check-targets` and with that sign-off run's latency test |
 | `make views` | hand-off views of the routed block after its ECO and a whole sign-off run, in `build/views/`: GDS, LEF abstract, netlist, Liberty at SS, TT and FF with early twins for hold, sign-off's SPEF and the integration SDC (`VIEW_DB=` for another routed database) |
 | `make check-views` | the abstract's pins against the routed database, and the models' port timing and clock insertion against the flat block at SS and FF, then `make trial-top` |
 | `make trial-top` | four channels placed from the abstract and timed by the models with the integration SDC, at SS and FF |
