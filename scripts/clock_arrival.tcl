@@ -4,9 +4,29 @@ set max_insertion 350.0
 set max_skew 80.0
 set sram_master fakeram_256x64
 
+# The database that a sign-off run exported, if its content equals design's
+proc signoff_exported {parasitics_dir design} {
+    set export [file join [file dirname $parasitics_dir] layout export.tcl]
+    if {![file exists $export]} {
+        return ""
+    }
+    set channel [open $export]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set ::so::odb "([^"]+)"} $text -> exported] || ![file exists $exported]} {
+        return ""
+    }
+    if {[file size $exported] != [file size $design]
+        || [lindex [exec sha256sum $exported] 0] ne [lindex [exec sha256sum $design] 0]} {
+        return ""
+    }
+    return $exported
+}
+
 # Parasitics of one corner. A routed database reads sign-off's extraction of
-# that corner when it is there and not older than the database, because the
-# final stage's SPEF is extracted for one corner only. Then the SPEF given,
+# that corner, because the final stage's SPEF is extracted for one corner
+# only. The extraction counts only when the sign-off run exported a database
+# of the same content and the SPEF is not older than it. Then the SPEF given,
 # then global routes, then the placement.
 proc read_clock_parasitics {block design lib_corner spef parasitics_dir} {
     set routed_nets 0
@@ -18,11 +38,12 @@ proc read_clock_parasitics {block design lib_corner spef parasitics_dir} {
     }
     set corner_spef [file join $parasitics_dir $lib_corner.spef]
     if {$routed_nets && $parasitics_dir ne "" && [file exists $corner_spef]} {
-        if {[file mtime $corner_spef] >= [file mtime $design]} {
+        set exported [signoff_exported $parasitics_dir $design]
+        if {$exported ne "" && [file mtime $corner_spef] >= [file mtime $exported]} {
             read_spef $corner_spef
             return "sign-off's $lib_corner SPEF $corner_spef"
         }
-        puts "Note: $corner_spef is older than the database and is not read"
+        puts "Note: $corner_spef is not read, since its sign-off run did not export this database or the SPEF is older"
     }
     if {$spef ne ""} {
         if {![file exists $spef]} {
@@ -34,6 +55,10 @@ proc read_clock_parasitics {block design lib_corner spef parasitics_dir} {
     }
     if {[grt::have_routes]} {
         estimate_parasitics -global_routing
+        if {$routed_nets} {
+            miss "$routed_nets nets are routed, but no SPEF is read, so the global routes stand in"
+            return "global routes, on a routed database"
+        }
         return "global routes"
     }
     estimate_parasitics -placement
