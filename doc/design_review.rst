@@ -199,9 +199,14 @@ and whether it is closed.
      - medium
      - The cause is the 166 ps of skew between ungated and gated flops, and
        the count was the last pass's only. The reworked tree lowers the
-       skew; global routing's repair then met hold with its margin.
-     - runs r14 and r16; the clock stage's own repair still stalls on one
-       scan input (-32.4 ps), open
+       skew; global routing's repair then met hold with its margin. The
+       stall of r16 (-32.4 ps on one scan input) is the resizer's pass
+       limit, which counts endpoint repairs (default 10,000) against the
+       stage's 12,276 endpoints, so one sweep ran. The next clock-stage run
+       sets ``-max_passes 100000``.
+     - runs r14 and r16 (the r16 stall replayed on its database: with a
+       higher limit, four sweeps met the 22 ps margin); the stage itself
+       not yet run with the limit
    * - C5
      - No slew limit on the clock, and leaves at 100 ps of slew at SS.
      - medium

@@ -28,7 +28,55 @@ clocked later than the mean. The stalled path launches at
 captures at an ungated flop of the release. Setup does not block it: the
 hold buffer already on that net drives the scan input and one gate of
 ``u_config.idle_timeout[8]``, with 824.7 and 720.2 ps of setup slack at SS.
-We did not find why the repair could not add delay there. Global routing's repair fixed every one of them.
+Global routing's repair fixed every one of them.
+
+The stall's cause was found afterwards on the cached clock-stage database,
+replayed in a session of its own (placement estimate, both corners, 4
+threads). The repair did not stall: it made one sweep over the endpoints and
+stopped. The resizer's hold loop counts one "pass" per endpoint that it
+repairs and compares the count with ``-max_passes`` only between sweeps.
+The stage does not set that option, so the default of 10,000 applies, and
+the stage starts with 12,276 endpoints. One sweep gives each endpoint one
+BUFx2 per violating driver (11 to 18 ps at FF), and the scan input needed
+about 65 ps. With debug output on, the replay from the stage's starting
+point (the 12,783 ``hold*`` buffers taken out, worst hold -62.83 ps as in the
+stage) shows it::
+
+   [DEBUG RSZ-repair_hold] pass 1 hold slack -62.826 setup slack 23.935
+   [DEBUG RSZ-repair_hold] inserted 12773
+       final |       0 |   12773 |            0 |    +3.4% | -32.515 | -880.928 | u_combiner.u_release.erased_count[0]$_SDFF_PP0_/SI
+
+A second sweep starts at pass 750 in a call with 749 endpoints, so the count
+is per endpoint. The same replay with ``-max_passes 30000`` and nothing else
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - replay from the stage's start
+     - sweeps
+     - hold buffers
+     - worst hold (ps)
+     - the scan input (ps)
+     - worst setup (ps)
+   * - the stage's call
+     - 1
+     - 12,773
+     - -32.52
+     - -32.51
+     - +24.67
+   * - ``-max_passes 30000``
+     - 4
+     - 13,929
+     - +22.00
+     - +29.43
+     - +25.05
+
+The fix for the next clock-stage run is ``-max_passes 100000`` on the
+stage's repair call. The RSZ-0032 line "Inserted 2940 hold buffers" of the
+stage's log also counts only part of them: the database holds 12,783. Not
+checked: the whole stage run again with the limit, and its effect after
+routing.
 
 Global routing
 --------------

@@ -88,8 +88,11 @@ script judges it:
   pins are over the 60 ps slew limit (run r16). The reworked clock stage
   read 74.6 ps of skew before repair (run r14); the latest sinks are the
   output queue's clock gates near the south edge.
-* The clock stage's own hold repair still stalls on one scan input
-  (-32.4 ps); global routing's repair met hold (run r16).
+* The clock stage's own hold repair stopped at -32.4 ps on one scan input
+  (run r16), because the resizer's pass limit counts endpoint repairs and
+  the stage starts with 12,276 endpoints. Global routing's repair met hold.
+  Replayed on the cached database with a higher limit, the stage met its
+  22 ps margin; the flow takes the limit at its next clock-stage run.
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
