@@ -11,3 +11,19 @@ proc odb::dbObstruction_destroy {obstruction} {
     }
     dmap_obstruction_destroy $obstruction
 }
+
+# Nets named like an instance
+# The clock stage names a buffer and the net that it drives alike. Verilog
+# keeps nets and instances in one name space, and a SPEF reader then takes
+# the net's nodes (gate_tap_1_4:8) for pins of that buffer, so 1,120 nets
+# were read without parasitics (run r17). Such nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "dmap: $renamed nets named like an instance renamed"
