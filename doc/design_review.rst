@@ -183,8 +183,9 @@ and whether it is closed.
        with repeated lines, calibration of gates, leaves and SRAMs, SRAM
        buffers beside their pins, repeaters from the pin, split slow nets
        (specification, Clock tree).
-     - runs r14 and r16; open, skew 111.5 ps and insertion 416.2 ps at SS
-       after global routing
+     - runs r14, r17 and r18; open, 398.3 ps and 107.4 ps at SS routed
+       (r17), 404.8 ps and 90.2 ps at SS after global routing with the
+       clock on M4 to M7 (r18)
    * - C3
      - The flow's repair carried no setup margin, and sign-off read -0.13 ps
        of setup and +0.14 ps of hold where the flow read met.
@@ -192,7 +193,8 @@ and whether it is closed.
      - The gap between the flow's estimates and sign-off's extraction was
        measured on r11 (16.4 ps setup and 16.6 ps hold at worst after global
        routing), and the repairs carry margins that cover it.
-     - run r13, and r16's repair; routed result open
+     - run r13, r16's repair and r17's sign-off (+21.2 ps setup after
+       the ECO, +6.34 ps hold); closed
    * - C4
      - Hold repair stopped at -66.4 ps after what its log called 501
        buffers on the head clock stage.
@@ -202,17 +204,17 @@ and whether it is closed.
        skew; global routing's repair then met hold with its margin. The
        stall of r16 (-32.4 ps on one scan input) is the resizer's pass
        limit, which counts endpoint repairs (default 10,000) against the
-       stage's 12,276 endpoints, so one sweep ran. The next clock-stage run
-       sets ``-max_passes 100000``.
-     - runs r14 and r16 (the r16 stall replayed on its database: with a
-       higher limit, four sweeps met the 22 ps margin); the stage itself
-       not yet run with the limit
+       stage's 12,276 endpoints, so one sweep ran. The clock stage sets
+       ``-max_passes 100000``.
+     - runs r14, r16 and r18 (four sweeps met the 22 ps margin); closed
    * - C5
      - No slew limit on the clock, and leaves at 100 ps of slew at SS.
      - medium
      - A 60 ps clock-path limit in both SDCs, judged by ``make
        check-targets`` at every pin of both trees in both modes.
-     - run r16; open, 129 pins over at SS
+     - runs r16, r17 and r18; open, 91 pins over at SS routed (r17), 62
+       after global routing (r18), and sign-off's clock check fails on six
+       register clock pins at TT (r17)
    * - C6
      - The 52% utilization target was read as a ceiling on the routed block.
      - low
@@ -232,5 +234,5 @@ and whether it is closed.
      - ``make eco`` on the routed database: VT swaps on sign-off's
        extraction, start cells held, and its own sign-off configuration
        with a frozen table.
-     - run r15 (setup -0.13 to +10.28 ps on r11, frozen check 7 of 7); not
-       yet run on a new route
+     - runs r15 and r17 (setup -3.52 to +21.20 ps by three VT swaps, frozen
+       check 7 of 7); closed

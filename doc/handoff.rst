@@ -3,15 +3,15 @@ Gijon-DMAP integration notes
 
 ``dmap`` is handed to the chip as one flat, routed hard block: an L-shaped
 outline in a 267.84 um square, whose northeast quarter (133.92 um a side)
-belongs to the LDPC decoder's input buffer. The block holds about 114,000
+belongs to the LDPC decoder's input buffer. The block holds about 123,000
 standard cells and 16 ``fakeram_256x64`` banks, runs ``core_clk`` at 1.0 GHz
 and ``apb_clk`` at 100 MHz, and is placed four times on the chip.
 
 These notes give what the top level needs to place, connect, time and check
-the block. The figures come from run r11, the last routed database, which is
-not the signed-off one. Where a figure must come from the signed-off
-database, the notes name the command that gives it and mark the place with
-*(signed-off run)*.
+the block. The figures come from run r17, the last routed database. Its
+sign-off failed on clock slew alone, so it is not the signed-off one. Where
+a figure must come from the signed-off database, the notes name the command
+that gives it and mark the place with *(signed-off run)*.
 
 Views
 -----
@@ -67,8 +67,9 @@ pins equal the database's in name, layer and place, and the models time
 every port within 10 ps of the flat block at SS and FF (setup and hold,
 input and output) and carry the block's clock insertion. It then runs
 ``make trial-top``, four channels placed from the abstract alone and timed
-by the models with the integration SDC. On r11's views both passed (trials,
-since r11 is not signed off); the figures are in the project's own checks
+by the models with the integration SDC. On r17's views both passed (trials,
+since r17 is not signed off): the trial top met setup by 137.5 ps at SS and
+hold by 17.7 ps at FF. The figures are in the project's own checks
 document. The check's limits are listed there too, among them that the
 models are compared at the 5 fF load only.
 
@@ -91,24 +92,25 @@ SRAM and port register to *Clock arrival at the SRAMs and port registers*.
    :header-rows: 1
 
    * - corner
-     - insertion, r11
-     - skew, r11
+     - insertion, r17
+     - skew, r17
      - signed-off run
    * - SS
-     - 444.7 ps
-     - 149.2 ps
+     - 398.3 ps
+     - 107.4 ps
      - ``make clock-report``
    * - FF
-     - 304.7 ps
-     - 112.9 ps
+     - 281.2 ps
+     - 86.6 ps
      - ``make clock-report``
 
-The r11 figures were measured with sign-off's SPEF of each corner, by the
-clock targets check, and include the SRAM clock pins, whose arrivals rest on
-the abstract SRAM model. r11 misses both targets. The clock stage has since
-been reworked, and on the placed database of run r14 its tree came to
-388.5 ps of insertion and 74.6 ps of skew at SS before repair, with
-placement parasitics, and it has not been routed. The top should balance its own clock to the signed-off insertion
+The r17 figures were measured with sign-off's SPEF of each corner by
+``make clock-report``, and include the SRAM clock pins, whose arrivals rest
+on the abstract SRAM model. r17 misses insertion at SS and skew at both
+corners. The clock stage and the clock's routing layers have since been
+changed (run r18): after global routing that tree reads 404.8 ps and
+90.2 ps at SS and 281.7 ps and 71.4 ps at FF, and it has not been routed.
+The top should balance its own clock to the signed-off insertion
 *(signed-off run)*, not to these.
 
 Port budgets
@@ -197,7 +199,7 @@ the order of its clock leaves. SDFH has only QN, so the chains invert.
 The lengths were traced by ``make check-scan`` on the placed database. The
 chains of the signed-off netlist come from ``make check-scan`` on it
 *(signed-off run)*. Shift is timed at 100 MHz in the ``shift`` mode, where
-r11 met setup with 95 ps at SS and met hold (sign-off).
+r17 met setup with 114 ps at SS and met hold (sign-off).
 
 Supply
 ------
@@ -211,11 +213,9 @@ the block apart from the straps.
 
 Sign-off's ir check is a static analysis with ideal supplies at the 13 M9
 pin shapes of VDD.
-On r11 it gave a VDD drop of 1.79% (12.5 mV, at bank 7) against the limit
+On r17 it gave a drop of 1.87% (13.1 mV) on the worst rail against the limit
 of 3%. The SRAM currents in it come from a figure of 3 mW per bank, so the
-drop is an estimate. VSS was not computed on r11, because 300 VSS pins of
-the bottom row and of the row under the notch were cut off from the grid.
-The drop of both nets on the signed-off database comes from
+drop is an estimate. The drop on the signed-off database comes from
 ``make signoff`` *(signed-off run)*.
 
 Orientation
@@ -275,26 +275,22 @@ SRAM is therefore an estimate: the SRAM clock arrivals, insertion and skew
 (they include the SRAM pins), every timing path from or to a bank, the
 macros' power and the VDD drop. *Accumulate loop and SRAM hold timing*
 (``make timing-notes``) gives the paths of the accumulate loop and the hold
-on every SRAM input. On r11 the worst read-cycle slack at SS was 355.5 ps
-into the accumulate stage and 243.9 ps into the release, both from bank 12,
-the farthest, and the worst SRAM input hold slack at FF was 7.7 ps (bank 7). The SRAM clocks at FF arrive from 28.1 ps before to
-14.3 ps after the latest flop that launches into them, so no skew is spent
-on SRAM setup.
+on every SRAM input. On r17 the worst read-cycle slack at SS was 402.5 ps
+into the accumulate stage (bank 13) and 298.0 ps into the release (bank 12,
+the farthest), and the worst SRAM input hold slack at FF was 10.1 ps (data
+of bank 1). The SRAM clocks at FF arrive from 54.0 ps before to 8.7 ps after
+the latest flop that launches into them, so no skew is spent on SRAM
+setup.
 
 Open items
 ----------
 
-These are open on r11 and listed in ``signoff/pending``:
+These are open on r17 and listed in ``signoff/pending``:
 
-* setup misses by 0.13 ps at SS on one endpoint
-  (``u_config.activation_index[0]`` to the release pointer)
-* clock insertion and skew over the targets
-* 300 VSS pins cut off from the grid, which also leaves one LVS open and no
-  VSS drop
-* 8 M4 spacing violations at ``rd_out[0]`` of banks 4 to 11
-* 191 to 209 pins over the slew limit on ``test_mode``, which has no buffer
-  tree
+* clock insertion at SS and skew at SS and FF over the targets
+* clock slew over the SDC's 60 ps limit, on 91 tree pins at SS by the
+  targets check and on six register clock pins at TT by sign-off
 * the cell count, about twice the requirements' estimate
 
-The fixes to the grid, the bank spacing, the ``test_mode`` tree and the
-clock stage are committed but have not been routed (run r12).
+The grid, LVS, IR, routing, electrical and setup misses of r11 are closed
+on r17. The clock stage of run r18 has not been routed.

@@ -156,10 +156,28 @@ with the clock tree propagated. Runs use 8 threads.
      - 32 masters swapped, none added or moved
    * - r16
      - 3272251, flow of 7f9aad3
-     - clock tree and global routing; detailed routing started
+     - clock tree and global routing (routed in r17)
      - +19.06 (flow, global routing)
      - 0
      - +17.44 at FF (flow, global routing)
      - 0 after global routing
      - not run
      - 13,736 hold buffers (5.8%), L 53.5%; clock 416.2 ps and 111.5 ps at SS
+   * - r17
+     - 3272251, flow of 72b0d15 (r16's global routes)
+     - detailed routing, final, ECO, whole sign-off (SIGNOFF FAIL, 28 passed, clocks failed)
+     - +21.20 at SS (sign-off, after 3 VT swaps; -3.52 before)
+     - 0
+     - +6.34 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's DRC)
+     - 123,071 cells, 17,337 um2 of cells, 71,738 um2 die; clock 398.3 ps and 107.4 ps at SS
+   * - r18
+     - 3272251, flow of ebc8392
+     - clock tree without dummy loads, global routing with the clock on M4 to M7
+     - +19.04 (flow, global routing)
+     - 0
+     - +18.08 (flow, global routing)
+     - 0
+     - not run
+     - 13,969 hold buffers (5.9%), L 53.2%; clock 404.8 ps and 90.2 ps at SS, 71.4 ps of skew at FF

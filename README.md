@@ -16,12 +16,13 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 ## Status
 
 The design is **not signed off**. The last whole sign-off run of the routed
-block (run r11, both modes at SS, TT and FF) ended in SIGNOFF FAIL, with 21
-checks passed. Its figures come from the RTL of 3272251 and the flow of
-commit a1ae9c5, and each figure below names the run that made it (`runs/`).
-The head flow (commit 7f9aad3 and later) carries the fixes listed under
-Open. It has been run through global routing (run r16); its detailed
-routing, final stage and sign-off have not finished.
+block (run r17, the ECO's database, both modes at SS, TT and FF) ended in
+SIGNOFF FAIL with 28 checks passed and one failed: `clocks`, on six register
+clock pins at 64.0 ps of slew at TT against the SDC's 60 ps limit. Its
+figures come from the RTL of 3272251 and the flow of commit 72b0d15, and
+each figure below names the run that made it (`runs/`). The head flow (commit
+ebc8392 and later) has a reworked clock stage and clock layers (run r18); it
+has been run through global routing, not routed or signed off.
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
@@ -32,70 +33,66 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup -0.13 ps at SS on one endpoint (sign-off); +161 ps at TT, +216 ps at FF | r11 |
-| clock, head flow | 1.0 GHz | setup +19.06 ps at SS after global routing (flow's estimate, 19 ps margin) | r16 |
-| hold | 0 | +0.14 ps at FF, worst of both modes (sign-off); head flow +17.44 ps (flow's estimate) | r11, r16 |
-| scan shift | 100 MHz | setup +95 ps at SS, hold met (sign-off, mode `shift`) | r11 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r11, bench `workload` |
-| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r11, bench `sf5` |
-| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | bench `forward` |
-| utilization of the L at RTL freeze | 52% | 49.4% as placed; 52.1% routed (r11) and 53.5% after global routing (r16), for information | r09 |
-| cells | about 50,000 estimated; about 107,000 planned with one lane | 113,842 routed, 106,570 synthesised | r11 |
-| SLVT share | at most 35% of cells | 7.1% (r11); 8.0% (r16) | r11, r16 |
-| hold buffers | under 10% of cell area | 2.7% (r11); 5.8% (r16) | r11, r16 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 444.7 ps at SS, 304.7 ps at FF (r11 routed); 416.2 and 295.0 ps after global routing (r16) | r11, r16 |
-| clock skew, same set | 80 ps | 149.2 ps at SS, 112.9 ps at FF (r11 routed); 111.5 and 88.6 ps after global routing (r16) | r11, r16 |
-| clock slew | 60 ps | 129 tree pins over at SS, worst 105.6 ps, after global routing | r16 |
-| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r11 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `make coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r11 |
-| routing | no overflow, no DRC | no overflow; 8 M4 spacing violations at SRAM pins after detailed routing (r11); no overflow (r16) | r11, r16 |
-| static IR drop | 3% per rail | VDD 1.79% (estimate); VSS not computed, its grid is cut off | r11 |
-| DRC, LVS | clean | DRC clean on the windows that sign-off sampled; LVS one open (VSS, bottom row) | r11 |
+| clock, `core_clk` | 1.0 GHz | setup +21.2 ps at SS, +203.5 ps at TT, +248.6 ps at FF (sign-off, after 3 VT swaps in the ECO) | r17 |
+| hold | 0 | +6.34 ps at FF, worst of both modes (sign-off) | r17 |
+| scan shift | 100 MHz | setup +114 ps at SS, hold met (sign-off, mode `shift`) | r17 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r17, bench `workload` |
+| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r17, bench `sf5` |
+| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r17, bench `forward` |
+| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.5% routed (r17), for information | r09 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 123,071 routed, 106,570 synthesised | r17 |
+| SLVT share | at most 35% of cells | 8.0% | r17 |
+| hold buffers | under 10% of cell area | 5.8% | r17 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 398.3 ps at SS, 281.2 ps at FF (routed); 404.8 and 281.7 ps after global routing of the head flow | r17, r18 |
+| clock skew, same set | 80 ps | 107.4 ps at SS, 86.6 ps at FF (routed); 90.2 and 71.4 ps after global routing of the head flow | r17, r18 |
+| clock slew | 60 ps | 91 tree pins over at SS, worst 91.3 ps (routed); 62 after global routing of the head flow | r17, r18 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r17 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r17 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r17 |
+| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r16, r17 |
+| static IR drop | 3% per rail | 1.87% on the worst rail (estimate) | r17 |
+| LVS | clean | clean | r17 |
 
 Clock figures over every flop and SRAM and the clock slew come from `make
-check-targets`, whose r11 figures were read afterwards with sign-off's
-parasitics; the SRAM pins in them are estimates.
+check-targets`, on the routed block with sign-off's SPEF of each corner and
+after global routing with its estimate; the SRAM pins in them are estimates.
 
 Closed: the specification and interface, the review tables (the closure
 findings C1 to C8 included), the Murphi models of the combine buffer (`make
 model`), the reference model and the bench, coverage and the mutant bars,
 `LLR_LANES` (1, from the first synthesis, run r01), the constraints for
 `func` and `shift`, the RTL (frozen), the utilization target (at RTL
-freeze), and the flow from RTL to GDS (`make final`). On the routed block of
-r11 sign-off's lock, design, bench, coverage, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, parasitics, corners, sdc,
-constrained, exceptions and power checks pass, and so do the project's own
-reset and scan checks. The whole sign-off run took 62 minutes on 10 cores.
-The ECO stage (`make eco`) met setup on r11 by VT swaps alone, with the
-frozen check passing (run r15). The views, their check and a trial top of
-four channels, and the timing notes, ran on r11's database as trials.
+freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
+and the flow from RTL to GDS with its ECO stage (`make signoff`).
+On the routed block of r17 every sign-off check but `clocks` passes: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, frozen, placement, macros, grid, routing, power, IR, DRC, LVS,
+corners, parasitics, slack, electrical, SDC, constrained, exceptions and
+goals. So do the project's own reset and scan checks. The whole sign-off
+run took 45 minutes on 10 jobs. The ECO met setup by three VT swaps and no
+wire changed (frozen check). On the same database `make clock-report` and
+`make timing-notes` wrote `doc/clock_arrival.rst` and `doc/timing_notes.rst`,
+`make views` wrote the hand-off views, and `make check-views` passed with its
+trial top of four channels.
 
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
-* The grid, LVS and drop failures of r11 (300 VSS pins cut off on the die's
-  edge), its 8 M4 spacing violations at abutted SRAM pins, and its
-  `test_mode` slew of 2.5 ns. The head flow insets the core 1.08 um from the
-  north- and south-facing edges, leaves 1.08 um between the banks of a
-  column and buffers `test_mode`; the grid check passed on its placement
-  (run r12), and the rest waits for its route.
-* Setup missed by 0.13 ps at SS on one endpoint (run r11). The head flow's
-  repairs carry margins measured against sign-off's extraction (run r13),
-  and the ECO stage swaps VT on sign-off's parasitics.
-* The clock tree misses insertion (416.2 ps at SS) and skew (111.5 ps at SS,
-  88.6 ps at FF) over every flop and SRAM after global routing, and 129 tree
-  pins are over the 60 ps slew limit (run r16). The reworked clock stage
-  read 74.6 ps of skew before repair (run r14); the latest sinks are the
-  output queue's clock gates near the south edge.
-* The clock stage's own hold repair stopped at -32.4 ps on one scan input
-  (run r16), because the resizer's pass limit counts endpoint repairs and
-  the stage starts with 12,276 endpoints. Global routing's repair met hold.
-  Replayed on the cached database with a higher limit, the stage met its
-  22 ps margin; the flow takes the limit at its next clock-stage run.
+* Clock insertion (398.3 ps at SS) and skew (107.4 ps at SS, 86.6 ps at FF)
+  over every flop and SRAM on the routed block (run r17). Three trees have
+  missed them (runs r11, r12, r14 and r17). The clock stage calibrates on
+  the placement estimate, and global routing added 29 ps at the latest
+  sinks, whose clock wires went round the banks on M4. The head flow's tree
+  without dummy loads, with the clock on M4 to M7, reads 404.8 ps and
+  90.2 ps at SS and 71.4 ps of skew at FF after global routing (run r18).
+* Clock slew: 91 tree pins over 60 ps at SS on our check and six register
+  clock pins at TT on sign-off's (run r17), from the tree builder's dummy
+  loads and the subtrees under some clock gates. The head flow leaves 62 at
+  SS after global routing (run r18).
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
+* Release 1.0 (`make signoff` from a clean checkout) has not been run.
 
 The block is one flat level, so sign-off's timing sees every path, and there
 is no flat timing check across a hierarchy. The SRAM figures (power, drop,
