@@ -434,6 +434,38 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Slow clock nets
+# Some subtrees under clock gates drive 9 to 14 leaf buffers over 45 um, at
+# up to 78 ps of slew at SS once the dummy loads are gone (run r17). The
+# driver of every clock net that a load sees at more than 50 ps becomes a
+# BUFx24. This runs before calibration, since the larger inputs make the
+# nets above them slower.
+set largest_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match BUF* $name] || $name eq [$largest_master getName]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach term [$out getITerms] {
+        if {![$term isInputSignal]} continue
+        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+    }
+    if {$worst > 50.0} {
+        $inst swapMaster $largest_master
+        incr upsized
+    }
+}
+puts "dmap: $upsized clock buffers on slow nets upsized to BUFx24"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Calibration
 # Gates whose flops come early against the target get delay buffers in
 # front of their clock pin, in two passes. The later gates can't be made
@@ -530,5 +562,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # worst paths (run r13), and global routing repairs again after it.
 set ::env(SETUP_SLACK_MARGIN) 35
 set ::env(HOLD_SLACK_MARGIN) 22
-repair_timing_helper
+# The resizer counts one pass per endpoint that it repairs and checks the
+# limit only between sweeps. The stage starts with about 12,000 hold
+# endpoints, so the default limit of 10,000 allowed one sweep (run r16).
+repair_timing_helper -max_passes 100000
 detailed_placement
