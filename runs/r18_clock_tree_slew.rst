@@ -125,8 +125,18 @@ the global-route estimate:
 The same stage read 394.7 ps, 85.8 ps and 21 slew misses at SS on its own
 database with placement parasitics, so global routing added 29 ps of
 insertion, 18 ps of skew and 48 slew misses (r16: 21 ps, 15 ps and 60).
-The clock stage calibrates against the placement estimate of M5 wires,
-while the routed clock runs on M4 and M5 with detours, so the next attempt
-has to calibrate on the tree's global routes. The worst pin after global
+Read sink by sink on the same global-route database, the global routes
+put 12.4 ps on the placement estimate on average, with a spread of 2.6 ps,
+but 29 ps on the latest sinks::
+
+   424.0 (place 394.7) u_combiner.u_release.read_return[5]$_SDFF_PP0_/CLK
+   423.3 (place 394.2) u_combiner.bank_address[5]$_DFF_P_/CLK
+   422.3 (place 393.0) u_combiner.u_release.front[0]$_DFFE_PP_/CLK
+
+These are combiner registers that sit among the banks. The clock stage
+calibrates on the placement estimate of M5 wires, while global routing
+keeps the clock on M4 and M5, and a net that crosses a bank on M4 has to
+go round it. The next attempt calibrates on the tree's global routes, or
+gives the clock layers that pass over the banks. The worst pin after global
 routing is the input of ``clock_split_1_1``, a buffer that the stage adds on
 a register tree net. Not run: detailed routing and sign-off of this tree.
