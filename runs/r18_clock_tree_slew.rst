@@ -135,8 +135,9 @@ but 29 ps on the latest sinks::
 
 These are combiner registers that sit among the banks. The clock stage
 calibrates on the placement estimate of M5 wires, while global routing
-keeps the clock on M4 and M5, and a net that crosses a bank on M4 has to
-go round it. The next attempt calibrates on the tree's global routes, or
-gives the clock layers that pass over the banks. The worst pin after global
+keeps the clock on M4 and M5. The SRAM abstract blocks M1 to M4, so a
+horizontal clock wire that crosses a bank has to go round it. The next
+attempt calibrates on the tree's global routes, or gives the clock layers
+that pass over the banks. The worst pin after global
 routing is the input of ``clock_split_1_1``, a buffer that the stage adds on
 a register tree net. Not run: detailed routing and sign-off of this tree.
