@@ -136,8 +136,28 @@ but 29 ps on the latest sinks::
 These are combiner registers that sit among the banks. The clock stage
 calibrates on the placement estimate of M5 wires, while global routing
 keeps the clock on M4 and M5. The SRAM abstract blocks M1 to M4, so a
-horizontal clock wire that crosses a bank has to go round it. The next
-attempt calibrates on the tree's global routes, or gives the clock layers
-that pass over the banks. The worst pin after global
+horizontal clock wire that crosses a bank has to go round it. Global routing of the same clock-stage database again, without repair,
+with the clock on M4 and M5 and then on M4 to M7, read with the check at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock layers
+     - insertion (ps)
+     - skew (ps)
+     - clock pins over 60 ps
+   * - M4 and M5
+     - 420.3
+     - 105.5
+     - 54, worst 98.0 ps
+   * - M4 to M7
+     - 405.0
+     - 87.7
+     - 48, worst 87.7 ps
+
+Neither run overflowed. Global routing now gives the clock M4 to M7 (commit
+ebc8392). The clock stage still estimates clock wires at M5's resistance,
+and its comment still names M4 and M5, since a change there would run the
+clock stage again; the next attempt calibrates on the tree's global routes. The worst pin after global
 routing is the input of ``clock_split_1_1``, a buffer that the stage adds on
 a register tree net. Not run: detailed routing and sign-off of this tree.
