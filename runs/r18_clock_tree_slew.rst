@@ -161,3 +161,34 @@ and its comment still names M4 and M5, since a change there would run the
 clock stage again; the next attempt calibrates on the tree's global routes. The worst pin after global
 routing is the input of ``clock_split_1_1``, a buffer that the stage adds on
 a register tree net. Not run: detailed routing and sign-off of this tree.
+
+Global routing with the clock on M4 to M7
+-----------------------------------------
+
+The flow's global routing stage then ran again on the same clock-stage
+database (commit ebc8392, 22 minutes). No overflow; its repair met its
+margins at +19.04 ps setup and +18.08 ps hold on its own estimate, with 73
+hold buffers. ``make check-targets``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion (ps)
+     - 404.8
+     - 281.7
+   * - skew (ps)
+     - 90.2
+     - 71.4
+   * - clock pins over 60 ps
+     - 62, worst 85.4 ps at ``sram_clock_repeater_5_1/A``
+     - 35
+   * - hold buffers, share of cell area
+     - 5.94% (13,969 cells)
+     - same
+
+Skew now meets its target at FF, and at SS it is 21.3 ps better than
+r16's. Insertion at SS and the clock slew still miss. This database is kept
+in the build cache for the next session; it has not been routed.
