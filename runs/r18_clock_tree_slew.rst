@@ -190,5 +190,5 @@ hold buffers. ``make check-targets``:
      - same
 
 Skew now meets its target at FF, and at SS it is 21.3 ps better than
-r16's. Insertion at SS and the clock slew still miss. This database is kept
-in the build cache for the next session; it has not been routed.
+r16's. Insertion at SS and the clock slew still miss. This database has not
+been routed.
