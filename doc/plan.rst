@@ -663,9 +663,11 @@ Clock tree
 ~~~~~~~~~~
 
 The tree builder makes the register tree for ``core_clk`` and ``apb_clk``
-from SLVT buffers (BUFx12f, BUFx8, BUFx4f), routed on M4 and M5, with its
-wires estimated at M5's resistance until routing. The flow then reworks the
-``core_clk`` tree in four steps, because most of its flops (13,937 of
+from SLVT buffers (BUFx12f, BUFx8, BUFx4f), without the dummy loads that
+it would hang on its nets to balance its own levels (run r18). The clock is
+routed on M4 to M7, so that its wires pass over the banks, whose abstract
+blocks M1 to M4, and its wires are estimated at M5's resistance until
+routing. The flow then reworks the ``core_clk`` tree in five steps, because most of its flops (13,937 of
 15,136) sit behind one of 224 clock gates. The builder hangs each gate on a
 leaf net like a flop, so a gated flop comes a gate and a subtree of two or
 three levels (35 to 115 ps at SS) after an ungated one.
@@ -689,6 +691,9 @@ three levels (35 to 115 ps at SS) after an ungated one.
    takes at most three taps, so that its own flops keep their timing. A
    gate hung straight on an upper net, with its wire, slowed the whole tree
    by 60 ps or more (run r14).
+#. Slow nets. The driver of every clock net that a load sees at more than
+   50 ps becomes a BUFx24. Some subtrees under gates drive 9 to 14 leaf
+   buffers over 45 um (run r18).
 #. Calibration. The target is 45 ps before the latest gate's mean flop
    arrival at SS. Gates that come early get a chain of BUFx4f in front of
    their clock pin, in two passes. Then every ungated leaf buffer gets the
@@ -696,7 +701,7 @@ three levels (35 to 115 ps at SS) after an ungated one.
    its own arrival.
 
 The tree builder gives its root nets a double-spacing rule. With the clock
-held to M4 and M5, the 72 slot-clock roots of the configuration tables
+held to M4 and M5 (run r08), the 72 slot-clock roots of the configuration tables
 crowded M4 where they cross the lane's candidate nets, so global routing
 lifts the rule from every clock net before it starts (run r08).
 
@@ -709,6 +714,11 @@ and also holds every pin of both clock trees to the clock-path slew limit of
 the SDC, in both modes. ``make clock-report`` lists the arrivals at the SRAMs
 and port registers in *Clock arrival at the SRAMs and port registers*. The
 SRAM figures rest on the abstract model and are estimates.
+
+Hold repair after the tree starts with about 12,000 endpoints below its
+margin. The resizer counts one pass per endpoint that it repairs and checks
+its pass limit only between sweeps, so the stage sets the limit to 100,000
+and the repair sweeps until the margin is met (run r16).
 
 Crossings
 ~~~~~~~~~
