@@ -11,8 +11,8 @@ Detailed routing
 
 Detailed routing ran 2 hours 1 minute on 8 threads, with a peak of 39.7 GB.
 The violations fell from 31,291 after the first pass to 27 after the
-seventh and none after the eighth. The 30 in the report of the fifth pass
-were M4 and V3 spacing, shorts and end-of-line rules between the west
+seventh and eighth and none after the ninth. The 30 in the router's report
+after its sixth pass (iteration 5) were M4 and V3 spacing, shorts and end-of-line rules between the west
 edge's input pins (``sym_index[13]``, ``sym_i[19]``) and VSS, not at the SRAM
 pins::
 
@@ -34,7 +34,8 @@ that failed at every corner::
    FAIL  parasitics   0 of 3 items passed, 756 s
          fail SS: 1120 of 123121 loaded nets have no or partial parasitics (unrouted or open?): gate_tap_1_4, gate_tap_1_3, gate_tap_1_2, gate_tap_1_1, gate_tap_0_3 and 1115 more
 
-The SPEF itself was whole. The clock stage names each buffer of its chains
+The SPEF held those nets (``gate_tap_1_4``'s network runs from its driver
+to its load). The clock stage names each buffer of its chains
 and the net that it drives alike (``gate_tap_1_4``), and Verilog keeps nets
 and instances in one name space. Read back, a node of such a net
 (``gate_tap_1_4:8``) is taken for a pin of the buffer::
