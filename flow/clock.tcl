@@ -474,11 +474,13 @@ estimate_parasitics -placement
 # 70th percentile of the gates' means left 111 ps of skew when the latest
 # gate stood 68 ps above it (run r14).
 # The ungated flops' leaf buffers and the SRAM buffers then get delay
-# buffers to the same target: every leaf by the ungated flops' median,
-# since a leaf by its own mean moved its far flops past the target, and each
-# SRAM by its own arrival. A BUFx4f in a chain adds about 20 ps at SS in
-# front of a gate, 15 ps in front of a leaf buffer and up to 40 ps in front
-# of an SRAM buffer (run r14), so the SRAMs round down.
+# buffers to the same target: each leaf by its own flops' mean, but never
+# so many that its latest flop passes the latest gated flop, and each SRAM
+# by its own arrival. One count for every leaf left the combiner registers
+# among the banks 8 ps above every gated flop (run r18). A BUFx4f in a
+# chain adds about 20 ps at SS in front of a gate, 15 ps in front of a leaf
+# buffer and up to 40 ps in front of an SRAM buffer (run r14), so the SRAMs
+# round down.
 set arrivals [core_flop_arrivals]
 set means {}
 dict for {gate values} $arrivals {
@@ -508,25 +510,33 @@ foreach pass {1 2} {
     puts "dmap: calibration pass $pass, $added delay buffers at clock gates"
 }
 
-set count [expr {int(round(($target - [median [dict get $arrivals ""]]) / 15.0))}]
-set leaves 0
-if {$count > 0} {
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set out [[$inst findITerm Y] getNet]
-        if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || ![on_core_tree $out]} continue
-        set drives_flops 0
-        foreach term [$out getITerms] {
-            if {[$term isInputSignal] && [regexp {^(SDFH|DFFHQN)} [[[$term getInst] getMaster] getName]]} {
-                set drives_flops 1
-            }
-        }
-        if {!$drives_flops} continue
-        delay_pin [$inst findITerm A] leaf_delay_$leaves $count
-        incr leaves
-    }
+set ceiling 0.0
+dict for {gate values} $arrivals {
+    if {$gate eq ""} continue
+    set ceiling [expr {max($ceiling, [tcl::mathfunc::max {*}$values])}]
 }
-puts "dmap: $leaves ungated leaf buffers delayed by $count buffers each"
+set leaves 0
+set total 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || ![on_core_tree $out]} continue
+    set flop_arrivals {}
+    foreach term [$out getITerms] {
+        if {[$term isInputSignal] && [regexp {^(SDFH|DFFHQN)} [[[$term getInst] getMaster] getName]]} {
+            lappend flop_arrivals [late_arrival [[$term getInst] getName]/CLK]
+        }
+    }
+    if {![llength $flop_arrivals]} continue
+    set count [expr {int(round(($target - [mean $flop_arrivals]) / 15.0))}]
+    set room [expr {int(floor(($ceiling - [tcl::mathfunc::max {*}$flop_arrivals]) / 15.0))}]
+    set count [expr {min($count, $room)}]
+    if {$count <= 0} continue
+    delay_pin [$inst findITerm A] leaf_delay_$leaves $count
+    incr leaves
+    incr total $count
+}
+puts "dmap: $leaves ungated leaf buffers delayed, $total buffers, ceiling [format %.1f $ceiling] ps"
 global_connect
 detailed_placement
 estimate_parasitics -placement
