@@ -108,8 +108,9 @@ The r17 figures were measured with sign-off's SPEF of each corner by
 ``make clock-report``, and include the SRAM clock pins, whose arrivals rest
 on the abstract SRAM model. r17 misses insertion at SS and skew at both
 corners. The clock stage and the clock's routing layers have since been
-changed (run r18): after global routing that tree reads 404.8 ps and
-90.2 ps at SS and 281.7 ps and 71.4 ps at FF, and it has not been routed.
+changed (runs r18 and r19): after global routing that tree reads 398.0 ps
+and 81.0 ps at SS and 282.5 ps and 70.5 ps at FF, and it has not been
+routed.
 The top should balance its own clock to the signed-off insertion
 *(signed-off run)*, not to these.
 
@@ -293,4 +294,4 @@ These are open on r17 and listed in ``signoff/pending``:
 * the cell count, about twice the requirements' estimate
 
 The grid, LVS, IR, routing, electrical and setup misses of r11 are closed
-on r17. The clock stage of run r18 has not been routed.
+on r17. The clock stage of runs r18 and r19 has not been routed.

@@ -696,8 +696,9 @@ three levels (35 to 115 ps at SS) after an ungated one.
    buffers over 45 um (run r18).
 #. Calibration. The target is 45 ps before the latest gate's mean flop
    arrival at SS. Gates that come early get a chain of BUFx4f in front of
-   their clock pin, in two passes. Then every ungated leaf buffer gets the
-   same chain, by the ungated flops' median, and each SRAM buffer a chain by
+   their clock pin, in two passes. Then each ungated leaf buffer gets a
+   chain by its own flops' mean arrival, never so long that its latest flop
+   passes the latest gated flop (run r19), and each SRAM buffer a chain by
    its own arrival.
 
 The tree builder gives its root nets a double-spacing rule. With the clock

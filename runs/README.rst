@@ -181,3 +181,12 @@ with the clock tree propagated. Runs use 8 threads.
      - 0
      - not run
      - 13,969 hold buffers (5.9%), L 53.2%; clock 404.8 ps and 90.2 ps at SS, 71.4 ps of skew at FF
+   * - r19
+     - 3272251, flow of 1326874
+     - clock tree with each ungated leaf calibrated by itself, global routing
+     - +19.07 (flow, global routing)
+     - 0
+     - +18.03 (flow, global routing)
+     - 0
+     - not run
+     - 14,016 hold buffers (6.0%), L 53.2%; clock 398.0 ps and 81.0 ps at SS, 282.5 ps and 70.5 ps at FF

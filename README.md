@@ -21,8 +21,8 @@ SIGNOFF FAIL with 28 checks passed and one failed: `clocks`, on six register
 clock pins at 64.0 ps of slew at TT against the SDC's 60 ps limit. Its
 figures come from the RTL of 3272251 and the flow of commit 72b0d15, and
 each figure below names the run that made it (`runs/`). The head flow (commit
-ebc8392 and later) has a reworked clock stage and clock layers (run r18); it
-has been run through global routing, not routed or signed off.
+1326874 and later) has a reworked clock stage and clock layers (runs r18 and
+r19); it has been run through global routing, not routed or signed off.
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
@@ -43,9 +43,9 @@ now a locked limit.
 | cells | about 50,000 estimated; about 107,000 planned with one lane | 123,071 routed, 106,570 synthesised | r17 |
 | SLVT share | at most 35% of cells | 8.0% | r17 |
 | hold buffers | under 10% of cell area | 5.8% | r17 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 398.3 ps at SS, 281.2 ps at FF (routed); 404.8 and 281.7 ps after global routing of the head flow | r17, r18 |
-| clock skew, same set | 80 ps | 107.4 ps at SS, 86.6 ps at FF (routed); 90.2 and 71.4 ps after global routing of the head flow | r17, r18 |
-| clock slew | 60 ps | 91 tree pins over at SS, worst 91.3 ps (routed); 62 after global routing of the head flow | r17, r18 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 398.3 ps at SS, 281.2 ps at FF (routed); 398.0 and 282.5 ps after global routing of the head flow | r17, r19 |
+| clock skew, same set | 80 ps | 107.4 ps at SS, 86.6 ps at FF (routed); 81.0 and 70.5 ps after global routing of the head flow | r17, r19 |
+| clock slew | 60 ps | 91 tree pins over at SS, worst 91.3 ps (routed); 65 after global routing of the head flow | r17, r19 |
 | testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r17 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r17 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r17 |
@@ -83,12 +83,13 @@ script judges it:
   missed them (runs r11, r12, r14 and r17). The clock stage calibrates on
   the placement estimate, and global routing added 29 ps at the latest
   sinks, whose clock wires went round the banks on M4. The head flow's tree
-  without dummy loads, with the clock on M4 to M7, reads 404.8 ps and
-  90.2 ps at SS and 71.4 ps of skew at FF after global routing (run r18).
+  without dummy loads, with the clock on M4 to M7 and each ungated leaf
+  calibrated by itself, reads 398.0 ps and 81.0 ps at SS and 282.5 ps and
+  70.5 ps at FF after global routing (runs r18 and r19).
 * Clock slew: 91 tree pins over 60 ps at SS on our check and six register
   clock pins at TT on sign-off's (run r17), from the tree builder's dummy
-  loads and the subtrees under some clock gates. The head flow leaves 62 at
-  SS after global routing (run r18).
+  loads and the subtrees under some clock gates. The head flow leaves 65 at
+  SS after global routing (run r19).
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
