@@ -22,7 +22,9 @@ set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
+        if {![$net rename ${name}_net]} {
+            error "dmap: net $name can't be renamed ${name}_net"
+        }
         incr renamed
     }
 }
