@@ -271,7 +271,8 @@ check-targets:
 	exit $$status
 
 # Clock arrival at the SRAMs and port registers at SS and FF. The report is
-# written even when a target is missed.
+# written even when a target is missed. RUN names the run record of the
+# database.
 clock-report: REPORT ?= doc/clock_arrival.rst
 clock-report:
 	mkdir -p $(BUILD_DIR)/clock
@@ -282,7 +283,7 @@ clock-report:
 			openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
 	done; \
 	python3 scripts/clock_report.py $(BUILD_DIR)/clock/slow.tsv $(BUILD_DIR)/clock/fast.tsv \
-		$(REPORT) || status=1; \
+		$(REPORT) $(RUN) || status=1; \
 	exit $$status
 
 # Accumulate loop at SS and SRAM input hold at FF, written to
