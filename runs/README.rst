@@ -190,3 +190,16 @@ with the clock tree propagated. Runs use 8 threads.
      - 0
      - not run
      - 14,016 hold buffers (6.0%), L 53.2%; clock 398.0 ps and 81.0 ps at SS, 282.5 ps and 70.5 ps at FF
+   * - r20
+     - 3272251, flow of 859e47d (r19's global routes)
+     - detailed routing, final, ECO (no change), whole sign-off (SIGNOFF FAIL, 26 passed, electrical failed, clocks open)
+     - +23.70 at SS (sign-off)
+     - 0
+     - +4.91 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's DRC)
+     - 122,395 cells, 17,209 um2 of cells, 71,738 um2 die; clock 378.2 ps and 76.4 ps at SS, 267.5 ps and 67.1 ps at FF
+
+``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
+``dmap`` rows come from run r20, whose ECO changed nothing, and its
+``dmap-eco`` rows from run r17, the last run whose ECO changed the database.
