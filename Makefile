@@ -32,7 +32,8 @@ floorplan_inputs = $(STAMP_DIR)/synth.key flow/layout.mk flow/setup.tcl flow/flo
 	flow/die_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/place_macros.tcl flow/pdn.tcl \
 	constraints/dmap_func.sdc
 place_inputs = $(STAMP_DIR)/floorplan.key flow/place.tcl flow/scan_stitch.tcl
-cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.tcl
+cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_slew.tcl \
+	flow/route_pre.tcl
 grt_inputs = $(STAMP_DIR)/cts.key flow/route_pre.tcl
 route_inputs = $(STAMP_DIR)/grt.key
 final_inputs = $(STAMP_DIR)/route.key flow/final_pre.tcl
@@ -79,10 +80,12 @@ $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.key $(STAMP_DIR)/floorplan.done
 	cp $< $@
 
 # Clock tree, with the SRAM clock pins on the register tree and repair
-# against the tree
+# against the tree, then the tree's slew on global routes in a session of
+# its own, which rewrites 4_cts.odb
 cts: $(STAMP_DIR)/cts.done
 $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.key $(STAMP_DIR)/place.done
 	$(ORFS_LATE) do-cts
+	$(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=4_2_clock_slew run
 	cp $< $@
 
 # Global routing with repair on its parasitics

@@ -48,7 +48,7 @@ proc buffer_chain {master name count input_net x y to_x to_y} {
     set spans [expr {max(1, $count - 1)}]
     for {set i 1} {$i <= $count} {incr i} {
         set buffer [odb::dbInst_create $block $master "${name}_$i"]
-        set net [odb::dbNet_create $block "${name}_$i"]
+        set net [odb::dbNet_create $block "${name}_${i}_net"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $input_net
         [$buffer findITerm Y] connect $net
@@ -103,6 +103,19 @@ proc mean {values} {
 proc median {values} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Input pins on a net that see more than limit ps of slew at the slow corner
+proc slow_loads {net limit} {
+    set terms {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin ne "" && [get_property $pin slew_max_rise] > $limit} {
+            lappend terms $term
+        }
+    }
+    return $terms
 }
 
 # Places split into count groups by k-means; points are {item x y ...}
@@ -306,15 +319,7 @@ foreach pass {1 2} {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set out [[$inst findITerm Y] getNet]
         if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || ![on_core_tree $out]} continue
-        set slow {}
-        foreach term [$out getITerms] {
-            if {![$term isInputSignal]} continue
-            set load [$term getInst]
-            set pin [get_pins -quiet [$load getName]/[[$term getMTerm] getName]]
-            if {$pin ne "" && [get_property $pin slew_max_rise] > 45.0} {
-                lappend slow $term
-            }
-        }
+        set slow [slow_loads $out 45.0]
         if {[llength $slow] > 1} {
             lappend splits [list $out $slow]
         }
@@ -436,27 +441,18 @@ estimate_parasitics -placement
 
 # Slow clock nets
 # Some subtrees under clock gates drive 9 to 14 leaf buffers over 45 um, at
-# up to 78 ps of slew at SS once the dummy loads are gone (run r17). The
+# up to 78 ps of slew at SS once the dummy loads are gone (run r18). The
 # driver of every clock net that a load sees at more than 50 ps becomes a
 # BUFx24. This runs before calibration, since the larger inputs make the
 # nets above them slower.
 set largest_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-estimate_parasitics -placement
 set upsized 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![string match BUF* $name] || $name eq [$largest_master getName]} continue
     set out [[$inst findITerm Y] getNet]
     if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
-    set worst 0.0
-    foreach term [$out getITerms] {
-        if {![$term isInputSignal]} continue
-        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
-        if {$pin ne ""} {
-            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-        }
-    }
-    if {$worst > 50.0} {
+    if {[llength [slow_loads $out 50.0]]} {
         $inst swapMaster $largest_master
         incr upsized
     }

@@ -1,7 +1,7 @@
 # Before the clock tree: wire estimate and SRAM clock pins
 source $::env(DMAP_FLOW_DIR)/setup.tcl
 
-# The tree is routed on M4 and M5 (see route_pre.tcl), so clock wires are
+# The tree is routed on M4 to M7 (see route_pre.tcl), so clock wires are
 # estimated with M5's resistance, not the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
