@@ -21,7 +21,7 @@ ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all synth floorplan place cts grt route final eco check picture picture-routed signoff clean FORCE
+.PHONY: all synth floorplan place cts slew grt route final eco check picture picture-routed signoff clean FORCE
 all: place check picture
 
 # Stage inputs. A stage runs again when the hash of its inputs, which
@@ -32,9 +32,9 @@ floorplan_inputs = $(STAMP_DIR)/synth.key flow/layout.mk flow/setup.tcl flow/flo
 	flow/die_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/place_macros.tcl flow/pdn.tcl \
 	constraints/dmap_func.sdc
 place_inputs = $(STAMP_DIR)/floorplan.key flow/place.tcl flow/scan_stitch.tcl
-cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_slew.tcl \
-	flow/route_pre.tcl
-grt_inputs = $(STAMP_DIR)/cts.key flow/route_pre.tcl
+cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.tcl
+slew_inputs = $(STAMP_DIR)/cts.key flow/clock_slew.tcl flow/route_pre.tcl
+grt_inputs = $(STAMP_DIR)/slew.key flow/route_pre.tcl
 route_inputs = $(STAMP_DIR)/grt.key
 final_inputs = $(STAMP_DIR)/route.key flow/final_pre.tcl
 eco_inputs = $(STAMP_DIR)/final.key flow/eco.tcl flow/eco_apply.tcl flow/eco_geometry.tcl \
@@ -50,7 +50,8 @@ $(STAMP_DIR)/%.key: FORCE
 $(STAMP_DIR)/floorplan.key: $(STAMP_DIR)/synth.key
 $(STAMP_DIR)/place.key: $(STAMP_DIR)/floorplan.key
 $(STAMP_DIR)/cts.key: $(STAMP_DIR)/place.key
-$(STAMP_DIR)/grt.key: $(STAMP_DIR)/cts.key
+$(STAMP_DIR)/slew.key: $(STAMP_DIR)/cts.key
+$(STAMP_DIR)/grt.key: $(STAMP_DIR)/slew.key
 $(STAMP_DIR)/route.key: $(STAMP_DIR)/grt.key
 $(STAMP_DIR)/final.key: $(STAMP_DIR)/route.key
 $(STAMP_DIR)/eco.key: $(STAMP_DIR)/final.key
@@ -80,17 +81,22 @@ $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.key $(STAMP_DIR)/floorplan.done
 	cp $< $@
 
 # Clock tree, with the SRAM clock pins on the register tree and repair
-# against the tree, then the tree's slew on global routes in a session of
-# its own, which rewrites 4_cts.odb
+# against the tree
 cts: $(STAMP_DIR)/cts.done
 $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.key $(STAMP_DIR)/place.done
 	$(ORFS_LATE) do-cts
+	cp $< $@
+
+# The tree's slew on global routes, in a session of its own: from the clock
+# stage's 4_1_cts.odb to the 4_cts.odb that global routing reads
+slew: $(STAMP_DIR)/slew.done
+$(STAMP_DIR)/slew.done: $(STAMP_DIR)/slew.key $(STAMP_DIR)/cts.done
 	$(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=4_2_clock_slew run
 	cp $< $@
 
 # Global routing with repair on its parasitics
 grt: $(STAMP_DIR)/grt.done
-$(STAMP_DIR)/grt.done: $(STAMP_DIR)/grt.key $(STAMP_DIR)/cts.done
+$(STAMP_DIR)/grt.done: $(STAMP_DIR)/grt.key $(STAMP_DIR)/slew.done
 	$(ORFS_LATE) do-5_1_grt
 	cp $< $@
 

@@ -1,11 +1,11 @@
 # Clock slew on global routes, after the clock stage. This is a session of
-# its own on 4_cts.odb, because cells changed after estimate_parasitics in
-# the global route stage stop its repair_design (EST-0104, inconsistent
-# parasitics state).
+# its own, because cells changed after estimate_parasitics in the global
+# route stage stop its repair_design (EST-0104, inconsistent parasitics
+# state).
 
 source $::env(DMAP_FLOW_DIR)/../scripts/corner_liberty.tcl
 read_corner_liberty SS
-read_db $::env(RESULTS_DIR)/4_cts.odb
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set block [ord::get_db_block]
 source $::env(DMAP_FLOW_DIR)/route_pre.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,11 +19,14 @@ set_propagated_clock [all_clocks]
 # the configuration sets' gated nets and carrier 7's leaf net (run r19).
 # Here the block is routed globally, with pin access first, since without
 # it carrier 7's leaf net read 49 ps where the stage's routes give 80 ps.
-# A buffer that drives a pin over 55 ps becomes a BUFx24. One that is a
+# A buffer that drives a pin over 48 ps becomes a BUFx24. One that is a
 # BUFx24 already gets a twin on the same input, which takes the half of its
 # loads farther from it, so that no sink moves a level deeper. A single
 # buffer load moves halfway to its driver and becomes a BUFx24. Two passes,
 # and the global route stage that follows routes again from the start.
+# Routed and extracted by sign-off, the slot 8 point registers' leaf net
+# read 21% more than on global routes (run r20), so the step holds 48 ps
+# to meet 60 ps.
 proc clock_slew_ps {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -58,13 +61,14 @@ proc mean_coordinate {loads axis} {
 }
 
 set largest_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set limit 48.0
 set twin_number 0
 foreach pass {1 2} {
     pin_access
     global_route -congestion_iterations 30
     estimate_parasitics -global_routing
-    set slow [slow_clock_drivers 55.0]
-    puts "dmap: pass $pass, [llength $slow] clock nets with a pin over 55 ps"
+    set slow [slow_clock_drivers $limit]
+    puts "dmap: pass $pass, [llength $slow] clock nets with a pin over $limit ps"
 
     set upsized 0
     set twins 0

@@ -30,6 +30,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "dmap: double-spacing rule lifted from $ndr_nets nets"
 
+# Fanout
+# A BUFx10 on 72 loads within 31 um by 18 um read 326 ps of slew at FF in
+# sign-off's extraction (104 ps of wire delay), against Liberty's 320 ps,
+# where global routes gave 44 ps (run r20). Repair splits signal nets of
+# more than 48 loads.
+set_max_fanout 48 [current_design]
+
 # Repair margins
 # On the worst 100 paths of the r11 routing, the global-route estimate read
 # setup up to 16.4 ps and hold up to 16.6 ps more optimistic than sign-off's
