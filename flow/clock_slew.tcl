@@ -19,14 +19,15 @@ set_propagated_clock [all_clocks]
 # the configuration sets' gated nets and carrier 7's leaf net (run r19).
 # Here the block is routed globally, with pin access first, since without
 # it carrier 7's leaf net read 49 ps where the stage's routes give 80 ps.
-# A buffer that drives a pin over 48 ps becomes a BUFx24. One that is a
+# A buffer that drives a pin over 55 ps becomes a BUFx24. One that is a
 # BUFx24 already gets a twin on the same input, which takes the half of its
 # loads farther from it, so that no sink moves a level deeper. A single
 # buffer load moves halfway to its driver and becomes a BUFx24. Two passes,
 # and the global route stage that follows routes again from the start.
-# Routed and extracted by sign-off, the slot 8 point registers' leaf net
-# read 21% more than on global routes (run r20), so the step holds 48 ps
-# to meet 60 ps.
+# Sign-off's extraction reads some clock nets up to 21% slower than global
+# routes (run r20), but a limit of 48 ps gave a twin to a buffer that had
+# already been moved, and the twin, placed among its far loads, stretched
+# their common input net to 110.8 ps (run r22). The limit stays at 55 ps.
 proc clock_slew_ps {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -61,7 +62,7 @@ proc mean_coordinate {loads axis} {
 }
 
 set largest_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set limit 48.0
+set limit 55.0
 set twin_number 0
 foreach pass {1 2} {
     pin_access
