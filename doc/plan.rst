@@ -667,7 +667,7 @@ from SLVT buffers (BUFx12f, BUFx8, BUFx4f), without the dummy loads that
 it would hang on its nets to balance its own levels (run r18). The clock is
 routed on M4 to M7, so that its wires pass over the banks, whose abstract
 blocks M1 to M4, and its wires are estimated at M5's resistance until
-routing. The flow then reworks the ``core_clk`` tree in five steps, because most of its flops (13,937 of
+routing. The flow then reworks the ``core_clk`` tree in six steps, because most of its flops (13,937 of
 15,136) sit behind one of 224 clock gates. The builder hangs each gate on a
 leaf net like a flop, so a gated flop comes a gate and a subtree of two or
 three levels (35 to 115 ps at SS) after an ungated one.
@@ -700,6 +700,14 @@ three levels (35 to 115 ps at SS) after an ungated one.
    chain by its own flops' mean arrival, never so long that its latest flop
    passes the latest gated flop (run r19), and each SRAM buffer a chain by
    its own arrival.
+#. Slew on global routes. In a session of its own after the clock stage,
+   the block is routed globally, with pin access, and every buffer that
+   drives a clock pin over 55 ps at SS becomes a BUFx24. One that is a
+   BUFx24 already gets a twin on its input, which drives the half of its
+   loads farther away, so no sink moves a level deeper. The placement
+   estimate had left 65 pins over 60 ps after global routing, on nets that
+   run round the banks or along a strip (run r19), and the step leaves none
+   (run r21).
 
 The tree builder gives its root nets a double-spacing rule. With the clock
 held to M4 and M5 (run r08), the 72 slot-clock roots of the configuration tables
@@ -798,6 +806,16 @@ cycle FLY is wire and the bank's input mux alone. The SRAM needs 50 ps of hold
 on every input at every corner, so each input has room for about five hold
 buffers in the channel between a facing pair of banks. These figures rest on
 the abstract SRAM model and are estimates.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs setup and hold with margins that cover the gap between its
+own estimates and sign-off's extraction: 35 ps and 22 ps after the clock
+tree, 19 ps and 18 ps after global routing (run r13). Global routing's
+repair also splits every signal net of more than 48 loads. A BUFx10 on 72
+loads read 44 ps of slew on global routes and 326 ps after extraction at FF,
+over Liberty's 320 ps (run r20).
 
 Die size
 ~~~~~~~~
