@@ -199,6 +199,33 @@ with the clock tree propagated. Runs use 8 threads.
      - 0
      - 0 (router and sign-off's DRC)
      - 122,395 cells, 17,209 um2 of cells, 71,738 um2 die; clock 378.2 ps and 76.4 ps at SS, 267.5 ps and 67.1 ps at FF
+   * - r21
+     - 3272251, flow of 8d15200
+     - clock tree, slew step on global routes (55 ps), global routing
+     - +19.25 (flow, global routing)
+     - 0
+     - +18.01 (flow, global routing)
+     - 0
+     - not run
+     - 14,005 hold buffers (5.95%); clock 392.0 ps and 77.5 ps at SS, 267.1 ps and 55.9 ps at FF, no clock pin over 60 ps
+   * - r22
+     - 3272251, flow of 69d9c31 (r21's clock tree)
+     - slew step at 48 ps as a stage of its own, global routing with a fanout limit of 48
+     - +19.01 (flow, global routing)
+     - 0
+     - +18.02 (flow, global routing)
+     - 0
+     - not run
+     - 122,562 cells; clock 401.6 ps and 82.1 ps at SS, 5 clock pins over 60 ps (worst 110.8 ps)
+   * - r23
+     - 3272251, flow of c9c7b36 (r21's clock tree)
+     - slew step at 55 ps as a stage of its own, global routing with a fanout limit of 48
+     - +19.10 (flow, global routing)
+     - 0
+     - +18.01 (flow, global routing)
+     - 0
+     - not run
+     - 122,514 cells, 14,005 hold buffers (5.95%); clock 392.0 ps and 77.5 ps at SS, 267.1 ps and 55.9 ps at FF, no clock pin over 60 ps
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
 ``dmap`` rows come from run r20, whose ECO changed nothing, and its

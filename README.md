@@ -16,13 +16,15 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 ## Status
 
 The design is **not signed off**. The last whole sign-off run of the routed
-block (run r17, the ECO's database, both modes at SS, TT and FF) ended in
-SIGNOFF FAIL with 28 checks passed and one failed: `clocks`, on six register
-clock pins at 64.0 ps of slew at TT against the SDC's 60 ps limit. Its
-figures come from the RTL of 3272251 and the flow of commit 72b0d15, and
-each figure below names the run that made it (`runs/`). The head flow (commit
-1326874 and later) has a reworked clock stage and clock layers (runs r18 and
-r19); it has been run through global routing, not routed or signed off.
+block (run r20, both modes at SS, TT and FF) ended in SIGNOFF FAIL with 26
+checks passed, `electrical` failed and `clocks` open. `electrical` fails on
+one signal net, a BUFx10 on 72 loads at 326 ps of slew at FF against
+Liberty's 320 ps. `clocks` has twelve register clock pins at up to 76.6 ps of
+slew at TT against the SDC's 60 ps. Its figures come from the RTL of 3272251
+and the flow of commit 859e47d, and each figure below names the run that
+made it (`runs/`). The head flow adds a step that sizes the clock tree on
+global routes and splits signal nets of more than 48 loads (runs r21 to
+r23); it has been run through global routing, not routed or signed off.
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
@@ -33,63 +35,68 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup +21.2 ps at SS, +203.5 ps at TT, +248.6 ps at FF (sign-off, after 3 VT swaps in the ECO) | r17 |
-| hold | 0 | +6.34 ps at FF, worst of both modes (sign-off) | r17 |
-| scan shift | 100 MHz | setup +114 ps at SS, hold met (sign-off, mode `shift`) | r17 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r17, bench `workload` |
-| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r17, bench `sf5` |
-| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r17, bench `forward` |
-| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.5% routed (r17), for information | r09 |
-| cells | about 50,000 estimated; about 107,000 planned with one lane | 123,071 routed, 106,570 synthesised | r17 |
-| SLVT share | at most 35% of cells | 8.0% | r17 |
-| hold buffers | under 10% of cell area | 5.8% | r17 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 398.3 ps at SS, 281.2 ps at FF (routed); 398.0 and 282.5 ps after global routing of the head flow | r17, r19 |
-| clock skew, same set | 80 ps | 107.4 ps at SS, 86.6 ps at FF (routed); 81.0 and 70.5 ps after global routing of the head flow | r17, r19 |
-| clock slew | 60 ps | 91 tree pins over at SS, worst 91.3 ps (routed); 65 after global routing of the head flow | r17, r19 |
-| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r17 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r17 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r17 |
-| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r16, r17 |
-| static IR drop | 3% per rail | 1.87% on the worst rail (estimate) | r17 |
-| LVS | clean | clean | r17 |
+| clock, `core_clk` | 1.0 GHz | setup +23.7 ps at SS, +205.8 ps at TT, +252.1 ps at FF (sign-off) | r20 |
+| hold | 0 | +4.91 ps at FF, worst of both modes (sign-off) | r20 |
+| scan shift | 100 MHz | setup +118.4 ps at SS, hold met (sign-off, mode `shift`) | r20 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r20, bench `workload` |
+| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r20, bench `sf5` |
+| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r20, bench `forward` |
+| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.2% routed (r20), for information | r09 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,395 routed, 106,570 synthesised | r20 |
+| SLVT share | at most 35% of cells | 7.7% | r20 |
+| hold buffers | under 10% of cell area | 6.0% | r20 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 378.2 ps at SS, 267.5 ps at FF (routed) | r20 |
+| clock skew, same set | 80 ps | 76.4 ps at SS, 67.1 ps at FF (routed) | r20 |
+| clock slew | 60 ps | 34 tree pins over at SS, worst 92.2 ps (routed); none after global routing of the head flow's tree | r20, r23 |
+| signal slew | Liberty's limits | 12 pins at up to 326.1 ps at FF against 320 ps (sign-off) | r20 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r20 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r20 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r20 |
+| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r19, r20 |
+| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r20 |
+| LVS | clean | clean | r20 |
 
 Clock figures over every flop and SRAM and the clock slew come from `make
 check-targets`, on the routed block with sign-off's SPEF of each corner and
 after global routing with its estimate; the SRAM pins in them are estimates.
 
 Closed: the specification and interface, the review tables (the closure
-findings C1 to C8 included), the Murphi models of the combine buffer (`make
-model`), the reference model and the bench, coverage and the mutant bars,
-`LLR_LANES` (1, from the first synthesis, run r01), the constraints for
-`func` and `shift`, the RTL (frozen), the utilization target (at RTL
+findings C1, C3, C4, C6 and C8), the Murphi models of the combine buffer
+(`make model`), the reference model and the bench, coverage and the mutant
+bars, `LLR_LANES` (1, from the first synthesis, run r01), the constraints
+for `func` and `shift`, the RTL (frozen), the utilization target (at RTL
 freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
-and the flow from RTL to GDS with its ECO stage (`make signoff`).
-On the routed block of r17 every sign-off check but `clocks` passes: lock,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, frozen, placement, macros, grid, routing, power, IR, DRC, LVS,
-corners, parasitics, slack, electrical, SDC, constrained, exceptions and
-goals. So do the project's own reset and scan checks. The whole sign-off
-run took 45 minutes on 10 jobs. The ECO met setup by three VT swaps and no
-wire changed (frozen check). On the same database `make clock-report` and
-`make timing-notes` wrote `doc/clock_arrival.rst` and `doc/timing_notes.rst`,
-`make views` wrote the hand-off views, and `make check-views` passed with its
-trial top of four channels.
+clock skew over every flop and SRAM (run r20), and the flow from RTL to GDS
+with its ECO stage (`make signoff`). On the routed block of r20 every
+sign-off check but `electrical` and `clocks` passes: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics,
+slack, SDC, constrained, exceptions and goals. So do the project's own reset
+and scan checks. The whole sign-off run took 50 minutes on 10 jobs. The ECO
+found no setup or hold miss and changed nothing. On the same database `make
+clock-report` and `make timing-notes` wrote `doc/clock_arrival.rst` and
+`doc/timing_notes.rst`, `make views` wrote the hand-off views, and `make
+check-views` passed with its trial top of four channels (setup +132.0 ps at
+SS, hold +18.4 ps at FF).
 
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
-* Clock insertion (398.3 ps at SS) and skew (107.4 ps at SS, 86.6 ps at FF)
-  over every flop and SRAM on the routed block (run r17). Three trees have
-  missed them (runs r11, r12, r14 and r17). The clock stage calibrates on
-  the placement estimate, and global routing added 29 ps at the latest
-  sinks, whose clock wires went round the banks on M4. The head flow's tree
-  without dummy loads, with the clock on M4 to M7 and each ungated leaf
-  calibrated by itself, reads 398.0 ps and 81.0 ps at SS and 282.5 ps and
-  70.5 ps at FF after global routing (runs r18 and r19).
-* Clock slew: 91 tree pins over 60 ps at SS on our check and six register
-  clock pins at TT on sign-off's (run r17), from the tree builder's dummy
-  loads and the subtrees under some clock gates. The head flow leaves 65 at
-  SS after global routing (run r19).
+* Clock insertion: 378.2 ps at SS over every flop and SRAM on the routed
+  block (run r20), against 350 ps. Four trees have missed it (runs r11,
+  r12, r14 and r17, r18 to r20). The latest sinks are gated flops at the far
+  end of the L, such as the output queue under the notch, whose gates hang
+  on tap lines of three to five buffers, and the ungated flops are delayed
+  to match them. Taking out the buffer below each gate moved the latest flop
+  by 1.2 ps (run r21).
+* Clock slew: 34 tree pins over 60 ps at SS on our check and twelve
+  register clock pins at up to 76.6 ps at TT on sign-off's (run r20), on
+  nets that the clock stage sized on the placement estimate. The head flow
+  sizes them again on global routes, which leaves none over 60 ps after
+  global routing (run r23), not routed yet.
+* Signal slew: one BUFx10 on 72 loads at 326 ps at FF against Liberty's
+  320 ps (run r20). The head flow splits nets of more than 48 loads at
+  global routing (run r23), not routed yet.
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
@@ -115,7 +122,7 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make place` | synthesis, floorplan, global placement with scan stitching, detailed placement |
 | `make check` | floorplan and scan targets on the placed database |
 | `make coverage` | sign-off's line and branch coverage of the RTL by the bench |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree, global routing, detailed routing, final database and GDS |
+| `make cts`, `make slew`, `make grt`, `make route`, `make final` | clock tree, the tree's slew sized on global routes, global routing, detailed routing, final database and GDS |
 | `make eco` | the ECO on the routed block (document "ECO stage"): sign-off's extraction of the final database, setup repair at SS and a hold reading at FF on it by swapping VT only, and the ECO's final database and GDS (`ECO_BUFFERS=1` adds buffers and routes the block again) |
 | `make signoff` | everything to GDS and the ECO, the whole `signoff` run on the ECO's database (`signoff/dmap_eco.toml`, or `signoff/dmap.toml` when the ECO changed nothing), then the project's own checks on it (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make check-reset` | four-state reset check of the RTL with Icarus (`checks/`) |
