@@ -11,7 +11,11 @@ twins and one load moved. Global routing's repair split 115 nets of more
 than 48 loads with 130 buffers, and ended at +19.10 ps of setup and
 +18.01 ps of hold on its own estimate, with no overflow. The block has
 122,514 standard cells. ``make check-targets`` with the global routes, in
-both modes:
+both modes at SS and in ``func`` at FF. Its last session, the ``shift``
+mode's slew at FF, stopped without a result, because its checkout was
+removed while it ran::
+
+   Error: check_targets.tcl, 130 couldn't open "constraints/dmap_shift.sdc": no such file or directory
 
 .. list-table::
    :header-rows: 1
