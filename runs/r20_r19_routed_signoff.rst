@@ -90,9 +90,21 @@ The extraction reads most clock nets faster than the global routes did:
 carrier 7's leaf net fell from 80.3 to 68.7 ps. Some read slower: the leaf
 net of the configuration table's slot 8 point registers rose from 67.3 to
 81.5 ps (21% more), and ``clock_split_1_1``'s input from 90.7 to 92.2 ps.
-That gap sets the slew step's limit of 48 ps in runs r21 and r22.
+Run r22 lowered the slew step's limit to 48 ps to cover that gap, which
+made the tree worse, and run r23 went back to 55 ps.
 
 The reset check and the scan shift through all eight chains passed.
 
-Not run or not read here: the clock report, timing notes, views and trial
-top are in the following section.
+Hand-off on r20
+---------------
+
+``make clock-report RUN=r20`` wrote *Clock arrival at the SRAMs and port
+registers* and failed on the insertion at SS, as it should. ``make
+timing-notes RUN=r20`` gave a worst read-cycle slack of 412.7 ps at SS
+(bank 13) and a worst SRAM input hold of 12.3 ps at FF (address of bank 3).
+``make views`` ran, and ``make check-views`` passed at a tolerance of 10 ps,
+with its trial top at +132.0 ps of setup at SS and +18.4 ps of hold at FF::
+
+   VIEWS CHECK PASS: tolerance 10 ps
+   TRIAL TOP PASS at SS
+   TRIAL TOP PASS at FF
