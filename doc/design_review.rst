@@ -183,8 +183,8 @@ and whether it is closed.
        with repeated lines, calibration of gates, leaves and SRAMs, SRAM
        buffers beside their pins, repeaters from the pin, split slow nets
        (specification, Clock tree).
-     - runs r14 and r17 to r23; open, 378.2 ps of insertion at SS routed
-       (r20), where skew met its target at SS (76.4 ps) and FF (67.1 ps)
+     - runs r14 and r17 to r24; open, 372.7 ps of insertion at SS routed
+       (r24), where skew met its target at SS (75.6 ps) and FF (51.8 ps)
    * - C3
      - The flow's repair carried no setup margin, and sign-off read -0.13 ps
        of setup and +0.14 ps of hold where the flow read met.
@@ -211,10 +211,8 @@ and whether it is closed.
      - medium
      - A 60 ps clock-path limit in both SDCs, judged by ``make
        check-targets`` at every pin of both trees in both modes.
-     - runs r16 to r23; open, 34 pins over at SS routed (r20) and twelve
-       register clock pins at TT in sign-off's clock check (r20); a step on
-       global routes left none over after global routing (r21, r23), not
-       routed
+     - runs r16 to r24; closed, no clock pin over 60 ps at SS or FF in
+       either mode after routing, and sign-off's clock check passes (r24)
    * - C6
      - The 52% utilization target was read as a ceiling on the routed block.
      - low

@@ -815,7 +815,9 @@ own estimates and sign-off's extraction: 35 ps and 22 ps after the clock
 tree, 19 ps and 18 ps after global routing (run r13). Global routing's
 repair also splits every signal net of more than 48 loads. A BUFx10 on 72
 loads read 44 ps of slew on global routes and 326 ps after extraction at FF,
-over Liberty's 320 ps (run r20).
+over Liberty's 320 ps (run r20). The split uses BUFx2 buffers on 48 loads
+each, which the repair does not size again, and their loads reach 455 ps of
+slew at SS (run r24), so the split still needs a sizing pass after it.
 
 Die size
 ~~~~~~~~

@@ -227,6 +227,17 @@ with the clock tree propagated. Runs use 8 threads.
      - not run
      - 122,514 cells, 14,005 hold buffers (5.95%); clock 392.0 ps and 77.5 ps at SS, 267.1 ps and 55.9 ps at FF, no clock pin over 60 ps
 
+   * - r24
+     - 3272251, flow of 17bb79d
+     - release 1.0: ``make signoff`` from a clean checkout, 5 h 52 min on 8 threads (SIGNOFF FAIL, 28 passed, electrical failed)
+     - +14.90 at SS (sign-off)
+     - 0
+     - +8.97 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's DRC)
+     - 122,514 cells, 17,227 um2 of cells, 71,738 um2 die; clock 372.7 ps and 75.6 ps at SS, 252.9 ps and 51.8 ps at FF, no clock pin over 60 ps
+
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
-``dmap`` rows come from run r20, whose ECO changed nothing, and its
-``dmap-eco`` rows from run r17, the last run whose ECO changed the database.
+``dmap-eco`` rows come from run r24 (release 1.0), whose ECO changed the
+database, and its ``dmap`` rows from run r20, the last run whose ECO changed
+nothing.

@@ -15,16 +15,16 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run of the routed
-block (run r20, both modes at SS, TT and FF) ended in SIGNOFF FAIL with 26
-checks passed, `electrical` failed and `clocks` open. `electrical` fails on
-one signal net, a BUFx10 on 72 loads at 326 ps of slew at FF against
-Liberty's 320 ps. `clocks` has twelve register clock pins at up to 76.6 ps of
-slew at TT against the SDC's 60 ps. Its figures come from the RTL of 3272251
-and the flow of commit 859e47d, and each figure below names the run that
-made it (`runs/`). The head flow adds a step that sizes the clock tree on
-global routes and splits signal nets of more than 48 loads (runs r21 to
-r23); it has been run through global routing, not routed or signed off.
+The design is **not signed off**. Release 1.0 (run r24) is `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 17bb79d, which took
+5 hours 52 minutes on 8 threads. Its whole sign-off run, both modes at SS, TT and FF,
+ended in SIGNOFF FAIL with 27 checks passed and `electrical` failed: 509 pins
+at SS and 31 at TT are over Liberty's 320 ps of slew, up to 455 ps. They hang
+on BUFx2 buffers that global routing's repair adds to split nets of more
+than 48 loads, and that it does not size again. `clocks` now passes, since
+the slew step on global routes holds every clock pin within 60 ps at TT. The
+figures below come from that run, with the RTL of 3272251 and the flow of
+17bb79d, unless a row names another run (`runs/`).
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
@@ -35,72 +35,72 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup +23.7 ps at SS, +205.8 ps at TT, +252.1 ps at FF (sign-off) | r20 |
-| hold | 0 | +4.91 ps at FF, worst of both modes (sign-off) | r20 |
-| scan shift | 100 MHz | setup +118.4 ps at SS, hold met (sign-off, mode `shift`) | r20 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r20, bench `workload` |
-| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r20, bench `sf5` |
-| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r20, bench `forward` |
-| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.2% routed (r20), for information | r09 |
-| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,395 routed, 106,570 synthesised | r20 |
-| SLVT share | at most 35% of cells | 7.7% | r20 |
-| hold buffers | under 10% of cell area | 6.0% | r20 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 378.2 ps at SS, 267.5 ps at FF (routed) | r20 |
-| clock skew, same set | 80 ps | 76.4 ps at SS, 67.1 ps at FF (routed) | r20 |
-| clock slew | 60 ps | 34 tree pins over at SS, worst 92.2 ps (routed); none after global routing of the head flow's tree | r20, r23 |
-| signal slew | Liberty's limits | 12 pins at up to 326.1 ps at FF against 320 ps (sign-off) | r20 |
-| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r20 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r20 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r20 |
-| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r19, r20 |
-| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r20 |
-| LVS | clean | clean | r20 |
+| clock, `core_clk` | 1.0 GHz | setup +14.9 ps at SS, +208.1 ps at TT, +254.7 ps at FF (sign-off) | r24 |
+| hold | 0 | +8.97 ps at FF, worst of both modes (sign-off) | r24 |
+| scan shift | 100 MHz | setup +120.2 ps at SS, hold met (sign-off, mode `shift`) | r24 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r24, bench `workload` |
+| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r24, bench `sf5` |
+| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r24, bench `forward` |
+| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.3% routed (r24), for information | r09 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,514 routed, 106,570 synthesised | r24 |
+| SLVT share | at most 35% of cells | 7.8% | r24 |
+| hold buffers | under 10% of cell area | 5.95% | r24 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 372.7 ps at SS, 252.9 ps at FF (routed) | r24 |
+| clock skew, same set | 80 ps | 75.6 ps at SS, 51.8 ps at FF (routed) | r24 |
+| clock slew | 60 ps | no tree pin over at SS or FF in either mode, worst 55.5 ps at SS (routed); 51.8 ps at TT (sign-off) | r24 |
+| signal slew | Liberty's limits | 509 pins at SS and 31 at TT over 320 ps, worst 455.1 ps at SS; none at FF (sign-off) | r24 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r24 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r24 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r24 |
+| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r24 |
+| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r24 |
+| LVS | clean | clean | r24 |
 
 Clock figures over every flop and SRAM and the clock slew come from `make
 check-targets`, on the routed block with sign-off's SPEF of each corner and
 after global routing with its estimate; the SRAM pins in them are estimates.
 
 Closed: the specification and interface, the review tables (the closure
-findings C1, C3, C4, C6 and C8), the Murphi models of the combine buffer
+findings C1, C3, C4, C5, C6 and C8), the Murphi models of the combine buffer
 (`make model`), the reference model and the bench, coverage and the mutant
 bars, `LLR_LANES` (1, from the first synthesis, run r01), the constraints
 for `func` and `shift`, the RTL (frozen), the utilization target (at RTL
 freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
-clock skew over every flop and SRAM (run r20), and the flow from RTL to GDS
-with its ECO stage (`make signoff`). On the routed block of r20 every
-sign-off check but `electrical` and `clocks` passes: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics,
-slack, SDC, constrained, exceptions and goals. So do the project's own reset
-and scan checks. The whole sign-off run took 50 minutes on 10 jobs. The ECO
-found no setup or hold miss and changed nothing. On the same database `make
-clock-report` and `make timing-notes` wrote `doc/clock_arrival.rst` and
-`doc/timing_notes.rst`, `make views` wrote the hand-off views, and `make
-check-views` passed with its trial top of four channels (setup +132.0 ps at
-SS, hold +18.4 ps at FF).
+clock skew over every flop and SRAM (runs r20 and r24), the clock slew
+(run r24), and the flow from RTL to GDS with its ECO stage (`make
+signoff`). In release 1.0 every sign-off check but `electrical` passes:
+lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, frozen, placement, macros, grid, routing, power, IR,
+DRC, LVS, corners, parasitics, slack, SDC, constrained, exceptions, clocks
+and goals. So do the project's own reset and scan checks. The flow repeated
+exactly at 8 threads: each stage's database up to global routing equals
+that of the earlier run with the same inputs. The whole sign-off run took
+57 minutes on 8 jobs. The ECO made one fanout buffer SLVT, which took setup
+at SS from -6.37 ps to +14.90 ps on sign-off's parasitics. On the same
+database `make clock-report` and `make timing-notes` wrote
+`doc/clock_arrival.rst` and `doc/timing_notes.rst`, `make views` wrote the
+hand-off views, and `make check-views` passed with its trial top of four
+channels (setup +141.9 ps at SS, hold +19.4 ps at FF).
 
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
-* Clock insertion: 378.2 ps at SS over every flop and SRAM on the routed
-  block (run r20), against 350 ps. Four trees have missed it (runs r11,
-  r12, r14 and r17, r18 to r20). The latest sinks are gated flops at the far
+* Signal slew: 509 pins at SS and 31 at TT over Liberty's 320 ps, up to
+  455.1 ps (release 1.0, run r24). They are the loads of 83 BUFx2 buffers
+  that global routing's repair inserts to split nets of more than 48 loads
+  and does not size again. The limit came in to split one BUFx10 on 72
+  loads at 326 ps at FF (run r20), which it did. A second sizing pass after
+  the split is the next step and has not been run.
+* Clock insertion: 372.7 ps at SS over every flop and SRAM on the routed
+  block (run r24), against 350 ps. Four trees have missed it (runs r11,
+  r12, r14 and r17, r18 to r24). The latest sinks are gated flops at the far
   end of the L, such as the output queue under the notch, whose gates hang
   on tap lines of three to five buffers, and the ungated flops are delayed
   to match them. Taking out the buffer below each gate moved the latest flop
   by 1.2 ps (run r21).
-* Clock slew: 34 tree pins over 60 ps at SS on our check and twelve
-  register clock pins at up to 76.6 ps at TT on sign-off's (run r20), on
-  nets that the clock stage sized on the placement estimate. The head flow
-  sizes them again on global routes, which leaves none over 60 ps after
-  global routing (run r23), not routed yet.
-* Signal slew: one BUFx10 on 72 loads at 326 ps at FF against Liberty's
-  320 ps (run r20). The head flow splits nets of more than 48 loads at
-  global routing (run r23), not routed yet.
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
-* Release 1.0 (`make signoff` from a clean checkout) has not been run.
 
 The block is one flat level, so sign-off's timing sees every path, and there
 is no flat timing check across a hierarchy. The SRAM figures (power, drop,
