@@ -17,9 +17,10 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 The design is **not signed off**. Release 1.0 (run r24) is `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 17bb79d, which took
-5 hours 52 minutes on 8 threads. Its whole sign-off run, both modes at SS, TT and FF,
-ended in SIGNOFF FAIL with 27 checks passed and `electrical` failed: 509 pins
-at SS and 31 at TT are over Liberty's 320 ps of slew, up to 455 ps. They hang
+5 hours 52 minutes on 8 threads. Its whole sign-off run, both modes at SS,
+TT and FF, ended in SIGNOFF FAIL with 28 checks passed and `electrical`
+failed: 509 pins at SS and 31 at TT are over Liberty's 320 ps of slew, up
+to 455 ps. They hang
 on BUFx2 buffers that global routing's repair adds to split nets of more
 than 48 loads, and that it does not size again. `clocks` now passes, since
 the slew step on global routes holds every clock pin within 60 ps at TT. The
