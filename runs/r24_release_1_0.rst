@@ -55,7 +55,10 @@ and its fast session none at FF::
 
 The pins hang on the buffers that global routing's repair added for the
 fanout limit of 48 (run r22). Of its 120 ``fanout`` buffers, 83 are
-BUFx2 in LVT, and the ten worst drive 48 loads each. The repair inserts them in
+BUFx2 in LVT, and the ten worst drive 48 loads each. A probe of the ECO's
+database with sign-off's SS SPEF found 502 input pins over 320 ps, all of
+them loads of 13 of these buffers. The other 7 of sign-off's 509 pins were
+not traced. The repair inserts them in
 its last pass and does not size them again::
 
    [INFO RSZ-0034] Found 3 slew violations.
@@ -67,7 +70,8 @@ worst 470.9 ps at ``fanout33279``, and 455.1 ps after extraction. Run r23
 read only the clock slew, so it did not see them. The ECO made
 ``fanout33202`` SLVT, which took setup to +14.90 ps at SS, and hold read
 +8.97 ps at FF. It can't size the others up, since a larger buffer changes
-its cell's geometry, and a BUFx2 in SLVT is not enough.
+its cell's geometry, and a BUFx2 in SLVT is not enough: ``fanout33202``
+still drives 33 pins over the limit.
 
 The fix is to size the new buffers in a second repair pass at global
 routing, or to split a large net into fewer, stronger buffers. Neither has
@@ -141,8 +145,8 @@ Hand-off on r24
 ``make clock-report RUN=r24`` wrote *Clock arrival at the SRAMs and port
 registers* and failed on the insertion at SS. ``make timing-notes RUN=r24``
 gave a worst read-cycle slack of 405.0 ps at SS (bank 13) and a worst SRAM
-input hold of 14.6 ps at FF (address of bank 13). ``make views`` ran, and ``make check-views``
-passed at a tolerance of 10 ps, with its trial top at +141.9 ps of setup at
+input hold of 14.6 ps at FF (address of bank 13). ``make views`` ran, and
+``make check-views`` passed at a tolerance of 10 ps, with its trial top at +141.9 ps of setup at
 SS and +19.4 ps of hold at FF. These ran beside the sign-off run, once its
 extraction was written.
 

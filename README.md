@@ -87,9 +87,9 @@ Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
 * Signal slew: 509 pins at SS and 31 at TT over Liberty's 320 ps, up to
-  455.1 ps (release 1.0, run r24). They are the loads of 83 BUFx2 buffers
-  that global routing's repair inserts to split nets of more than 48 loads
-  and does not size again. The limit came in to split one BUFx10 on 72
+  455.1 ps (release 1.0, run r24). Every input pin among them at SS (502)
+  is a load of one of 13 BUFx2 buffers that global routing's repair inserts
+  to split nets of more than 48 loads and does not size again. The limit came in to split one BUFx10 on 72
   loads at 326 ps at FF (run r20), which it did. A second sizing pass after
   the split is the next step and has not been run.
 * Clock insertion: 372.7 ps at SS over every flop and SRAM on the routed
