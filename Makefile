@@ -34,7 +34,7 @@ floorplan_inputs = $(STAMP_DIR)/synth.key flow/layout.mk flow/setup.tcl flow/flo
 place_inputs = $(STAMP_DIR)/floorplan.key flow/place.tcl flow/scan_stitch.tcl
 cts_inputs = $(STAMP_DIR)/place.key flow/late.mk flow/clock_pre.tcl flow/clock.tcl
 slew_inputs = $(STAMP_DIR)/cts.key flow/clock_slew.tcl flow/route_pre.tcl
-grt_inputs = $(STAMP_DIR)/slew.key flow/route_pre.tcl
+grt_inputs = $(STAMP_DIR)/slew.key flow/route_pre.tcl flow/route_post.tcl
 route_inputs = $(STAMP_DIR)/grt.key
 final_inputs = $(STAMP_DIR)/route.key flow/final_pre.tcl
 eco_inputs = $(STAMP_DIR)/final.key flow/eco.tcl flow/eco_apply.tcl flow/eco_geometry.tcl \
@@ -94,10 +94,12 @@ $(STAMP_DIR)/slew.done: $(STAMP_DIR)/slew.key $(STAMP_DIR)/cts.done
 	$(ORFS_LATE) RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=4_2_clock_slew run
 	cp $< $@
 
-# Global routing with repair on its parasitics
+# Global routing with repair on its parasitics, and a second sizing pass.
+# The hook is given here rather than in late.mk, so that it reruns only
+# this stage.
 grt: $(STAMP_DIR)/grt.done
 $(STAMP_DIR)/grt.done: $(STAMP_DIR)/grt.key $(STAMP_DIR)/slew.done
-	$(ORFS_LATE) do-5_1_grt
+	$(ORFS_LATE) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_post.tcl do-5_1_grt
 	cp $< $@
 
 # Detailed routing, antenna repair and filler cells
