@@ -816,8 +816,12 @@ tree, 19 ps and 18 ps after global routing (run r13). Global routing's
 repair also splits every signal net of more than 48 loads. A BUFx10 on 72
 loads read 44 ps of slew on global routes and 326 ps after extraction at FF,
 over Liberty's 320 ps (run r20). The split uses BUFx2 buffers on 48 loads
-each, which the repair does not size again, and their loads reach 455 ps of
-slew at SS (run r24), so the split still needs a sizing pass after it.
+each, which the repair does not size again, and their loads reached 455 ps
+of slew at SS (run r24). So a second sizing pass follows the stage's repair,
+with 10% margin on slew and capacitance, since sign-off read a few pins over
+the limit that global routes put under it. It repaired 28 nets, and the
+worst signal slew on global routes at SS fell from 470.9 ps to 287.7 ps
+(run r25).
 
 Die size
 ~~~~~~~~
