@@ -8,9 +8,9 @@ standard cells and 16 ``fakeram_256x64`` banks, runs ``core_clk`` at 1.0 GHz
 and ``apb_clk`` at 100 MHz, and is placed four times on the chip.
 
 These notes give what the top level needs to place, connect, time and check
-the block. The figures come from run r24, release 1.0. Its sign-off failed
-on the slew of signal nets at SS and TT, so it is not the signed-off
-database. Where
+the block. The figures come from run r25, which routed release 1.0's
+placed block again with sized fanout buffers. Its sign-off failed on the
+slew of 47 signal pins at SS, so it is not the signed-off database. Where
 a figure must come from the signed-off database, the notes name the command
 that gives it and mark the place with *(signed-off run)*.
 
@@ -68,9 +68,9 @@ pins equal the database's in name, layer and place, and the models time
 every port within 10 ps of the flat block at SS and FF (setup and hold,
 input and output) and carry the block's clock insertion. It then runs
 ``make trial-top``, four channels placed from the abstract alone and timed
-by the models with the integration SDC. On r24's views both passed (trials,
-since r24 is not signed off): the trial top met setup by 141.9 ps at SS and
-hold by 19.4 ps at FF. The figures are in the project's own checks
+by the models with the integration SDC. On r25's views both passed (trials,
+since r25 is not signed off): the trial top met setup by 142.9 ps at SS and
+hold by 18.7 ps at FF. The figures are in the project's own checks
 document. The check's limits are listed there too, among them that the
 models are compared at the 5 fF load only.
 
@@ -93,22 +93,22 @@ SRAM and port register to *Clock arrival at the SRAMs and port registers*.
    :header-rows: 1
 
    * - corner
-     - insertion, r24
-     - skew, r24
+     - insertion, r25
+     - skew, r25
      - signed-off run
    * - SS
-     - 372.7 ps
-     - 75.6 ps
+     - 373.0 ps
+     - 75.1 ps
      - ``make clock-report``
    * - FF
-     - 252.9 ps
-     - 51.8 ps
+     - 252.7 ps
+     - 51.7 ps
      - ``make clock-report``
 
-The r24 figures were measured with sign-off's SPEF of each corner by
+The r25 figures were measured with sign-off's SPEF of each corner by
 ``make clock-report``, and include the SRAM clock pins, whose arrivals rest
-on the abstract SRAM model. r24 meets skew at both corners and misses
-insertion at SS by 22.7 ps. No clock pin is over the 60 ps slew limit.
+on the abstract SRAM model. r25 meets skew at both corners and misses
+insertion at SS by 23.0 ps. No clock pin is over the 60 ps slew limit.
 The top should balance its own clock to the signed-off insertion
 *(signed-off run)*, not to these.
 
@@ -198,7 +198,7 @@ the order of its clock leaves. SDFH has only QN, so the chains invert.
 The lengths were traced by ``make check-scan`` on the placed database. The
 chains of the signed-off netlist come from ``make check-scan`` on it
 *(signed-off run)*. Shift is timed at 100 MHz in the ``shift`` mode, where
-r24 met setup with 120 ps at SS and met hold (sign-off).
+r25 met setup with 121 ps at SS and met hold (sign-off).
 
 Supply
 ------
@@ -212,7 +212,7 @@ the block apart from the straps.
 
 Sign-off's ir check is a static analysis with ideal supplies at the 13 M9
 pin shapes of VDD.
-On r24 it gave a drop of 1.87% (13.1 mV) on the worst rail against the limit
+On r25 it gave a drop of 1.87% (13.1 mV) on the worst rail against the limit
 of 3%. The SRAM currents in it come from a figure of 3 mW per bank, so the
 drop is an estimate. The drop on the signed-off database comes from
 ``make signoff`` *(signed-off run)*.
@@ -274,23 +274,24 @@ SRAM is therefore an estimate: the SRAM clock arrivals, insertion and skew
 (they include the SRAM pins), every timing path from or to a bank, the
 macros' power and the VDD drop. *Accumulate loop and SRAM hold timing*
 (``make timing-notes``) gives the paths of the accumulate loop and the hold
-on every SRAM input. On r24 the worst read-cycle slack at SS was 405.0 ps
-into the accumulate stage (bank 13) and 308.4 ps into the release (bank 12),
-and the worst SRAM input hold slack at FF was 14.6 ps (address of bank 13).
-The SRAM clocks at FF arrive from 43.4 ps to 0.2 ps before the latest
-flop that launches into them, so no skew is spent on SRAM setup.
+on every SRAM input. On r25 the worst read-cycle slack at SS was 406.4 ps
+into the accumulate stage (bank 13) and 315.8 ps into the release (bank 12),
+and the worst SRAM input hold slack at FF was 14.9 ps (address of bank 3).
+The SRAM clocks at FF arrive from 44.7 ps before to 0.2 ps after the latest
+flop that launches into them (bank 1 is the one after). The paths into the
+SRAMs keep at least 356.6 ps of setup at SS, so none of them relies on a
+late SRAM clock.
 
 Open items
 ----------
 
-These are open on r24 and listed in ``signoff/pending``:
+These are open on r25 and listed in ``signoff/pending``:
 
-* the slew of signal nets, 509 pins at SS and 31 at TT over Liberty's
-  320 ps, up to 455 ps, on the loads of the fanout buffers that global
-  routing adds
-* clock insertion at SS, 372.7 ps against 350 ps
+* the slew of signal nets, 47 pins at SS over Liberty's 320 ps, up to
+  343.3 ps, on the loads of two fanout buffers that global routing adds
+* clock insertion at SS, 373.0 ps against 350 ps
 * the cell count, about twice the requirements' estimate
 
-Hold at FF is +8.97 ps inside the block (r24). The block has not been
+Hold at FF is +9.66 ps inside the block (r25). The block has not been
 timed flat inside a top, so that margin is small if flat timing reads hold
 worse than the block alone.

@@ -236,8 +236,17 @@ with the clock tree propagated. Runs use 8 threads.
      - 0
      - 0 (router and sign-off's DRC)
      - 122,514 cells, 17,227 um2 of cells, 71,738 um2 die; clock 372.7 ps and 75.6 ps at SS, 252.9 ps and 51.8 ps at FF, no clock pin over 60 ps
+   * - r25
+     - 3272251, flow of 0962cf7
+     - routed and signed off from global routing on, with a second sizing pass after the fanout split (SIGNOFF FAIL, 27 passed, electrical failed on 47 pins at SS, worst 343.3 ps), 4 h 5 min
+     - +28.86 at SS (sign-off, no ECO change)
+     - 0
+     - +9.66 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's DRC)
+     - 122,568 cells, 17,241 um2 of cells; clock 373.0 ps and 75.1 ps at SS, 252.7 ps and 51.7 ps at FF, no clock pin over 60 ps
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
-``dmap-eco`` rows come from run r24 (release 1.0), whose ECO changed the
-database, and its ``dmap`` rows from run r20, the last run whose ECO changed
-nothing.
+``dmap`` rows come from run r25, whose ECO changed nothing, and its
+``dmap-eco`` rows from run r24 (release 1.0), whose ECO changed the
+database.

@@ -17,15 +17,22 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 The design is **not signed off**. Release 1.0 (run r24) is `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 17bb79d, which took
-5 hours 52 minutes on 8 threads. Its whole sign-off run, both modes at SS,
-TT and FF, ended in SIGNOFF FAIL with 28 checks passed and `electrical`
-failed: 509 pins at SS and 31 at TT are over Liberty's 320 ps of slew, up
-to 455 ps. They hang
-on BUFx2 buffers that global routing's repair adds to split nets of more
-than 48 loads, and that it does not size again. `clocks` now passes, since
-the slew step on global routes holds every clock pin within 60 ps at TT. The
-figures below come from that run, with the RTL of 3272251 and the flow of
-17bb79d, unless a row names another run (`runs/`).
+5 hours 52 minutes on 8 threads. It ended in SIGNOFF FAIL on `electrical`:
+509 pins at SS and 31 at TT were over Liberty's 320 ps of slew, up to
+455 ps, all on BUFx2 buffers that global routing's repair adds to split
+nets of more than 48 loads and does not size again.
+
+Run r25 is `make signoff SIGNOFF_ARGS=--record` with the flow of commit
+0962cf7, which adds a second sizing pass at global routing. Its build folder
+held release 1.0's stages, whose inputs up to the slew step are unchanged,
+so make ran global routing and every stage after it (4 hours 5 minutes).
+Its whole sign-off run, both modes at SS, TT and FF, ended in SIGNOFF FAIL
+with 27 checks passed and `electrical` failed on 47 pins at SS, worst
+343.3 ps. None is over at TT or FF. The pass's 10% margin was too small for
+two of the split's buffers, and run r26 takes 25% (judged on global routes,
+not yet routed). The figures below come from run r25, with the RTL of
+3272251 and the flow of 0962cf7, unless a row names another run (`runs/`).
+Run r25 did not start from an empty build folder, so it is not a release.
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
@@ -36,26 +43,26 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup +14.9 ps at SS, +208.1 ps at TT, +254.7 ps at FF (sign-off) | r24 |
-| hold | 0 | +8.97 ps at FF, worst of both modes (sign-off) | r24 |
-| scan shift | 100 MHz | setup +120.2 ps at SS, hold met (sign-off, mode `shift`) | r24 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r24, bench `workload` |
-| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r24, bench `sf5` |
-| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r24, bench `forward` |
-| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.3% routed (r24), for information | r09 |
-| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,514 routed, 106,570 synthesised | r24 |
-| SLVT share | at most 35% of cells | 7.8% | r24 |
-| hold buffers | under 10% of cell area | 5.95% | r24 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 372.7 ps at SS, 252.9 ps at FF (routed) | r24 |
-| clock skew, same set | 80 ps | 75.6 ps at SS, 51.8 ps at FF (routed) | r24 |
-| clock slew | 60 ps | no tree pin over at SS or FF in either mode, worst 55.5 ps at SS (routed); 51.8 ps at TT (sign-off) | r24 |
-| signal slew | Liberty's limits | 509 pins at SS and 31 at TT over 320 ps, worst 455.1 ps at SS; none at FF (sign-off) | r24 |
-| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r24 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r24 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r24 |
-| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r24 |
-| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r24 |
-| LVS | clean | clean | r24 |
+| clock, `core_clk` | 1.0 GHz | setup +28.86 ps at SS, +208.0 ps at TT, +255.0 ps at FF (sign-off) | r25 |
+| hold | 0 | +9.66 ps at FF, worst of both modes (sign-off) | r25 |
+| scan shift | 100 MHz | setup +121.4 ps at SS, hold met (sign-off, mode `shift`) | r25 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r25, bench `workload` |
+| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r25, bench `sf5` |
+| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r25, bench `forward` |
+| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.3% routed (r25), for information | r09 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,568 routed, 106,570 synthesised | r25 |
+| SLVT share | at most 35% of cells | 7.7% | r25 |
+| hold buffers | under 10% of cell area | 5.94% | r25 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 373.0 ps at SS, 252.7 ps at FF (routed) | r25 |
+| clock skew, same set | 80 ps | 75.1 ps at SS, 51.7 ps at FF (routed) | r25 |
+| clock slew | 60 ps | no tree pin over at SS or FF in either mode, worst 55.5 ps at SS (routed); 51.7 ps at TT (sign-off) | r25 |
+| signal slew | Liberty's limits | 47 pins at SS over 320 ps, worst 343.3 ps; none at TT (worst 261.3 ps) or FF (sign-off) | r25 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r25 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r25 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r25 |
+| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r25 |
+| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r25 |
+| LVS | clean | clean | r25 |
 
 Clock figures over every flop and SRAM and the clock slew come from `make
 check-targets`, on the routed block with sign-off's SPEF of each corner and
@@ -67,34 +74,36 @@ findings C1, C3, C4, C5, C6 and C8), the Murphi models of the combine buffer
 bars, `LLR_LANES` (1, from the first synthesis, run r01), the constraints
 for `func` and `shift`, the RTL (frozen), the utilization target (at RTL
 freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
-clock skew over every flop and SRAM (runs r20 and r24), the clock slew
-(run r24), and the flow from RTL to GDS with its ECO stage (`make
-signoff`). In release 1.0 every sign-off check but `electrical` passes:
-lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, frozen, placement, macros, grid, routing, power, IR,
-DRC, LVS, corners, parasitics, slack, SDC, constrained, exceptions, clocks
-and goals. So do the project's own reset and scan checks. The flow repeated
-exactly at 8 threads: each stage's database up to global routing equals
+clock skew over every flop and SRAM (runs r20, r24 and r25), the clock slew
+(runs r24 and r25), and the flow from RTL to GDS with its ECO stage (`make
+signoff`). In run r25 every sign-off check but `electrical` passes: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
+parasitics, slack, SDC, constrained, exceptions, clocks and goals. `frozen`
+did not apply, since the ECO changed nothing, and in release 1.0 it passed.
+The project's own reset and scan checks pass. The flow repeated exactly at
+8 threads in release 1.0: each stage's database up to global routing equals
 that of the earlier run with the same inputs. The whole sign-off run took
-57 minutes on 8 jobs. The ECO made one fanout buffer SLVT, which took setup
-at SS from -6.37 ps to +14.90 ps on sign-off's parasitics. On the same
-database `make clock-report` and `make timing-notes` wrote
-`doc/clock_arrival.rst` and `doc/timing_notes.rst`, `make views` wrote the
-hand-off views, and `make check-views` passed with its trial top of four
-channels (setup +141.9 ps at SS, hold +19.4 ps at FF).
+56 minutes on 8 jobs in r25. On r25's database `make clock-report` and
+`make timing-notes` wrote `doc/clock_arrival.rst` and
+`doc/timing_notes.rst`, `make views` wrote the hand-off views, and `make
+check-views` passed with its trial top of four channels (setup +142.9 ps at
+SS, hold +18.7 ps at FF).
 
 Open, each with its figure in `signoff/pending` where sign-off or a project
 script judges it:
 
-* Signal slew: 509 pins at SS and 31 at TT over Liberty's 320 ps, up to
-  455.1 ps (release 1.0, run r24). Every input pin among them at SS (502)
-  is a load of one of 13 BUFx2 buffers that global routing's repair inserts
-  to split nets of more than 48 loads and does not size again. The limit came in to split one BUFx10 on 72
-  loads at 326 ps at FF (run r20), which it did. A second sizing pass after
-  the split is the next step and has not been run.
-* Clock insertion: 372.7 ps at SS over every flop and SRAM on the routed
-  block (run r24), against 350 ps. Four trees have missed it (runs r11,
-  r12, r14 and r17, r18 to r24). The latest sinks are gated flops at the far
+* Signal slew: 47 pins at SS over Liberty's 320 ps, up to 343.3 ps (run
+  r25), against 509 pins at SS and 31 at TT, up to 455.1 ps, in release 1.0.
+  They are the loads of two BUFx2 buffers, each on 48 loads, that global
+  routing's repair inserts to split large nets. The second sizing pass left
+  them at 287.7 ps and 284.6 ps on global routes, just inside its 10%
+  margin, and extraction read them 19% and 15% higher. Run r26 takes 25%
+  margin, from the largest gap that r25 showed (26%). It has been judged on
+  global routes only.
+* Clock insertion: 373.0 ps at SS over every flop and SRAM on the routed
+  block (run r25), against 350 ps. Four trees have missed it (runs r11,
+  r12, r14 and r17, r18 to r25). The latest sinks are gated flops at the far
   end of the L, such as the output queue under the notch, whose gates hang
   on tap lines of three to five buffers, and the ungated flops are delayed
   to match them. Taking out the buffer below each gate moved the latest flop
@@ -102,6 +111,8 @@ script judges it:
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
+* Release: no `make signoff` from a clean checkout has run since release
+  1.0, so the README's r25 figures are not yet a release's.
 
 The block is one flat level, so sign-off's timing sees every path, and there
 is no flat timing check across a hierarchy. The SRAM figures (power, drop,
@@ -123,7 +134,7 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make place` | synthesis, floorplan, global placement with scan stitching, detailed placement |
 | `make check` | floorplan and scan targets on the placed database |
 | `make coverage` | sign-off's line and branch coverage of the RTL by the bench |
-| `make cts`, `make slew`, `make grt`, `make route`, `make final` | clock tree, the tree's slew sized on global routes, global routing, detailed routing, final database and GDS |
+| `make cts`, `make slew`, `make grt`, `make route`, `make final` | clock tree, the tree's slew sized on global routes, global routing with a second sizing pass, detailed routing, final database and GDS |
 | `make eco` | the ECO on the routed block (document "ECO stage"): sign-off's extraction of the final database, setup repair at SS and a hold reading at FF on it by swapping VT only, and the ECO's final database and GDS (`ECO_BUFFERS=1` adds buffers and routes the block again) |
 | `make signoff` | everything to GDS and the ECO, the whole `signoff` run on the ECO's database (`signoff/dmap_eco.toml`, or `signoff/dmap.toml` when the ECO changed nothing), then the project's own checks on it (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make check-reset` | four-state reset check of the RTL with Icarus (`checks/`) |
