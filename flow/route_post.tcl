@@ -3,10 +3,11 @@
 # The stage's repair splits nets of more than 48 loads with BUFx2 buffers
 # and does not size them again, so 13 of them drove their loads at up to
 # 455 ps of slew at SS in sign-off's extraction, against Liberty's 320 ps
-# (run r24). Here repair_design runs once more on the global routes. The
-# 10% margin covers the few other pins that sign-off read over the limit
-# where global routes read them under it.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# (run r24). Here repair_design runs once more on the global routes. On
+# the pins that global routes put over 200 ps, sign-off's extraction read up
+# to 26% more slew, and the loads of two of these buffers went from 288 ps to
+# 343 ps (run r25), so the margin is 25%.
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 
 global_route -start_incremental
 detailed_placement
