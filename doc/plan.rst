@@ -817,11 +817,12 @@ repair also splits every signal net of more than 48 loads. A BUFx10 on 72
 loads read 44 ps of slew on global routes and 326 ps after extraction at FF,
 over Liberty's 320 ps (run r20). The split uses BUFx2 buffers on 48 loads
 each, which the repair does not size again, and their loads reached 455 ps
-of slew at SS (run r24). So a second sizing pass follows the stage's repair,
-with 10% margin on slew and capacitance, since sign-off read a few pins over
-the limit that global routes put under it. It repaired 28 nets, and the
-worst signal slew on global routes at SS fell from 470.9 ps to 287.7 ps
-(run r25).
+of slew at SS (run r24). So a second sizing pass follows the stage's repair.
+With 10% margin it left two of these nets at 288 ps on global routes, which
+extraction read at up to 343 ps (run r25). Over every pin above 200 ps on
+global routes, extraction read up to 26% more, so the pass takes 25% margin
+on slew, which puts every pin at 240 ps or less on global routes (run r26),
+and 10% on capacitance.
 
 Die size
 ~~~~~~~~

@@ -245,6 +245,15 @@ with the clock tree propagated. Runs use 8 threads.
      - 0
      - 0 (router and sign-off's DRC)
      - 122,568 cells, 17,241 um2 of cells; clock 373.0 ps and 75.1 ps at SS, 252.7 ps and 51.7 ps at FF, no clock pin over 60 ps
+   * - r26
+     - 3272251, flow of d8aba94
+     - global routing with 25% margin on the second sizing pass; worst signal slew 239.7 ps at SS on global routes
+     - +18.45 (global-route estimate)
+     - not read
+     - +18.01 (global-route estimate)
+     - 0
+     - not run
+     - not read
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
 ``dmap`` rows come from run r25, whose ECO changed nothing, and its
