@@ -9,7 +9,7 @@ and ``apb_clk`` at 100 MHz, and is placed four times on the chip.
 
 These notes give what the top level needs to place, connect, time and check
 the block. The figures come from run r25, which routed release 1.0's
-placed block again with sized fanout buffers. Its sign-off failed on the
+clock-tree database again with sized fanout buffers. Its sign-off failed on the
 slew of 47 signal pins at SS, so it is not the signed-off database. Where
 a figure must come from the signed-off database, the notes name the command
 that gives it and mark the place with *(signed-off run)*.

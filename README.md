@@ -33,6 +33,8 @@ two of the split's buffers, and run r26 takes 25% (judged on global routes,
 not yet routed). The figures below come from run r25, with the RTL of
 3272251 and the flow of 0962cf7, unless a row names another run (`runs/`).
 Run r25 did not start from an empty build folder, so it is not a release.
+Its sign-off also did not run alone: a second make ran the ECO stage beside
+it and wrote the same files again while sign-off read them (record r25).
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
