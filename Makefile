@@ -374,6 +374,18 @@ trial-top:
 trial-netlists:
 	python3 scripts/gen_trial_top.py $(VIEW_DIR)/dmap_slow.lib tests/cases
 
+# Hand-off of the database that the last make signoff judged, in order:
+# clock report, timing notes, views and their checks, and the routed
+# picture. RUN names the run record. Each step runs even after one failed.
+.PHONY: handoff
+handoff:
+	@[ -n "$(RUN)" ] || { echo "handoff: RUN= names the run record"; exit 1; }
+	status=0; \
+	for step in clock-report timing-notes views check-views picture-routed; do \
+		$(OWN_CHECK) $$step RUN=$(RUN) || { echo "=== $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # Own checks
 # Four-state reset check on the RTL with Icarus (RESET_ARGS=--elaborated runs
 # it on a Yosys elaboration of the RTL), and scan shift on a netlist

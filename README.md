@@ -148,6 +148,7 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make check-views` | the abstract's pins against the routed database, and the models' port timing and clock insertion against the flat block at SS and FF, then `make trial-top` |
 | `make trial-top` | four channels placed from the abstract and timed by the models with the integration SDC, at SS and FF |
 | `make picture-routed` | the routed layout picture |
+| `make handoff RUN=rNN` | after `make signoff`, in order: `clock-report`, `timing-notes`, `views`, `check-views` and `picture-routed`, with `RUN` naming the run record |
 | `make early` | sign-off's early run (constraints and taps) on the placed database |
 | `make picture` | the layout picture |
 | `make global-place` | synthesis, floorplan and global placement alone |
