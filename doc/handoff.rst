@@ -8,11 +8,11 @@ standard cells and 16 ``fakeram_256x64`` banks, runs ``core_clk`` at 1.0 GHz
 and ``apb_clk`` at 100 MHz, and is placed four times on the chip.
 
 These notes give what the top level needs to place, connect, time and check
-the block. The figures come from run r25, which routed release 1.0's
-clock-tree database again with sized fanout buffers. Its sign-off failed on the
-slew of 47 signal pins at SS, so it is not the signed-off database. Where
-a figure must come from the signed-off database, the notes name the command
-that gives it and mark the place with *(signed-off run)*.
+the block. The figures come from run r27, whose whole sign-off passed. It
+is not a release, since its build folder held the global routes of an
+earlier run. Release 1.1 builds the same flow from a clean checkout, and
+the places that must be read again on its database are marked
+*(release)*, with the command that gives the figure.
 
 Views
 -----
@@ -68,11 +68,11 @@ pins equal the database's in name, layer and place, and the models time
 every port within 10 ps of the flat block at SS and FF (setup and hold,
 input and output) and carry the block's clock insertion. It then runs
 ``make trial-top``, four channels placed from the abstract alone and timed
-by the models with the integration SDC. On r25's views both passed (trials,
-since r25 is not signed off): the trial top met setup by 142.9 ps at SS and
-hold by 18.7 ps at FF. The figures are in the project's own checks
-document. The check's limits are listed there too, among them that the
-models are compared at the 5 fF load only.
+by the models with the integration SDC. On r27's views both passed: the
+trial top met setup by 142.7 ps at SS and hold by 19.2 ps at FF. The
+figures are in the project's own checks document. The check's limits are
+listed there too, among them that the models are compared at the 5 fF load
+only.
 
 Clocks
 ------
@@ -93,24 +93,24 @@ SRAM and port register to *Clock arrival at the SRAMs and port registers*.
    :header-rows: 1
 
    * - corner
-     - insertion, r25
-     - skew, r25
-     - signed-off run
+     - insertion, r27
+     - skew, r27
+     - release
    * - SS
      - 373.0 ps
-     - 75.1 ps
+     - 75.4 ps
      - ``make clock-report``
    * - FF
-     - 252.7 ps
-     - 51.7 ps
+     - 253.1 ps
+     - 52.2 ps
      - ``make clock-report``
 
-The r25 figures were measured with sign-off's SPEF of each corner by
+The r27 figures were measured with sign-off's SPEF of each corner by
 ``make clock-report``, and include the SRAM clock pins, whose arrivals rest
-on the abstract SRAM model. r25 meets skew at both corners and misses
+on the abstract SRAM model. r27 meets skew at both corners and misses
 insertion at SS by 23.0 ps. No clock pin is over the 60 ps slew limit.
-The top should balance its own clock to the signed-off insertion
-*(signed-off run)*, not to these.
+The top should balance its own clock to the released insertion
+*(release)*, not to these.
 
 Port budgets
 ------------
@@ -196,9 +196,9 @@ the order of its clock leaves. SDFH has only QN, so the chains invert.
      - same
 
 The lengths were traced by ``make check-scan`` on the placed database. The
-chains of the signed-off netlist come from ``make check-scan`` on it
-*(signed-off run)*. Shift is timed at 100 MHz in the ``shift`` mode, where
-r25 met setup with 121 ps at SS and met hold (sign-off).
+chains of the released netlist come from ``make check-scan`` on it
+*(release)*. Shift is timed at 100 MHz in the ``shift`` mode, where
+r27 met setup with 120 ps at SS and met hold (sign-off).
 
 Supply
 ------
@@ -212,10 +212,10 @@ the block apart from the straps.
 
 Sign-off's ir check is a static analysis with ideal supplies at the 13 M9
 pin shapes of VDD.
-On r25 it gave a drop of 1.87% (13.1 mV) on the worst rail against the limit
+On r27 it gave a drop of 1.87% (13.1 mV) on the worst rail against the limit
 of 3%. The SRAM currents in it come from a figure of 3 mW per bank, so the
-drop is an estimate. The drop on the signed-off database comes from
-``make signoff`` *(signed-off run)*.
+drop is an estimate. The drop on the released database comes from
+``make signoff`` *(release)*.
 
 Orientation
 -----------
@@ -274,24 +274,24 @@ SRAM is therefore an estimate: the SRAM clock arrivals, insertion and skew
 (they include the SRAM pins), every timing path from or to a bank, the
 macros' power and the VDD drop. *Accumulate loop and SRAM hold timing*
 (``make timing-notes``) gives the paths of the accumulate loop and the hold
-on every SRAM input. On r25 the worst read-cycle slack at SS was 406.4 ps
-into the accumulate stage (bank 13) and 315.8 ps into the release (bank 12),
-and the worst SRAM input hold slack at FF was 14.9 ps (address of bank 3).
-The SRAM clocks at FF arrive from 44.7 ps before to 0.2 ps after the latest
-flop that launches into them (bank 1 is the one after). The paths into the
-SRAMs keep at least 356.6 ps of setup at SS, so none of them relies on a
+on every SRAM input. On r27 the worst read-cycle slack at SS was 406.5 ps
+into the accumulate stage (bank 13) and 307.1 ps into the release (bank 12),
+and the worst SRAM input hold slack at FF was 10.7 ps (address of bank 4).
+The SRAM clocks at FF arrive from 45.0 ps before to 1.2 ps after the latest
+flop that launches into them (banks 1 and 5 are after it). The paths into the
+SRAMs keep at least 351.0 ps of setup at SS, so none of them relies on a
 late SRAM clock.
 
 Open items
 ----------
 
-These are open on r25 and listed in ``signoff/pending``:
+These are open on r27 and listed in ``signoff/pending``:
 
-* the slew of signal nets, 47 pins at SS over Liberty's 320 ps, up to
-  343.3 ps, on the loads of two fanout buffers that global routing adds
 * clock insertion at SS, 373.0 ps against 350 ps
 * the cell count, about twice the requirements' estimate
 
-Hold at FF is +9.66 ps inside the block (r25). The block has not been
+Release 1.1 has not finished, so no released database exists yet.
+
+Hold at FF is +9.88 ps inside the block (r27). The block has not been
 timed flat inside a top, so that margin is small if flat timing reads hold
 worse than the block alone.

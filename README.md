@@ -15,26 +15,34 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 ## Status
 
-The design is **not signed off**. Release 1.0 (run r24) is `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 17bb79d, which took
-5 hours 52 minutes on 8 threads. It ended in SIGNOFF FAIL on `electrical`:
-509 pins at SS and 31 at TT were over Liberty's 320 ps of slew, up to
-455 ps, all on BUFx2 buffers that global routing's repair adds to split
-nets of more than 48 loads and does not size again.
+The design is **not signed off**. Run r27 ends in SIGNOFF PASS, with both
+modes at SS, TT and FF, but it is not a release, and the project's targets
+check misses clock insertion at SS (373.0 ps against 350 ps).
 
-Run r25 is `make signoff SIGNOFF_ARGS=--record` with the flow of commit
-0962cf7, which adds a second sizing pass at global routing. Its build folder
-held release 1.0's stages, whose inputs up to the slew step are unchanged,
-so make ran global routing and every stage after it (4 hours 5 minutes).
-Its whole sign-off run, both modes at SS, TT and FF, ended in SIGNOFF FAIL
-with 27 checks passed and `electrical` failed on 47 pins at SS, worst
-343.3 ps. None is over at TT or FF. The pass's 10% margin was too small for
-two of the split's buffers, and run r26 takes 25% (judged on global routes,
-not yet routed). The figures below come from run r25, with the RTL of
-3272251 and the flow of 0962cf7, unless a row names another run (`runs/`).
-Run r25 did not start from an empty build folder, so it is not a release.
-Its sign-off also did not run alone: a second make ran the ECO stage beside
-it and wrote the same files again while sign-off read them (record r25).
+Release 1.0 (run r24) is `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 17bb79d, which took 5 hours 52 minutes on 8 threads. It
+ended in SIGNOFF FAIL on `electrical`: 509 pins at SS and 31 at TT were over
+Liberty's 320 ps of slew, up to 455 ps, all on BUFx2 buffers that global
+routing's repair adds to split nets of more than 48 loads and does not size
+again. A second sizing pass at global routing followed, first with 10%
+margin (run r25, 47 pins still over at SS) and then with 25% (runs r26 and
+r27).
+
+Run r27 is `make signoff SIGNOFF_ARGS=--record` in a checkout of commit
+3baa0a6. Its build folder held r26's global routes, so make ran detailed
+routing and every stage after it (3 hours 28 minutes). No signal pin is
+over its slew limit at any corner (worst 264.7 ps at SS). The first sign-off
+run failed only because the pending list still held the slew row. The row
+was removed (commit a9e45ba), and sign-off ran again on the same database
+and passed. The figures below come from run r27, with the RTL of 3272251
+and the flow of 3baa0a6, unless a row names another run (`runs/`).
+
+Release 1.1 (run r28) has started from a clean checkout of 3baa0a6 in an
+empty build folder, and is not finished. It has reached global routing, and
+every database and netlist up to there equals r26's byte for byte. Its
+detailed routing was stopped by the kernel's out-of-memory killer when
+r27's sign-off started beside it, and it is to run again from global
+routing.
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
@@ -45,26 +53,26 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup +28.86 ps at SS, +208.0 ps at TT, +255.0 ps at FF (sign-off) | r25 |
-| hold | 0 | +9.66 ps at FF, worst of both modes (sign-off) | r25 |
-| scan shift | 100 MHz | setup +121.4 ps at SS, hold met (sign-off, mode `shift`) | r25 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r25, bench `workload` |
-| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r25, bench `sf5` |
-| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r25, bench `forward` |
-| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.3% routed (r25), for information | r09 |
-| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,568 routed, 106,570 synthesised | r25 |
-| SLVT share | at most 35% of cells | 7.7% | r25 |
-| hold buffers | under 10% of cell area | 5.94% | r25 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 373.0 ps at SS, 252.7 ps at FF (routed) | r25 |
-| clock skew, same set | 80 ps | 75.1 ps at SS, 51.7 ps at FF (routed) | r25 |
-| clock slew | 60 ps | no tree pin over at SS or FF in either mode, worst 55.5 ps at SS (routed); 51.7 ps at TT (sign-off) | r25 |
-| signal slew | Liberty's limits | 47 pins at SS over 320 ps, worst 343.3 ps; none at TT (worst 261.3 ps) or FF (sign-off) | r25 |
-| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r25 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r25 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r25 |
-| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r25 |
-| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r25 |
-| LVS | clean | clean | r25 |
+| clock, `core_clk` | 1.0 GHz | setup +26.86 ps at SS, +208.0 ps at TT, +254.4 ps at FF (sign-off) | r27 |
+| hold | 0 | +9.88 ps at FF, worst of both modes (sign-off) | r27 |
+| scan shift | 100 MHz | setup +119.9 ps at SS, hold met (sign-off, mode `shift`) | r27 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r27, bench `workload` |
+| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r27, bench `sf5` |
+| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r27, bench `forward` |
+| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.3% routed (r27), for information | r09 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,626 routed, 106,570 synthesised | r27 |
+| SLVT share | at most 35% of cells | 7.7% | r27 |
+| hold buffers | under 10% of cell area | 5.94% | r27 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 373.0 ps at SS, 253.1 ps at FF (routed) | r27 |
+| clock skew, same set | 80 ps | 75.4 ps at SS, 52.2 ps at FF (routed) | r27 |
+| clock slew | 60 ps | no tree pin over at SS or FF in either mode, worst 56.1 ps at SS (routed); 52.0 ps at TT (sign-off) | r27 |
+| signal slew | Liberty's limits | no pin over at any corner; worst 264.7 ps at SS, 248.3 ps at TT, 247.3 ps at FF (sign-off) | r27 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r27 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r27 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r27 |
+| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r27 |
+| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r27 |
+| LVS | clean | clean | r27 |
 
 Clock figures over every flop and SRAM and the clock slew come from `make
 check-targets`, on the routed block with sign-off's SPEF of each corner and
@@ -76,36 +84,29 @@ findings C1, C3, C4, C5, C6 and C8), the Murphi models of the combine buffer
 bars, `LLR_LANES` (1, from the first synthesis, run r01), the constraints
 for `func` and `shift`, the RTL (frozen), the utilization target (at RTL
 freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
-clock skew over every flop and SRAM (runs r20, r24 and r25), the clock slew
-(runs r24 and r25), and the flow from RTL to GDS with its ECO stage (`make
-signoff`). In run r25 every sign-off check but `electrical` passes: lock,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
-parasitics, slack, SDC, constrained, exceptions, clocks and goals. `frozen`
-did not apply, since the ECO changed nothing, and in release 1.0 it passed.
-The project's own reset and scan checks pass. The flow repeated exactly at
-8 threads in release 1.0: each stage's database up to global routing equals
-that of the earlier run with the same inputs. The whole sign-off run took
-56 minutes on 8 jobs in r25. On r25's database `make clock-report` and
-`make timing-notes` wrote `doc/clock_arrival.rst` and
-`doc/timing_notes.rst`, `make views` wrote the hand-off views, and `make
-check-views` passed with its trial top of four channels (setup +142.9 ps at
-SS, hold +18.7 ps at FF).
+clock skew over every flop and SRAM (runs r20, r24, r25 and r27), the clock
+slew (runs r24, r25 and r27), the signal slew (run r27), and the flow from
+RTL to GDS with its ECO stage (`make signoff`). In run r27 every sign-off
+check passes: lock, design, bench, coverage, mutants, gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, routing, power, IR, DRC,
+LVS, corners, parasitics, slack, electrical, SDC, constrained, exceptions,
+clocks and goals. `frozen` did not apply, since the ECO changed nothing, and
+in release 1.0 it passed. The project's own reset and scan checks pass. The
+flow repeats exactly at 8 threads: in releases 1.0 and 1.1 each stage's
+database up to global routing equals that of the earlier run with the same
+inputs. The second sign-off run of r27 took 52 minutes on 8 jobs.
+On r27's database `make handoff RUN=r27` wrote `doc/clock_arrival.rst` and
+`doc/timing_notes.rst` and the hand-off views, and `make check-views` passed
+with its trial top of four channels (setup +142.7 ps at SS, hold
++19.2 ps at FF). The hand-off read the parasitics of r27's first
+sign-off run, since the second one ran beside it.
 
-Open, each with its figure in `signoff/pending` where sign-off or a project
-script judges it:
+Open, each with its figure in `signoff/pending` where a project script
+judges it:
 
-* Signal slew: 47 pins at SS over Liberty's 320 ps, up to 343.3 ps (run
-  r25), against 509 pins at SS and 31 at TT, up to 455.1 ps, in release 1.0.
-  They are the loads of two BUFx2 buffers, each on 48 loads, that global
-  routing's repair inserts to split large nets. The second sizing pass left
-  them at 287.7 ps and 284.6 ps on global routes, just inside its 10%
-  margin, and extraction read them 19% and 15% higher. Run r26 takes 25%
-  margin, from the largest gap that r25 showed (26%). It has been judged on
-  global routes only.
 * Clock insertion: 373.0 ps at SS over every flop and SRAM on the routed
-  block (run r25), against 350 ps. Four trees have missed it (runs r11,
-  r12, r14 and r17, r18 to r25). The latest sinks are gated flops at the far
+  block (run r27), against 350 ps. Four trees have missed it (runs r11,
+  r12, r14 and r17, r18 to r27). The latest sinks are gated flops at the far
   end of the L, such as the output queue under the notch, whose gates hang
   on tap lines of three to five buffers, and the ungated flops are delayed
   to match them. Taking out the buffer below each gate moved the latest flop
@@ -113,8 +114,8 @@ script judges it:
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
-* Release: no `make signoff` from a clean checkout has run since release
-  1.0, so the README's r25 figures are not yet a release's.
+* Release: release 1.1 has not finished, so the README's r27 figures are
+  not yet a release's.
 
 The block is one flat level, so sign-off's timing sees every path, and there
 is no flat timing check across a hierarchy. The SRAM figures (power, drop,
