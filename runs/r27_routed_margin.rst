@@ -24,7 +24,7 @@ capacitance limit at SS, so it changed nothing::
 Sign-off
 --------
 
-The first sign-off run took 47 minutes on 8 jobs. Every check passed except
+The first sign-off run took 52 minutes on 8 jobs. Every check passed except
 one item of ``electrical``, which asks for the pending row of run r25 to be
 removed::
 
@@ -69,8 +69,8 @@ Its own checks gave the same figures as the first run's.
      - 122,568
      - 122,626
 
-The worst pin at SS is 264.7 ps, 1.10 times r26's worst on global routes
-(239.7 ps). The margin thus holds on this route with about 55 ps to spare.
+The worst pin at SS, 264.7 ps, is 1.10 times the worst pin on r26's global
+routes (239.7 ps, at another pin), and 55.3 ps below the limit.
 Setup at SS is 2.0 ps below r25's, whose pass inserted 50 buffers where
 r26's inserted 105.
 
