@@ -74,6 +74,35 @@ routes (239.7 ps, at another pin), and 55.3 ps below the limit.
 Setup at SS is 2.0 ps below r25's, whose pass inserted 50 buffers where
 r26's inserted 105.
 
+Worst paths
+-----------
+
+Sign-off's worst paths, at the corner that binds each check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - path
+   * - setup, ``func``, SS
+     - +26.86 ps
+     - ``u_combiner.gen_acc[0].acc_source_reg[4]`` to ``sum_word_reg[22]``
+       of the same accumulator (arrival 1,219.6 ps, required 1,246.5 ps)
+   * - output setup, ``func``, SS
+     - +130.6 ps
+     - ``u_combiner.bank_address[58]`` to ``scan_out[6]``
+   * - hold, both modes, FF
+     - +9.88 ps
+     - ``gen_lane[0].u_lane.distance_q[5]`` to the scan input of
+       ``gen_stage[12].index_reg[9]``
+   * - setup, ``shift``, SS
+     - +119.9 ps
+     - ``core_rst_n`` to ``u_core_reset_sync.meta``
+
+The layout picture of the README (``runs/dmap_routed.png``) is this run's
+routed database.
+
 Clock targets and own checks
 ----------------------------
 
