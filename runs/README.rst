@@ -275,6 +275,5 @@ with the clock tree propagated. Runs use 8 threads.
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
 ``dmap`` rows come from run r27's second sign-off run, whose ECO changed
-nothing, and its
-``dmap-eco`` rows from run r24 (release 1.0), whose ECO changed the
-database.
+nothing, and its ``dmap-eco`` rows from run r24 (release 1.0), whose ECO
+changed the database.
