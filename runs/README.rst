@@ -264,16 +264,16 @@ with the clock tree propagated. Runs use 8 threads.
      - 0 (router and sign-off's DRC)
      - 122,626 cells, 17,253 um2 of cells; clock 373.0 ps and 75.4 ps at SS, 253.1 ps and 52.2 ps at FF, no clock pin over 60 ps
    * - r28
-     - 3272251, flow of 3baa0a6
-     - release 1.1, not finished: ``make slew`` and ``make grt`` from a clean checkout into an empty build folder (1 h 27 min and 27 min), every database equal to r26's byte for byte; detailed routing stopped by the out-of-memory killer beside r27's sign-off
-     - not read
-     - not read
-     - not read
+     - 3272251, flow of 3baa0a6 (checkouts of 3baa0a6 and d5cc091)
+     - release 1.1: ``make signoff`` from clean checkouts into an empty build folder, 5 h 25 min on 8 threads in two parts, since the first routing was stopped by the out-of-memory killer; every database equal to r26's and r27's; SIGNOFF PASS, 28 passed; targets check misses insertion at SS
+     - +26.86 at SS (sign-off, no ECO change)
      - 0
-     - not run
-     - not read
+     - +9.88 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's DRC)
+     - 122,626 cells, 17,253 um2 of cells, 71,738 um2 die; clock 373.0 ps and 75.4 ps at SS, 253.1 ps and 52.2 ps at FF, no clock pin over 60 ps
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
-``dmap`` rows come from run r27's second sign-off run, whose ECO changed
-nothing, and its ``dmap-eco`` rows from run r24 (release 1.0), whose ECO
-changed the database.
+``dmap`` rows come from release 1.1 (run r28), whose ECO changed nothing,
+and equal those of run r27's second sign-off run. Its ``dmap-eco`` rows come
+from run r24 (release 1.0), whose ECO changed the database.
