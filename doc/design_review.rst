@@ -183,8 +183,9 @@ and whether it is closed.
        with repeated lines, calibration of gates, leaves and SRAMs, SRAM
        buffers beside their pins, repeaters from the pin, split slow nets
        (specification, Clock tree).
-     - runs r14 and r17 to r27; open, 373.0 ps of insertion at SS routed
-       (r27), where skew met its target at SS (75.4 ps) and FF (52.2 ps)
+     - runs r14 and r17 to r28; open, 373.0 ps of insertion at SS routed
+       (r27 and release 1.1, r28), where skew met its target at SS
+       (75.4 ps) and FF (52.2 ps)
    * - C3
      - The flow's repair carried no setup margin, and sign-off read -0.13 ps
        of setup and +0.14 ps of hold where the flow read met.
@@ -211,9 +212,9 @@ and whether it is closed.
      - medium
      - A 60 ps clock-path limit in both SDCs, judged by ``make
        check-targets`` at every pin of both trees in both modes.
-     - runs r16 to r27; closed, no clock pin over 60 ps at SS or FF in
+     - runs r16 to r28; closed, no clock pin over 60 ps at SS or FF in
        either mode after routing, and sign-off's clock check passes (r24,
-       r25 and r27)
+       r25, r27 and r28)
    * - C6
      - The 52% utilization target was read as a ceiling on the routed block.
      - low

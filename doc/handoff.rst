@@ -8,11 +8,8 @@ standard cells and 16 ``fakeram_256x64`` banks, runs ``core_clk`` at 1.0 GHz
 and ``apb_clk`` at 100 MHz, and is placed four times on the chip.
 
 These notes give what the top level needs to place, connect, time and check
-the block. The figures come from run r27, whose whole sign-off passed. It
-is not a release, since its build folder held the global routes of an
-earlier run. Release 1.1 builds the same flow from a clean checkout, and
-the places that must be read again on its database are marked
-*(release)*, with the command that gives the figure.
+the block. The figures come from release 1.1 (run r28), whose whole
+sign-off passed, and whose views ``make handoff RUN=r28`` wrote.
 
 Views
 -----
@@ -68,11 +65,11 @@ pins equal the database's in name, layer and place, and the models time
 every port within 10 ps of the flat block at SS and FF (setup and hold,
 input and output) and carry the block's clock insertion. It then runs
 ``make trial-top``, four channels placed from the abstract alone and timed
-by the models with the integration SDC. On r27's views both passed: the
-trial top met setup by 142.7 ps at SS and hold by 19.2 ps at FF. The
-figures are in the project's own checks document. The check's limits are
-listed there too, among them that the models are compared at the 5 fF load
-only.
+by the models with the integration SDC. On the views of release 1.1 both
+passed: the trial top met setup by 142.7 ps at SS and hold by 19.2 ps at
+FF. The figures are in the project's own checks document. The check's
+limits are listed there too, among them that the models are compared at
+the 5 fF load only.
 
 Clocks
 ------
@@ -93,24 +90,20 @@ SRAM and port register to *Clock arrival at the SRAMs and port registers*.
    :header-rows: 1
 
    * - corner
-     - insertion, r27
-     - skew, r27
-     - release
+     - insertion
+     - skew
    * - SS
      - 373.0 ps
      - 75.4 ps
-     - ``make clock-report``
    * - FF
      - 253.1 ps
      - 52.2 ps
-     - ``make clock-report``
 
-The r27 figures were measured with sign-off's SPEF of each corner by
+These were measured on the release with sign-off's SPEF of each corner by
 ``make clock-report``, and include the SRAM clock pins, whose arrivals rest
-on the abstract SRAM model. r27 meets skew at both corners and misses
+on the abstract SRAM model. The block meets skew at both corners and misses
 insertion at SS by 23.0 ps. No clock pin is over the 60 ps slew limit.
-The top should balance its own clock to the released insertion
-*(release)*, not to these.
+The top should balance its own clock to these insertion figures.
 
 Port budgets
 ------------
@@ -182,23 +175,23 @@ the order of its clock leaves. SDFH has only QN, so the chains invert.
      - clock
      - length, placed database
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 5
+   * - 0, 1, 2, 4, 5
      - ``core_clk``
-     - 2,159
-     - inverted
-   * - 2, 4, 6
-     - ``core_clk``
-     - 2,160
+     - 2,162
      - same
+   * - 3, 6
+     - ``core_clk``
+     - 2,163
+     - inverted
    * - 7
      - ``apb_clk``
      - 870
      - same
 
-The lengths were traced by ``make check-scan`` on the placed database. The
-chains of the released netlist come from ``make check-scan`` on it
-*(release)*. Shift is timed at 100 MHz in the ``shift`` mode, where
-r27 met setup with 120 ps at SS and met hold (sign-off).
+The lengths and polarities were traced by ``make check-scan`` on the
+released netlist, which then shifted and flushed every chain. Shift is
+timed at 100 MHz in the ``shift`` mode, where the release met setup with
+120 ps at SS and met hold (sign-off).
 
 Supply
 ------
@@ -212,10 +205,9 @@ the block apart from the straps.
 
 Sign-off's ir check is a static analysis with ideal supplies at the 13 M9
 pin shapes of VDD.
-On r27 it gave a drop of 1.87% (13.1 mV) on the worst rail against the limit
-of 3%. The SRAM currents in it come from a figure of 3 mW per bank, so the
-drop is an estimate. The drop on the released database comes from
-``make signoff`` *(release)*.
+On the release it gave a drop of 1.87% (13.1 mV, VDD at bank 3) on the
+worst rail against the limit of 3%. The SRAM currents in it come from a
+figure of 3 mW per bank, so the drop is an estimate.
 
 Orientation
 -----------
@@ -274,9 +266,10 @@ SRAM is therefore an estimate: the SRAM clock arrivals, insertion and skew
 (they include the SRAM pins), every timing path from or to a bank, the
 macros' power and the VDD drop. *Accumulate loop and SRAM hold timing*
 (``make timing-notes``) gives the paths of the accumulate loop and the hold
-on every SRAM input. On r27 the worst read-cycle slack at SS was 406.5 ps
-into the accumulate stage (bank 13) and 307.1 ps into the release (bank 12),
-and the worst SRAM input hold slack at FF was 10.7 ps (address of bank 4).
+on every SRAM input. In release 1.1 the worst read-cycle slack at SS was
+406.5 ps into the accumulate stage (bank 13) and 307.1 ps into
+``dmap_release`` (bank 12), and the worst SRAM input hold slack at FF was
+10.7 ps (address of bank 4).
 The SRAM clocks at FF arrive from 45.0 ps before to 1.2 ps after the latest
 flop that launches into them (banks 1 and 5 are after it). The paths into the
 SRAMs keep at least 351.0 ps of setup at SS, so none of them relies on a
@@ -285,13 +278,11 @@ late SRAM clock.
 Open items
 ----------
 
-These are open on r27 and listed in ``signoff/pending``:
+These are open on the release and listed in ``signoff/pending``:
 
 * clock insertion at SS, 373.0 ps against 350 ps
 * the cell count, about twice the requirements' estimate
 
-Release 1.1 has not finished, so no released database exists yet.
-
-Hold at FF is +9.88 ps inside the block (r27). The block has not been
+Hold at FF is +9.88 ps inside the block. The block has not been
 timed flat inside a top, so that margin is small if flat timing reads hold
 worse than the block alone.

@@ -823,7 +823,7 @@ extraction read at up to 343 ps (run r25). Over every pin above 200 ps on
 global routes, extraction read up to 26% more, so the pass takes 25% margin
 on slew, which puts every pin at 240 ps or less on global routes (run r26),
 and 10% on capacitance. Routed, that database read at most 264.7 ps at SS
-(run r27).
+(run r27 and release 1.1, run r28).
 
 Die size
 ~~~~~~~~

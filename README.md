@@ -15,34 +15,28 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 ## Status
 
-The design is **not signed off**. Run r27 ends in SIGNOFF PASS, with both
-modes at SS, TT and FF, but it is not a release, and the project's targets
-check misses clock insertion at SS (373.0 ps against 350 ps).
+Release 1.1 (run r28) ends in **SIGNOFF PASS**, with both modes at SS, TT
+and FF, but the design is **not signed off**: the project's targets check
+misses clock insertion at SS (373.0 ps against 350 ps), so `make signoff`
+exits with an error. The figures below come from release 1.1, with the RTL
+of 3272251 and the flow of 3baa0a6, unless a row names another run
+(`runs/`).
 
-Release 1.0 (run r24) is `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 17bb79d, which took 5 hours 52 minutes on 8 threads. It
-ended in SIGNOFF FAIL on `electrical`: 509 pins at SS and 31 at TT were over
-Liberty's 320 ps of slew, up to 455 ps, all on BUFx2 buffers that global
-routing's repair adds to split nets of more than 48 loads and does not size
-again. A second sizing pass at global routing followed, first with 10%
-margin (run r25, 47 pins still over at SS) and then with 25% (runs r26 and
-r27).
+Release 1.1 is `make signoff SIGNOFF_ARGS=--record` into an empty build
+folder on 8 threads, in two parts. A clean checkout of commit 3baa0a6 built
+every stage to global routing, and its detailed routing was stopped by the
+kernel's out-of-memory killer beside another run. A clean checkout of
+commit d5cc091, whose RTL, constraints and flow files equal 3baa0a6's, then
+ran `make signoff` on the same folder from detailed routing on. The stages
+took 5 hours 25 minutes. Every database and netlist equals, byte for byte,
+that of runs r26 and r27, which ran the same flow, and so do the sign-off
+figures. The GDS differs from r27's only in the dates of its records.
 
-Run r27 is `make signoff SIGNOFF_ARGS=--record` in a checkout of commit
-3baa0a6. Its build folder held r26's global routes, so make ran detailed
-routing and every stage after it (3 hours 28 minutes). No signal pin is
-over its slew limit at any corner (worst 264.7 ps at SS). The first sign-off
-run failed only because the pending list still held the slew row. The row
-was removed (commit a9e45ba), and sign-off ran again on the same database
-and passed. The figures below come from run r27, with the RTL of 3272251
-and the flow of 3baa0a6, unless a row names another run (`runs/`).
-
-Release 1.1 (run r28) has started from a clean checkout of 3baa0a6 in an
-empty build folder, and is not finished. It has reached global routing, and
-every database and netlist up to there equals r26's byte for byte. Its
-detailed routing was stopped by the kernel's out-of-memory killer when
-r27's sign-off started beside it, and it is to run again from global
-routing.
+Release 1.0 (run r24, commit 17bb79d) ended in SIGNOFF FAIL on
+`electrical`: 509 pins at SS were over Liberty's 320 ps of slew, all on
+buffers that global routing's repair adds to split large nets and does not
+size again. A second sizing pass at global routing, with 25% of slew
+margin, closed it (runs r25 to r27).
 
 **RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
 reason from a report, a review finding or a failing test. The die is an L in
@@ -53,26 +47,26 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup +26.86 ps at SS, +208.0 ps at TT, +254.4 ps at FF (sign-off) | r27 |
-| hold | 0 | +9.88 ps at FF, worst of both modes (sign-off) | r27 |
-| scan shift | 100 MHz | setup +119.9 ps at SS, hold met (sign-off, mode `shift`) | r27 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r27, bench `workload` |
-| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r27, bench `sf5` |
-| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r27, bench `forward` |
-| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.3% routed (r27), for information | r09 |
-| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,626 routed, 106,570 synthesised | r27 |
-| SLVT share | at most 35% of cells | 7.7% | r27 |
-| hold buffers | under 10% of cell area | 5.94% | r27 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 373.0 ps at SS, 253.1 ps at FF (routed) | r27 |
-| clock skew, same set | 80 ps | 75.4 ps at SS, 52.2 ps at FF (routed) | r27 |
-| clock slew | 60 ps | no tree pin over at SS or FF in either mode, worst 56.1 ps at SS (routed); 52.0 ps at TT (sign-off) | r27 |
-| signal slew | Liberty's limits | no pin over at any corner; worst 264.7 ps at SS, 248.3 ps at TT, 247.3 ps at FF (sign-off) | r27 |
-| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r27 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r27 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r27 |
-| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r27 |
-| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r27 |
-| LVS | clean | clean | r27 |
+| clock, `core_clk` | 1.0 GHz | setup +26.86 ps at SS, +208.0 ps at TT, +254.4 ps at FF (sign-off) | r28 |
+| hold | 0 | +9.88 ps at FF, worst of both modes (sign-off) | r28 |
+| scan shift | 100 MHz | setup +119.9 ps at SS, hold met (sign-off, mode `shift`) | r28 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r28, bench `workload` |
+| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r28, bench `sf5` |
+| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r28, bench `forward` |
+| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.3% routed (r28), for information | r09 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,626 routed, 106,570 synthesised | r28 |
+| SLVT share | at most 35% of cells | 7.7% | r28 |
+| hold buffers | under 10% of cell area | 5.94% | r28 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 373.0 ps at SS, 253.1 ps at FF (routed) | r28 |
+| clock skew, same set | 80 ps | 75.4 ps at SS, 52.2 ps at FF (routed) | r28 |
+| clock slew | 60 ps | no tree pin over at SS or FF in either mode, worst 56.1 ps at SS (routed); 52.0 ps at TT (sign-off) | r28 |
+| signal slew | Liberty's limits | no pin over at any corner; worst 264.7 ps at SS, 248.3 ps at TT, 247.3 ps at FF (sign-off) | r28 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r28 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r28 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r28 |
+| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r28 |
+| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r28 |
+| LVS | clean | clean | r28 |
 
 Clock figures over every flop and SRAM and the clock slew come from `make
 check-targets`, on the routed block with sign-off's SPEF of each corner and
@@ -84,38 +78,37 @@ findings C1, C3, C4, C5, C6 and C8), the Murphi models of the combine buffer
 bars, `LLR_LANES` (1, from the first synthesis, run r01), the constraints
 for `func` and `shift`, the RTL (frozen), the utilization target (at RTL
 freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
-clock skew over every flop and SRAM (runs r20, r24, r25 and r27), the clock
-slew (runs r24, r25 and r27), the signal slew (run r27), and the flow from
-RTL to GDS with its ECO stage (`make signoff`). In run r27 every sign-off
-check passes: lock, design, bench, coverage, mutants, gatesim, size, equiv,
-rtl, structure, crossings, placement, macros, grid, routing, power, IR, DRC,
-LVS, corners, parasitics, slack, electrical, SDC, constrained, exceptions,
-clocks and goals. `frozen` did not apply, since the ECO changed nothing, and
-in release 1.0 it passed. The project's own reset and scan checks pass. The
-flow repeats exactly at 8 threads: in releases 1.0 and 1.1 each stage's
-database up to global routing equals that of the earlier run with the same
-inputs. The second sign-off run of r27 took 52 minutes on 8 jobs.
-On r27's database `make handoff RUN=r27` wrote `doc/clock_arrival.rst` and
-`doc/timing_notes.rst` and the hand-off views, and `make check-views` passed
-with its trial top of four channels (setup +142.7 ps at SS, hold
-+19.2 ps at FF). The hand-off read the parasitics of r27's first
-sign-off run, since the second one ran beside it.
+clock skew over every flop and SRAM (runs r20, r24, r25, r27 and r28), the
+clock slew (runs r24, r25, r27 and r28), the signal slew (runs r27 and
+r28), and the flow from RTL to GDS with its ECO stage (`make signoff`). In
+release 1.1 every sign-off check passes: lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, slack,
+electrical, SDC, constrained, exceptions, clocks and goals. `frozen` did not apply, since
+the ECO changed nothing, and in release 1.0 it passed. The project's own
+reset and scan checks pass. The flow repeats exactly at 8 threads: in
+releases 1.0 and 1.1 each stage's database equals that of the earlier run
+with the same inputs.
+
+On the release's database `make handoff RUN=r28` wrote
+`doc/clock_arrival.rst`, `doc/timing_notes.rst`, the hand-off views and the
+picture, and `make check-views` passed with its trial top of four channels
+(setup +142.7 ps at SS, hold +19.2 ps at FF).
 
 Open, each with its figure in `signoff/pending` where a project script
 judges it:
 
 * Clock insertion: 373.0 ps at SS over every flop and SRAM on the routed
-  block (run r27), against 350 ps. Four trees have missed it (runs r11,
-  r12, r14 and r17, r18 to r27). The latest sinks are gated flops at the far
-  end of the L, such as the output queue under the notch, whose gates hang
-  on tap lines of three to five buffers, and the ungated flops are delayed
-  to match them. Taking out the buffer below each gate moved the latest flop
-  by 1.2 ps (run r21).
+  block (runs r27 and r28), against 350 ps. Four trees have missed it (runs
+  r11, r12, r14 and r17, r18 to r28). The latest sinks are gated flops at
+  the far end of the L, such as the output queue under the notch, whose
+  gates hang on tap lines of three to five buffers, and the ungated flops
+  are delayed to match them. Taking out the buffer below each gate moved
+  the latest flop by 1.2 ps (run r21). The clock arrival report fails on
+  this figure too.
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
-* Release: release 1.1 has not finished, so the README's r27 figures are
-  not yet a release's.
 
 The block is one flat level, so sign-off's timing sees every path, and there
 is no flat timing check across a hierarchy. The SRAM figures (power, drop,
