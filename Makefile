@@ -341,22 +341,27 @@ views:
 
 # Checks of the views: the abstract's pins against the routed database, and
 # the models' port timing and clock insertion against the flat block with
-# the same SPEF, at SS and FF, one session each. The trial top follows.
+# the same SPEF, at SS and FF, one session each, at each output load of
+# VIEW_LOADS (fF). The integration SDC's load is 5 fF. The trial top follows.
 .PHONY: check-views trial-top trial-netlists
 VIEW_DATA = $(BUILD_DIR)/checks/views
+VIEW_LOADS ?= 5 20
 check-views:
-	mkdir -p $(VIEW_DATA)
 	status=0; \
-	for corner in slow fast; do \
-		for view in flat model; do \
-			rm -f $(VIEW_DATA)/$${view}_$$corner.tsv; \
-			CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_DESIGN=$(VIEW_DB) \
-				CHECK_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
-				REPORT_DATA=$(VIEW_DATA)/$${view}_$$corner.tsv \
-				openroad -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
+	for load in $(VIEW_LOADS); do \
+		mkdir -p $(VIEW_DATA)/load_$$load; \
+		for corner in slow fast; do \
+			for view in flat model; do \
+				rm -f $(VIEW_DATA)/load_$$load/$${view}_$$corner.tsv; \
+				CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_LOAD=$$load CHECK_DESIGN=$(VIEW_DB) \
+					CHECK_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
+					REPORT_DATA=$(VIEW_DATA)/load_$$load/$${view}_$$corner.tsv \
+					openroad -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
+			done; \
 		done; \
+		echo "Output load $$load fF"; \
+		python3 scripts/check_views.py $(VIEW_DIR) $(VIEW_DATA)/load_$$load || status=1; \
 	done; \
-	python3 scripts/check_views.py $(VIEW_DIR) $(VIEW_DATA) || status=1; \
 	$(MAKE) --no-print-directory trial-top || status=1; \
 	exit $$status
 

@@ -66,10 +66,17 @@ every port within 10 ps of the flat block at SS and FF (setup and hold,
 input and output) and carry the block's clock insertion. It then runs
 ``make trial-top``, four channels placed from the abstract alone and timed
 by the models with the integration SDC. On the views of release 1.1 both
-passed: the trial top met setup by 142.7 ps at SS and hold by 19.2 ps at
-FF. The figures are in the project's own checks document. The check's
-limits are listed there too, among them that the models are compared at
-the 5 fF load only.
+passed at the integration SDC's 5 fF: the trial top met setup by 142.7 ps
+at SS and hold by 19.2 ps at FF. The figures are in the project's own
+checks document, with the check's limits.
+
+The models were compared at 5 fF and 20 fF only, and they match the flat
+block at 5 fF alone. At 20 fF on every output the check fails on the
+``llr_data`` outputs: at FF the models give ``llr_data[10]`` 36.4 ps more
+setup slack and 37.4 ps less hold slack than the flat block, so they are
+optimistic for setup. The top must therefore keep the load on the ``llr_``
+outputs near 5 fF, or time those outputs with the netlist and SPEF of the
+block.
 
 Clocks
 ------
@@ -111,7 +118,13 @@ Port budgets
 The budgets of ``constraints/dmap_func.sdc`` are the share of the period
 that lies outside the block. Each is referred to the block's register
 nearest the mean clock arrival (``at_mean_arrival``), so the top's clock
-arrival at the pin need not be known. Every port is registered at the edge.
+arrival at the pin need not be known. Every port is registered. On
+``llr_data[10]``, for example, an inverter (the scan flops have only QN)
+and the flow's port buffer lie between the register and the pin. The cell
+that drives an output lies within 17 um of its pin on every output but
+two groups: the ``llr_data`` drivers lie up to 155 um from their pins
+(50 um on average) and the ``llr_index`` drivers up to 62 um. Those outputs
+are therefore sensitive to the load at the top (Views).
 Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
 
 .. list-table::
@@ -282,6 +295,7 @@ These are open on the release and listed in ``signoff/pending``:
 
 * clock insertion at SS, 373.0 ps against 350 ps
 * the cell count, about twice the requirements' estimate
+* the timing models at output loads above 5 fF (Views)
 
 Hold at FF is +9.88 ps inside the block. The block has not been
 timed flat inside a top, so that margin is small if flat timing reads hold

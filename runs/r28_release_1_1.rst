@@ -170,6 +170,14 @@ minutes), on the parasitics and latency test of this run's sign-off folder.
 Both generated documents differ from r27's only in the run they name and in
 the parasitics folder, which is now the one that ``make signoff`` writes.
 
+After the hand-off, ``make check-views`` gained a second output load of
+20 fF (``VIEW_LOADS``) and ran again on the release's views. It passes at
+5 fF, with the figures above, and fails at 20 fF on 28 comparisons of
+``llr_data`` outputs, up to 37.4 ps at FF. The path of ``llr_data[10]``
+shows its port buffer about 125 um from the pin, and the models leave out
+that wire's resistance. The check's notes give the figures, and the miss
+is listed in ``signoff/pending``.
+
 Not run on the release: ``ECO_BUFFERS=1``, since the ECO found nothing to
 repair, and a whole run in one session, since the first routing was
 stopped.

@@ -1,5 +1,5 @@
 # Port timing and clock insertion of dmap at one corner, by the flat routed block or by its Liberty model
-# CHECK_VIEW=flat|model CHECK_CORNER=slow|fast VIEW_DIR=views REPORT_DATA=file.tsv openroad -no_init -no_splash -exit scripts/check_views.tcl
+# CHECK_VIEW=flat|model CHECK_CORNER=slow|fast CHECK_LOAD=fF VIEW_DIR=views REPORT_DATA=file.tsv openroad -no_init -no_splash -exit scripts/check_views.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/scripts/view_timing.tcl
@@ -53,6 +53,13 @@ switch -- $view {
 # net made before its load was set.
 set_outside_latency $model_lib
 read_sdc $root/constraints/dmap_integration.sdc
+set load [need_env CHECK_LOAD]
+if {![string is double -strict $load] || $load < 0} {
+    puts "ERROR: CHECK_LOAD is \"$load\", not a load in fF"
+    exit 2
+}
+set_load $load [all_outputs]
+puts "Output load: $load fF"
 if {$view eq "flat"} {
     read_spef $spef
 }
