@@ -84,11 +84,11 @@ r28), and the flow from RTL to GDS with its ECO stage (`make signoff`). In
 release 1.1 every sign-off check passes: lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
 macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, slack,
-electrical, SDC, constrained, exceptions, clocks and goals. `frozen` did not apply, since
-the ECO changed nothing, and in release 1.0 it passed. The project's own
-reset and scan checks pass. The flow repeats exactly at 8 threads: in
-releases 1.0 and 1.1 each stage's database equals that of the earlier run
-with the same inputs.
+electrical, SDC, constrained, exceptions, clocks and goals. `frozen` did
+not apply, since the ECO changed nothing, and in release 1.0 it passed.
+The project's own reset and scan checks pass. The flow repeats exactly at
+8 threads: in releases 1.0 and 1.1 each stage's database equals that of
+the earlier run with the same inputs.
 
 On the release's database `make handoff RUN=r28` wrote
 `doc/clock_arrival.rst`, `doc/timing_notes.rst`, the hand-off views and the
@@ -111,9 +111,9 @@ judges it:
   on the release's views passes at 5 fF and fails at 20 fF, where the
   models give the `llr_data` outputs up to 36.4 ps more setup slack and
   37.4 ps less hold slack than the flat block at FF (own checks document,
-  "Views at 20 fF"). The `llr_data` port registers and buffers lie up to
-  155 um from their pins, where the specification plans them at the edge,
-  and the models leave out that wire's resistance. The top must keep those
+  "Views at 20 fF"). The cells that drive the `llr_data` pins lie up to
+  155 um from them, where the specification plans the port registers at
+  the edge, and the models leave out that wire's resistance. The top must keep those
   loads near 5 fF or time the outputs with the flat netlist and SPEF.
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
