@@ -48,35 +48,38 @@ and the crossing exceptions, and nothing else, so the top brings its own
 drivers, loads, budgets and derates. The resets are timed as ordinary
 inputs there, since a model can't carry a bound that ignores clock latency.
 
-OpenSTA's model leaves the block's wire to each output pin out of the table
-and counts that wire again as the pin's capacitance, and it uses the late
-path for hold. On r11 that made the outputs up to 27.1 ps optimistic for
-hold and 11.7 ps for setup. The script therefore shifts each output's table
-to the flat block's arrival at a 5 fF load, sets the pin capacitance to 0,
-and writes the early arrivals into the early twin. The slow session also
-writes the abstract with ``write_abstract_lef -bloat_occupied_layers``, which
-blocks the whole bounding box, so the script replaces every blockage with the
-L and cuts the M8 and M9 supply pins to it. The notch stays free on every
-layer for the decoder's input buffer. The kit's technology LEF has no
-overlap layer, so the abstract's size is the whole box.
+OpenSTA's model leaves the resistance of the block's wire to each output
+pin out of the table, counts that wire again as the pin's capacitance, and
+uses the late path for hold. On r11 that made the outputs up to 27.1 ps
+optimistic for hold and 11.7 ps for setup at 5 fF, and on release 1.1 up
+to 36.4 ps optimistic for setup at 20 fF. The script therefore times the
+flat block again at every load of the model's table axes (nine loads from
+1.44 to 368.64 fF, with the SPEF read again at each), and writes each
+output's delay and transition tables from its flat arrivals and slews, rise
+and fall apart: the late ones into the model and the early ones into its
+twin. The pin capacitance is set to 0, since the tables hold the block's
+net. Each corner's session takes about 13 minutes, most of it in the nine
+SPEF reads.
+
+The slow session also writes the abstract with ``write_abstract_lef
+-bloat_occupied_layers``, which blocks the whole bounding box, so the
+script replaces every blockage with the L and cuts the M8 and M9 supply
+pins to it. The notch stays free on every layer for the decoder's input
+buffer. The kit's technology LEF has no overlap layer, so the abstract's
+size is the whole box.
 
 ``make check-views`` holds the views to the routed block: the abstract's
 pins equal the database's in name, layer and place, and the models time
 every port within 10 ps of the flat block at SS and FF (setup and hold,
 input and output) and carry the block's clock insertion. It then runs
 ``make trial-top``, four channels placed from the abstract alone and timed
-by the models with the integration SDC. On the views of release 1.1 both
-passed at the integration SDC's 5 fF: the trial top met setup by 142.7 ps
-at SS and hold by 19.2 ps at FF. The figures are in the project's own
-checks document, with the check's limits.
-
-The models were compared at 5 fF and 20 fF only, and they match the flat
-block at 5 fF alone. At 20 fF on every output the check fails on the
-``llr_data`` outputs: at FF the models give ``llr_data[10]`` 36.4 ps more
-setup slack and 37.4 ps less hold slack than the flat block, so they are
-optimistic for setup. The top must therefore keep the load on the ``llr_``
-outputs near 5 fF, or time those outputs with the netlist and SPEF of the
-block.
+by the models with the integration SDC. On the views of release 1.1,
+rebuilt with the output tables above, the check passed at 5 fF and 20 fF
+with every output within 0.7 ps of the flat block, and the trial top met
+setup by 142.7 ps at SS and hold by 19.2 ps at FF. The views that ``make
+handoff RUN=r28`` first wrote, with the tables shifted at 5 fF only, failed
+at 20 fF by up to 37.4 ps on ``llr_data``. The figures are in the
+project's own checks document, with the check's limits.
 
 Clocks
 ------
@@ -124,7 +127,9 @@ and the flow's port buffer lie between the register and the pin. The cell
 that drives an output lies within 17 um of its pin on every output but
 two groups: the ``llr_data`` drivers lie up to 155 um from their pins
 (50 um on average) and the ``llr_index`` drivers up to 62 um. Those outputs
-are therefore sensitive to the load at the top (Views).
+are therefore sensitive to the load at the top. The models carry this
+(Views), and at SS the slew at the ``llr_data[10]`` pin passes Liberty's
+320 ps from about 13 fF of load.
 Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
 
 .. list-table::
@@ -295,7 +300,6 @@ These are open on the release and listed in ``signoff/pending``:
 
 * clock insertion at SS, 373.0 ps against 350 ps
 * the cell count, about twice the requirements' estimate
-* the timing models at output loads above 5 fF (Views)
 
 Hold at FF is +9.88 ps inside the block. The block has not been
 timed flat inside a top, so that margin is small if flat timing reads hold

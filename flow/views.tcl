@@ -18,25 +18,12 @@ read_corner_liberty $lib_corner
 # Routed design
 read_db $::env(VIEW_DB)
 read_sdc $root/constraints/dmap_views.sdc
-# Parasitics that sign-off extracted for the corner
-set spef $::env(VIEW_PARASITICS)/$lib_corner.spef
-if {![file exists $spef]} {
-    error "no parasitics at $spef"
-}
-read_spef $spef
-set_propagated_clock [all_clocks]
 
-# Output arrivals
-# The model's clock-to-output table evaluates the port's driver alone, so
-# the block's own wire to the pin drops out, while the pin's capacitance
-# holds that net and loads it again at the top. Hold at the top would also
-# use the late path. Each output is therefore timed here at the integration
-# SDC's load of 5 fF, with an output delay of 0 on its own clock, and the
-# tables are shifted below to the late arrival, the worse of rise and fall.
-# An early twin, which the top reads with read_liberty -min, is shifted to
-# the early arrival. The load is set before anything is timed, because
-# OpenSTA keeps the reduced output net of the first update when the load
-# changes later.
+# Output loads and delays
+# Each output is timed on its own clock with an output delay of 0, so its
+# slack gives the arrival at the pin. The load is set before the SPEF is
+# read, because OpenSTA keeps the reduced output net of the first update
+# when the load changes later.
 set top_load 5.0
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set output_clocks [dict create]
@@ -46,16 +33,14 @@ foreach port [all_outputs] {
     set_output_delay 0 -clock [dict get $output_clocks $name] $port
 }
 set_load $top_load [all_outputs]
-set arrivals [dict create]
-dict for {name clock} $output_clocks {
-    set period [get_property [get_clocks $clock] period]
-    set late [get_property [get_ports $name] slack_max]
-    set early [get_property [get_ports $name] slack_min]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-        error "output $name has no arrival"
-    }
-    dict set arrivals $name [list [expr {$period - $late}] $early]
+
+# Parasitics that sign-off extracted for the corner
+set spef $::env(VIEW_PARASITICS)/$lib_corner.spef
+if {![file exists $spef]} {
+    error "no parasitics at $spef"
 }
+read_spef $spef
+set_propagated_clock [all_clocks]
 
 # Views
 file mkdir $::env(VIEW_DIR)
@@ -76,39 +61,46 @@ dict for {name clock} $output_clocks {
     }
 }
 
-# Table values of each output at the load, by linear interpolation
-regexp {index_1\("([^"]+)"\)} $model -> axis
-set loads [split [string map {" " ""} $axis] ,]
-proc at_load {values loads load} {
-    for {set index 1} {$index < [llength $loads] - 1 && [lindex $loads $index] < $load} {incr index} {}
-    set x0 [lindex $loads [expr {$index - 1}]]
-    set x1 [lindex $loads $index]
-    set y0 [lindex $values [expr {$index - 1}]]
-    set y1 [lindex $values $index]
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+# Output tables from the flat block
+# The model's own clock-to-output tables leave out the resistance of the
+# block's wire to the pin (117 ps at 20 fF on llr_data[10] of release 1.1),
+# and OpenSTA times hold on them with the late path. So every output's delay
+# and transition tables are replaced with the flat block's arrivals and
+# slews at each load of the table's axis, late in the model and early in
+# its twin. The SPEF is read again at each load, for the reason above. The
+# pin capacitance is set to 0, since the tables already hold the block's net.
+set loads {}
+foreach {match axis} [regexp -all -inline {index_1\("([^"]+)"\)} $model] {
+    lappend loads {*}[split [string map {" " ""} $axis] ,]
 }
-set tables [dict create]
-set pin ""
-set table ""
-foreach line [split $model \n] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set table ""
-    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-    } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $table in {cell_rise cell_fall}
-            && [dict exists $related $pin]} {
-        dict set tables $pin $table [split [string map {" " ""} $values] ,]
+set loads [lsort -real -unique $loads]
+set flat [dict create]
+foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $spef
+    dict for {name clock} $output_clocks {
+        set port [get_ports $name]
+        set period [get_property [get_clocks $clock] period]
+        foreach edge {rise fall} {
+            set late [get_property $port slack_max_$edge]
+            set early [get_property $port slack_min_$edge]
+            set late_slew [get_property $port slew_max_$edge]
+            set early_slew [get_property $port slew_min_$edge]
+            foreach value [list $late $early $late_slew $early_slew] {
+                if {![string is double -strict $value]} {
+                    error "output $name has no $edge arrival or slew at $load fF"
+                }
+            }
+            dict set flat [list $name late cell_$edge $load] [expr {$period - $late}]
+            dict set flat [list $name early cell_$edge $load] $early
+            dict set flat [list $name late ${edge}_transition $load] $late_slew
+            dict set flat [list $name early ${edge}_transition $load] $early_slew
+        }
     }
+    puts [format "dmap: outputs timed at %.2f fF" $load]
 }
 
-set shifts [dict create]
-dict for {name arrival} $arrivals {
-    lassign $arrival late early
-    set rise [at_load [dict get $tables $name cell_rise] $loads $top_load]
-    set fall [at_load [dict get $tables $name cell_fall] $loads $top_load]
-    dict set shifts $name late [expr {$late - max($rise, $fall)}]
-    dict set shifts $name early [expr {$early - min($rise, $fall)}]
-}
-
+set tables 0
 foreach side {late early} {
     set pin ""
     set table ""
@@ -116,17 +108,23 @@ foreach side {late early} {
     foreach line [split $model \n] {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set table ""
-        } elseif {[regexp {^(\s*)capacitance : } $line -> indent] && [dict exists $shifts $pin]} {
-            # The tables hold the block's own net, so the pin adds no load
+        } elseif {[regexp {^(\s*)capacitance : } $line -> indent] && [dict exists $output_clocks $pin]} {
             set line "${indent}capacitance : 0.0000;"
         } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-        } elseif {[regexp {^(\s*)values\(} $line -> indent] && $table in {cell_rise cell_fall}
-                && [dict exists $shifts $pin]} {
-            set shifted {}
-            foreach value [dict get $tables $pin $table] {
-                lappend shifted [format %.5f [expr {$value + [dict get $shifts $pin $side]}]]
+            set table_loads {}
+        } elseif {[regexp {index_1\("([^"]+)"\)} $line -> axis] && $table ne ""} {
+            set table_loads [split [string map {" " ""} $axis] ,]
+        } elseif {[regexp {^(\s*)values\("([^"]+)"\)} $line -> indent values] && $table ne ""
+                && [dict exists $output_clocks $pin]} {
+            if {[llength [split $values ,]] != [llength $table_loads]} {
+                error "the $table table of $pin has [llength [split $values ,]] values for [llength $table_loads] loads"
             }
-            set line "${indent}values(\"[join $shifted ,]\");"
+            set formatted {}
+            foreach load $table_loads {
+                lappend formatted [format %.5f [dict get $flat [list $pin $side $table $load]]]
+            }
+            set line "${indent}values(\"[join $formatted ,]\");"
+            incr tables
         }
         lappend lines $line
     }
@@ -141,15 +139,11 @@ foreach side {late early} {
     puts -nonewline $channel $text
     close $channel
 }
-set late_shifts {}
-set early_shifts {}
-dict for {name shift} $shifts {
-    lappend late_shifts [dict get $shift late]
-    lappend early_shifts [dict get $shift early]
+set expected [expr {2 * 4 * [dict size $output_clocks]}]
+if {$tables != $expected} {
+    error "$tables output tables replaced, not $expected"
 }
-puts [format "dmap: %d output tables shifted at %.1f fF, late %+.1f to %+.1f ps, early %+.1f to %+.1f ps" \
-    [dict size $shifts] $top_load [tcl::mathfunc::min {*}$late_shifts] [tcl::mathfunc::max {*}$late_shifts] \
-    [tcl::mathfunc::min {*}$early_shifts] [tcl::mathfunc::max {*}$early_shifts]]
+puts "dmap: [dict size $output_clocks] outputs, their delay and transition tables taken from the flat block at [llength $loads] loads"
 
 if {$corner eq "slow"} {
     set lef_file $::env(VIEW_DIR)/dmap.lef

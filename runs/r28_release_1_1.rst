@@ -171,12 +171,34 @@ Both generated documents differ from r27's only in the run they name and in
 the parasitics folder, which is now the one that ``make signoff`` writes.
 
 After the hand-off, ``make check-views`` gained a second output load of
-20 fF (``VIEW_LOADS``) and ran again on the release's views. It passes at
-5 fF, with the figures above, and fails at 20 fF on 28 comparisons of
+20 fF (``VIEW_LOADS``) and ran again on the release's views. It passed at
+5 fF, with the figures above, and failed at 20 fF on 28 comparisons of
 ``llr_data`` outputs, up to 37.4 ps at FF. The path of ``llr_data[10]``
-shows its port buffer about 125 um from the pin, and the models leave out
-that wire's resistance. The check's notes give the figures, and the miss
-is listed in ``signoff/pending``.
+showed its port buffer about 125 um from the pin, and the models left out
+that wire's resistance.
+
+``flow/views.tcl`` then took each output's delay and transition tables
+from the flat block, timed at the nine loads of the tables' axes. Its three
+corner sessions ran side by side on the release's database and sign-off
+parasitics (about 13 minutes each), into a separate folder. The abstract
+came out equal to the first one, byte for byte. ``make check-views`` on
+those views passed at both loads, every output within 0.7 ps of the flat
+block, and the trial top's figures did not change. ``make views`` itself
+was not run again, so the GDS, netlist, SPEF and SDC copies of that folder
+were not made, and they are the same files as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - largest output difference, SS and FF
+     - first views
+     - rebuilt views
+   * - 5 fF
+     - 8.3 ps (``llr_data[7]``, setup at SS)
+     - 0.1 ps
+   * - 20 fF
+     - 37.4 ps (``llr_data[10]``, hold at FF)
+     - 0.7 ps (``apb_prdata[20]``)
 
 Not run on the release: ``ECO_BUFFERS=1``, since the ECO found nothing to
 repair, and a whole run in one session, since the first routing was

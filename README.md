@@ -93,8 +93,12 @@ the earlier run with the same inputs.
 On the release's database `make handoff RUN=r28` wrote
 `doc/clock_arrival.rst`, `doc/timing_notes.rst`, the hand-off views and the
 picture, and `make check-views` passed with its trial top of four channels
-(setup +142.7 ps at SS, hold +19.2 ps at FF). The check has since been
-extended to a second output load of 20 fF, where it fails (below).
+(setup +142.7 ps at SS, hold +19.2 ps at FF). The check then gained a
+second output load of 20 fF, where those views missed by up to 37.4 ps on
+`llr_data`. `flow/views.tcl` now builds the output tables from the flat
+block at every load of their axes. The release's views rebuilt with it
+agree with the flat block to within 0.7 ps at 5 fF and 20 fF, and
+`make check-views` passes on them.
 
 Open, each with its figure in `signoff/pending` where a project script
 judges it:
@@ -107,14 +111,13 @@ judges it:
   are delayed to match them. Taking out the buffer below each gate moved
   the latest flop by 1.2 ps (run r21). The clock arrival report fails on
   this figure too.
-* Timing models away from the budget's output load: `make check-views`
-  on the release's views passes at 5 fF and fails at 20 fF, where the
-  models give the `llr_data` outputs up to 36.4 ps more setup slack and
-  37.4 ps less hold slack than the flat block at FF (own checks document,
-  "Views at 20 fF"). The cells that drive the `llr_data` pins lie up to
-  155 um from them, where the specification plans the port registers at
-  the edge, and the models leave out that wire's resistance. The top must keep those
-  loads near 5 fF or time the outputs with the flat netlist and SPEF.
+* Port registers at the edge: the cells that drive the `llr_data` pins lie
+  up to 155 um from them and those of `llr_index` up to 62 um, where the
+  specification plans every port register at the edge (own checks
+  document, "Views at 20 fF"). Timing at the budget's 5 fF meets, and the
+  timing models carry that wire, but at SS the slew at `llr_data[10]`
+  passes Liberty's 320 ps from about 13 fF of load at the top. No project
+  script judges this, so it has no pending row.
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
@@ -147,7 +150,7 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make check-targets` | clock insertion and skew over every flop and SRAM, hold buffers and SLVT share of a database (`DB=`, default the one that `make signoff` judges, with that run's parasitics) at SS and FF, its utilization for information, and the clock-path slew in both modes |
 | `make clock-report` | clock arrival at the SRAMs and port registers at SS and FF, written to `doc/clock_arrival.rst`, on the same database and parasitics as `make check-targets` |
 | `make timing-notes` | the accumulate loop at the far banks (SS) and SRAM input hold (FF), written to `doc/timing_notes.rst`, on the same database and parasitics as `make check-targets` and with that sign-off run's latency test |
-| `make views` | hand-off views of the routed block after its ECO and a whole sign-off run, in `build/views/`: GDS, LEF abstract, netlist, Liberty at SS, TT and FF with early twins for hold, sign-off's SPEF and the integration SDC (`VIEW_DB=` for another routed database) |
+| `make views` | hand-off views of the routed block after its ECO and a whole sign-off run, in `build/views/`: GDS, LEF abstract, netlist, Liberty at SS, TT and FF with early twins for hold, sign-off's SPEF and the integration SDC (`VIEW_DB=` for another routed database); about 13 minutes a corner |
 | `make check-views` | the abstract's pins against the routed database, and the models' port timing and clock insertion against the flat block at SS and FF, at output loads of 5 fF and 20 fF (`VIEW_LOADS=`), then `make trial-top` |
 | `make trial-top` | four channels placed from the abstract and timed by the models with the integration SDC, at SS and FF |
 | `make picture-routed` | the routed layout picture |
