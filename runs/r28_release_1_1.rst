@@ -183,9 +183,9 @@ corner sessions ran side by side on the release's database and sign-off
 parasitics (about 13 minutes each), into a separate folder. The abstract
 came out equal to the first one, byte for byte. ``make check-views`` on
 those views passed at both loads, every output within 0.7 ps of the flat
-block, and the trial top's figures did not change. ``make views`` itself
-was not run again, so the GDS, netlist, SPEF and SDC copies of that folder
-were not made, and they are the same files as before.
+block, and the trial top on them gave the same figures as before.
+``make views`` itself was not run again, so that folder holds no copies of
+the GDS, netlist, SPEF and SDC. Those copies do not depend on the script.
 
 .. list-table::
    :header-rows: 1
