@@ -124,7 +124,9 @@ Ports
      - chains 0 to 6 on core_clk, chain 7 on apb_clk
 
 Every port is registered at the edge, with no logic between a pin and its
-flop. ``sym_ready``, ``llr_valid`` and ``apb_pready`` come from flops.
+flop. ``sym_ready``, ``llr_valid`` and ``apb_pready`` come from flops. In the
+routed block the flow adds a buffer on every port's net, and an output
+whose flop became a QN-only scan flop gets an inverter as well.
 
 Symbol input
 ------------
