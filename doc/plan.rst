@@ -712,7 +712,10 @@ drove two quarters, or half an H, read up to 75.6 ps of slew at SS on
 global routes (runs r29 and r30), and with one buffer for each part no
 clock pin is over 60 ps (run r31). Every trunk net above the taps carries a rule of double
 width and spacing, which halves its resistance. The clock is routed on M4
-to M7, over the banks, whose abstract blocks M1 to M4.
+to M7, over the banks, whose abstract blocks M1 to M4. That range is shared
+by every clock net, so global routing puts the trunk below the root on M4
+and M5, and only the pin repeater's and the root's nets on M6 and M7
+(run r31).
 
 A gate whose flops lie in more than one square, or number more than 32, is
 split into copies by place. Each copy takes both the functional and the

@@ -76,3 +76,35 @@ routing. The SRAM figures rest on the abstract model and are estimates.
 
 Not run: detailed routing, sign-off, the scan check on this netlist (it
 passed on r30's) and the views. The routed figures come with release 1.2.
+
+Later readings of this database
+-------------------------------
+
+Two questions that the run left open were read later on the same
+global-routed database at SS.
+
+The trunk is meant to run on M6 and M7, but the global router takes one
+layer range for every clock net (M4 to M7), and it put most of the trunk
+on M4 and M5. ``make clock-stages`` now adds the guides of each level's
+output nets by layer (the longer side of each guide's box, so the lower
+layers' pin stubs are overstated)::
+
+   pin repeater        1 buffers, 63.5 to 63.5 ps, guides (um) ..., M6 6, M7 66
+   root                1 buffers, 98.0 to 98.0 ps, guides (um) ..., M6 72, M7 66
+   nodes               6 buffers, 136.7 to 139.9 ps, guides (um) ..., M4 300, M5 311
+   quarter centres    12 buffers, 172.3 to 187.3 ps, guides (um) ..., M4 450, M5 422
+   branches           45 buffers, 204.6 to 237.5 ps, guides (um) ..., M4 1921, M5 1686, M6 17
+
+Only the pin repeater's and the root's nets reached M6 and M7. The nodes,
+quarter centres and branches, whose wires carry 10 to 15 ps a stage on the
+latest path, lie on M4 and M5 at double width. Holding them to M6 and M7
+needs a layer range for those nets alone, which the flow does not set, so
+this stays open for a later tree.
+
+The path from the ``sym_ready`` port register, on the west edge, to the
+stall counter in the southeast kept 5.8 ps at placement and missed by
+7.29 ps in run r29. Here it meets with 24.0 ps, through three BUFx12f
+repeaters and a chain of 16 OR gates (``report_checks -from`` the register,
+read by a script outside the repository). The path into the register
+keeps 93.8 ps.
+

@@ -1,5 +1,5 @@
 # Stage delays of the core_clk tree at one corner: the path to the latest
-# sink, and the latest arrival at each level of the trunk
+# sink, and the arrivals and global-route layers at each level of the trunk
 # CHECK_DESIGN=5_1_grt.odb CHECK_CORNER=slow openroad -no_init -no_splash -exit scripts/clock_stages.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -61,8 +61,10 @@ foreach stage $path {
 set sink_name [get_full_name [get_cells -of_objects [get_pins $latest]]]
 puts [format "  %-48s %-24s %8.1f %8s %8.1f" $sink_name sink $latest_arrival "" [expr {$latest_arrival - $previous}]]
 
-# Latest output arrival at each level of the trunk
-puts "Latest arrival at the output of each level:"
+# Output arrivals at each level of the trunk, and the layers of its nets'
+# global routes. A guide's length is the longer side of its box, so the
+# sums overstate short stubs on the lower layers.
+puts "Arrival at the output of each level:"
 foreach {level pattern} {
     "pin buffer" {^clock_pin_buffer$}
     "pin repeater" {^clock_pin_repeater$}
@@ -75,18 +77,34 @@ foreach {level pattern} {
     set count 0
     set earliest ""
     set worst 0.0
+    set layers [dict create]
     foreach inst [$block getInsts] {
         if {![regexp $pattern [$inst getName]]} continue
         set arrival [late [$inst getName]/Y]
         set worst [expr {max($worst, $arrival)}]
         set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
         incr count
+
+        # Global route of the output net, by layer
+        foreach guide [[[$inst findITerm Y] getNet] getGuides] {
+            set layer [[$guide getLayer] getName]
+            set box [$guide getBox]
+            set length [expr {max([$box dx], [$box dy]) / double([$block getDbUnitsPerMicron])}]
+            dict set layers $layer [expr {[dict exists $layers $layer] ? [dict get $layers $layer] + $length : $length}]
+        }
     }
     if {!$count} {
         miss "no buffer of level $level"
         continue
     }
-    puts [format "  %-16s %4d buffers, %.1f to %.1f ps" $level $count $earliest $worst]
+    set routes {}
+    foreach layer [lsort [dict keys $layers]] {
+        lappend routes [format "%s %.0f" $layer [dict get $layers $layer]]
+    }
+    if {![llength $routes]} {
+        set routes {"no global routes"}
+    }
+    puts [format "  %-16s %4d buffers, %.1f to %.1f ps, guides (um) %s" $level $count $earliest $worst [join $routes ", "]]
 }
 if {[llength $misses]} {
     exit 1

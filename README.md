@@ -164,7 +164,7 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make check-reset` | four-state reset check of the RTL with Icarus (`checks/`) |
 | `make check-scan` | scan shift through every chain of a netlist (`NETLIST=`, default the one that `make signoff` judges) |
 | `make check-targets` | clock insertion and skew over every flop and SRAM, hold buffers and SLVT share of a database (`DB=`, default the one that `make signoff` judges, with that run's parasitics) at SS and FF, its utilization for information, and the clock-path slew in both modes |
-| `make clock-stages` | the latest `core_clk` sink's clock path stage by stage, and the latest arrival at each trunk level, at SS and FF, on the same database and parasitics as `make check-targets` |
+| `make clock-stages` | the latest `core_clk` sink's clock path stage by stage, and the arrivals and global-route layers at each trunk level, at SS and FF, on the same database and parasitics as `make check-targets` |
 | `make clock-report` | clock arrival at the SRAMs and port registers at SS and FF, written to `doc/clock_arrival.rst`, on the same database and parasitics as `make check-targets` |
 | `make timing-notes` | the accumulate loop at the far banks (SS) and SRAM input hold (FF), written to `doc/timing_notes.rst`, on the same database and parasitics as `make check-targets` and with that sign-off run's latency test |
 | `make views` | hand-off views of the routed block after its ECO and a whole sign-off run, in `build/views/`: GDS, LEF abstract, netlist, Liberty at SS, TT and FF with early twins for hold, sign-off's SPEF and the integration SDC (`VIEW_DB=` for another routed database); about 13 minutes a corner |
