@@ -323,7 +323,8 @@ timing-notes:
 		$(NOTES) --run "$(RUN)" --bench-log "$(BENCH_LOG)"
 
 # Hand-off views of the routed block in build/views: Liberty at SS, TT and FF,
-# one corner a session, the LEF abstract, the GDS, the netlist, sign-off's
+# one corner a session, with the reference clock arrivals of each corner, the
+# LEF abstract, the GDS, the netlist, sign-off's
 # SPEF of each corner and the integration SDC. Each corner reads the
 # parasitics that sign-off extracted for it, so a whole sign-off run comes
 # first, and the target starts no flow stage. VIEW_DB names another routed
@@ -332,19 +333,20 @@ timing-notes:
 VIEW_DB ?= $(SIGNED_DB)
 VIEW_PARASITICS ?= $(SIGNED_RUN)/parasitics
 VIEW_DIR ?= $(BUILD_DIR)/views
-views:
-	mkdir -p $(VIEW_DIR)
-	for corner in slow typical fast; do \
-		VIEW_DB=$(VIEW_DB) VIEW_CORNER=$$corner \
-			VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
-			openroad -no_init -no_splash -exit flow/views.tcl || exit 1; \
-	done
+views: views-slow views-typical views-fast
 	cp $(basename $(VIEW_DB)).gds $(VIEW_DIR)/dmap.gds
 	cp $(basename $(VIEW_DB)).v $(VIEW_DIR)/dmap.v
 	for lib_corner in SS TT FF; do \
 		cp $(VIEW_PARASITICS)/$$lib_corner.spef $(VIEW_DIR)/dmap_$$lib_corner.spef || exit 1; \
 	done
 	cp constraints/dmap_integration.sdc $(VIEW_DIR)/dmap.sdc
+
+# One session a corner; make -j3 runs them side by side
+.PHONY: views-slow views-typical views-fast
+views-slow views-typical views-fast: views-%:
+	mkdir -p $(VIEW_DIR)
+	VIEW_DB=$(VIEW_DB) VIEW_CORNER=$* VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
+		openroad -no_init -no_splash -exit flow/views.tcl
 
 # Checks of the views: the abstract's pins against the routed database, and
 # the models' port timing and clock insertion against the flat block with
@@ -386,14 +388,18 @@ trial-top:
 trial-netlists:
 	python3 scripts/gen_trial_top.py $(VIEW_DIR)/dmap_slow.lib tests/cases
 
-# Hand-off of the database that the last make signoff judged, in order:
-# clock report, timing notes, views and their checks, and the routed
-# picture. RUN names the run record. Each step runs even after one failed.
+# Hand-off of the database that the last make signoff judged: the clock
+# report, timing notes and the views of each corner side by side, then the
+# views' checks and the routed picture. RUN names the run record. Each step
+# runs even after one failed.
 .PHONY: handoff
+HANDOFF_JOBS ?= 5
 handoff:
 	@[ -n "$(RUN)" ] || { echo "handoff: RUN= names the run record"; exit 1; }
 	status=0; \
-	for step in clock-report timing-notes views check-views picture-routed; do \
+	$(OWN_CHECK) -k -j$(HANDOFF_JOBS) --output-sync=target clock-report timing-notes views RUN=$(RUN) \
+		|| { echo "=== clock-report, timing-notes or views failed"; status=1; }; \
+	for step in check-views picture-routed; do \
 		$(OWN_CHECK) $$step RUN=$(RUN) || { echo "=== $$step failed"; status=1; }; \
 	done; \
 	exit $$status

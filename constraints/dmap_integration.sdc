@@ -3,10 +3,11 @@
 
 # Outside registers
 # The equalizer, the decoder and the bus master are clocked from the same
-# roots by the top's tree, which is balanced to the block's own insertion.
-# Their clocks are virtual, with that insertion as latency. The reader sets
-# dmap_outside_latency(core_clk) and (apb_clk) beforehand, as the mean of the
-# model's min and max clock tree path at the corner.
+# roots by the top's tree, which brings their clock to them at the arrival of
+# the block's reference register, the one that the block's port budgets count
+# from. Their clocks are virtual, with that arrival as latency. The reader
+# first sources the views' dmap_<corner>_reference.tcl, which sets
+# dmap_outside_latency(core_clk) and (apb_clk) for the corner.
 foreach clock {core_clk apb_clk} {
     if {![info exists ::dmap_outside_latency($clock)]} {
         error "dmap_outside_latency($clock) is not set"

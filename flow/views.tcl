@@ -44,6 +44,31 @@ set_propagated_clock [all_clocks]
 
 # Views
 file mkdir $::env(VIEW_DIR)
+
+# Reference clock arrivals
+# The port budgets count from the register that at_mean_arrival picks at
+# each corner, so the top balances its equalizer, decoder and bus master to
+# that register's arrival, midway between early and late as at_mean_arrival
+# measures it. It goes to a file that the integration constraints read.
+source /opt/signoff/sdc.tcl
+set reference_file $::env(VIEW_DIR)/dmap_${corner}_reference.tcl
+set channel [open $reference_file w]
+puts $channel "# dmap reference clock arrivals at $lib_corner, ps from the clock pin, written by flow/views.tcl"
+foreach clock {core_clk apb_clk} {
+    set options [at_mean_arrival $clock]
+    if {![dict exists $options -reference_pin]} {
+        error "at_mean_arrival gives no reference register on $clock"
+    }
+    set pin [dict get $options -reference_pin]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set arrival [expr {($early + $late) / 2.0}]
+    puts $channel [format "# %s at %s, early %.1f ps, late %.1f ps" $clock [get_full_name $pin] $early $late]
+    puts $channel [format "set dmap_outside_latency(%s) %.1f" $clock $arrival]
+    puts [format "dmap: reference arrival of %s %.1f ps at %s" $clock $arrival [get_full_name $pin]]
+}
+close $channel
+
 set lib_file $::env(VIEW_DIR)/dmap_$corner.lib
 write_timing_model -library_name dmap_$corner $lib_file
 

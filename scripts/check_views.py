@@ -13,6 +13,9 @@ from pathlib import Path
 # The model may differ from the flat block by a third of the setup
 # uncertainty, which the top's margin then still covers.
 TOLERANCE = 10.0
+# The views' reference arrival must be the flat block's, to the figure's
+# rounding
+REFERENCE_TOLERANCE = 0.1
 CORNERS = ("slow", "fast")
 # Port checks that the model can't carry, with the reason. They are
 # printed, and the flat block must meet them.
@@ -44,7 +47,7 @@ def read_data(path):
     """Records of a data file by kind; the file must end with its end record."""
     if not path.exists():
         sys.exit(f"ERROR: no data at {path}")
-    records = {"port": {}, "clock": {}, "pin": [], "strap": [], "die": None}
+    records = {"port": {}, "clock": {}, "reference": {}, "pin": [], "strap": [], "die": None}
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -63,6 +66,8 @@ def read_data(path):
                 )
             elif kind == "clock":
                 records["clock"][fields[1]] = (float(fields[2]), float(fields[3]), int(fields[4]))
+            elif kind == "reference":
+                records["reference"][fields[1]] = (fields[2], float(fields[3]))
             elif kind == "die":
                 records["die"] = (float(fields[1]), float(fields[2]))
             elif kind == "pin":
@@ -284,6 +289,17 @@ def check_timing(corner, flat, model):
             if abs(model_value - flat_value) > TOLERANCE:
                 fail(f"{corner}: {side} insertion of {clock} is {model_value:.1f} ps by the model, "
                      f"{flat_value:.1f} ps flat")
+
+        if clock not in flat["reference"] or clock not in model["reference"]:
+            fail(f"{corner}: no reference arrival of {clock}")
+            continue
+        register, flat_value = flat["reference"][clock]
+        _, view_value = model["reference"][clock]
+        print(f"{corner}: {clock} reference arrival {view_value:.1f} ps by the views, "
+              f"{flat_value:.1f} ps flat at {register}")
+        if abs(view_value - flat_value) > REFERENCE_TOLERANCE:
+            fail(f"{corner}: reference arrival of {clock} is {view_value:.1f} ps by the views, "
+                 f"{flat_value:.1f} ps flat")
 
 
 def main():

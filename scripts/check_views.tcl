@@ -48,10 +48,10 @@ switch -- $view {
     }
 }
 
-# Integration constraints, both ways with the model's own insertion. The
-# SPEF is read after them, because OpenSTA keeps the reduction of an output
+# Integration constraints, both ways with the reference arrivals that the
+# views give for the corner. The SPEF is read after them, because OpenSTA keeps the reduction of an output
 # net made before its load was set.
-set_outside_latency $model_lib
+set_outside_latency $view_dir $corner
 read_sdc $root/constraints/dmap_integration.sdc
 set load [need_env CHECK_LOAD]
 if {![string is double -strict $load] || $load < 0} {
@@ -115,6 +115,28 @@ foreach clock {core_clk apb_clk} {
     }
     puts $data "clock\t$clock\t[join $insertion \t]"
     puts "Clock $clock: insertion [lrange $insertion 0 1] ps over [lindex $insertion 2] pins"
+}
+
+# Reference arrivals: the flat block's register that at_mean_arrival picks,
+# midway between its early and late arrival, and the views' figure
+if {$view eq "flat"} {
+    source /opt/signoff/sdc.tcl
+}
+foreach clock {core_clk apb_clk} {
+    if {$view eq "flat"} {
+        set options [at_mean_arrival $clock]
+        if {![dict exists $options -reference_pin]} {
+            puts "ERROR: at_mean_arrival gives no reference register on $clock"
+            exit 2
+        }
+        set pin [dict get $options -reference_pin]
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        set reference [list [get_full_name $pin] $arrival]
+    } else {
+        set reference [list views $::dmap_outside_latency($clock)]
+    }
+    puts $data "reference\t$clock\t[join $reference \t]"
+    puts "Reference arrival of $clock: [lindex $reference 1] ps at [lindex $reference 0]"
 }
 
 # Pins of the routed database, and the M8 and M9 straps of the supplies

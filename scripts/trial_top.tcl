@@ -168,7 +168,7 @@ foreach {name bbox} $boxes {
 }
 
 # Timing with the port budgets
-set_outside_latency $model_lib
+set_outside_latency $::env(VIEW_DIR) $corner
 read_sdc $root/constraints/dmap_integration.sdc
 set_propagated_clock [get_clocks {core_clk apb_clk}]
 # A port whose model pin has no arc (an input that the block leaves unused)

@@ -50,11 +50,19 @@ proc model_clock_tree {lib_file clock} {
 }
 
 # The outside registers of the integration constraints run at the block's
-# mean insertion
-proc set_outside_latency {lib_file} {
+# reference arrival, from the file that the views write at each corner
+proc set_outside_latency {view_dir corner} {
+    set reference_file $view_dir/dmap_${corner}_reference.tcl
+    if {![file exists $reference_file]} {
+        error "no reference arrivals at $reference_file"
+    }
+    array unset ::dmap_outside_latency
+    uplevel #0 [list source $reference_file]
     foreach clock {core_clk apb_clk} {
-        lassign [model_clock_tree $lib_file $clock] early late
-        set ::dmap_outside_latency($clock) [expr {($early + $late) / 2.0}]
+        if {![info exists ::dmap_outside_latency($clock)]
+            || ![string is double -strict $::dmap_outside_latency($clock)]} {
+            error "$reference_file gives no reference arrival of $clock"
+        }
         puts "Outside registers on $clock: latency $::dmap_outside_latency($clock) ps"
     }
 }
