@@ -351,28 +351,31 @@ views-slow views-typical views-fast: views-%:
 # Checks of the views: the abstract's pins against the routed database, and
 # the models' port timing and clock insertion against the flat block with
 # the same SPEF, at SS and FF, one session each, at each output load of
-# VIEW_LOADS (fF). The integration SDC's load is 5 fF. The trial top follows.
+# VIEW_LOADS (fF). The sessions run side by side. The integration SDC's load
+# is 5 fF. The trial top follows.
 .PHONY: check-views trial-top trial-netlists
 VIEW_DATA = $(BUILD_DIR)/checks/views
 VIEW_LOADS ?= 5 20
 check-views:
 	status=0; \
-	for load in $(VIEW_LOADS); do \
-		mkdir -p $(VIEW_DATA)/load_$$load; \
-		for corner in slow fast; do \
-			for view in flat model; do \
-				rm -f $(VIEW_DATA)/load_$$load/$${view}_$$corner.tsv; \
-				CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_LOAD=$$load CHECK_DESIGN=$(VIEW_DB) \
-					CHECK_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
-					REPORT_DATA=$(VIEW_DATA)/load_$$load/$${view}_$$corner.tsv \
-					openroad -no_init -no_splash -exit scripts/check_views.tcl || status=1; \
-			done; \
-		done; \
-		echo "Output load $$load fF"; \
-		python3 scripts/check_views.py $(VIEW_DIR) $(VIEW_DATA)/load_$$load || status=1; \
-	done; \
-	$(MAKE) --no-print-directory trial-top || status=1; \
+	$(OWN_CHECK) -k -j$(HANDOFF_JOBS) --output-sync=target $(addprefix check-views-,$(VIEW_LOADS)) || status=1; \
+	$(OWN_CHECK) --no-print-directory trial-top || status=1; \
 	exit $$status
+
+# One load: the four sessions, then the comparison
+check-views-%: view-data-%-slow-flat view-data-%-slow-model view-data-%-fast-flat view-data-%-fast-model
+	@echo "Output load $* fF"
+	python3 scripts/check_views.py $(VIEW_DIR) $(VIEW_DATA)/load_$*
+
+# One session, named view-data-LOAD-CORNER-VIEW
+view-data-%:
+	set -- $(subst -, ,$*); \
+	mkdir -p $(VIEW_DATA)/load_$$1; \
+	rm -f $(VIEW_DATA)/load_$$1/$$3_$$2.tsv; \
+	CHECK_VIEW=$$3 CHECK_CORNER=$$2 CHECK_LOAD=$$1 CHECK_DESIGN=$(VIEW_DB) \
+		CHECK_PARASITICS=$(VIEW_PARASITICS) VIEW_DIR=$(VIEW_DIR) \
+		REPORT_DATA=$(VIEW_DATA)/load_$$1/$$3_$$2.tsv \
+		openroad -no_init -no_splash -exit scripts/check_views.tcl
 
 # Four channels placed from the abstract and timed by the models with the
 # integration SDC, at SS and FF
