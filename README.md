@@ -167,11 +167,11 @@ Icarus Verilog and, for `make model`, Debian's `rumur`. Only a run of
 | `make clock-stages` | the latest `core_clk` sink's clock path stage by stage, and the arrivals and global-route layers at each trunk level, at SS and FF, on the same database and parasitics as `make check-targets` |
 | `make clock-report` | clock arrival at the SRAMs and port registers at SS and FF, written to `doc/clock_arrival.rst`, on the same database and parasitics as `make check-targets` |
 | `make timing-notes` | the accumulate loop at the far banks (SS) and SRAM input hold (FF), written to `doc/timing_notes.rst`, on the same database and parasitics as `make check-targets` and with that sign-off run's latency test |
-| `make views` | hand-off views of the routed block after its ECO and a whole sign-off run, in `build/views/`: GDS, LEF abstract, netlist, Liberty at SS, TT and FF with early twins for hold, sign-off's SPEF and the integration SDC (`VIEW_DB=` for another routed database); about 13 minutes a corner |
-| `make check-views` | the abstract's pins against the routed database, and the models' port timing and clock insertion against the flat block at SS and FF, at output loads of 5 fF and 20 fF (`VIEW_LOADS=`), then `make trial-top` |
+| `make views` | hand-off views of the routed block after its ECO and a whole sign-off run, in `build/views/`: GDS, LEF abstract, netlist, Liberty at SS, TT and FF with early twins for hold, each corner's reference clock arrivals for the top, sign-off's SPEF and the integration SDC (`VIEW_DB=` for another routed database); one session of about 13 minutes a corner, side by side under `make -j3` |
+| `make check-views` | the abstract's pins against the routed database, and the models' port timing, clock insertion and reference arrivals against the flat block at SS and FF, at output loads of 5 fF and 20 fF (`VIEW_LOADS=`), in sessions side by side, then `make trial-top` |
 | `make trial-top` | four channels placed from the abstract and timed by the models with the integration SDC, at SS and FF |
 | `make picture-routed` | the routed layout picture |
-| `make handoff RUN=rNN` | after `make signoff`, in order: `clock-report`, `timing-notes`, `views`, `check-views` and `picture-routed`, with `RUN` naming the run record |
+| `make handoff RUN=rNN` | after `make signoff`: `clock-report`, `timing-notes` and `views` side by side, then `check-views` and `picture-routed`, with `RUN` naming the run record (`HANDOFF_JOBS=` sessions at a time, 5 by default) |
 | `make early` | sign-off's early run (constraints and taps) on the placed database |
 | `make picture` | the layout picture |
 | `make global-place` | synthesis, floorplan and global placement alone |
