@@ -403,7 +403,7 @@ ring 1 at 96, that is 45 degrees, ring 2 at 48):
    * - QPSK, ring 0
      - 0 2 3 1
    * - 8PSK, ring 0
-     - 0 4 5 2 3 7 6 1
+     - 0 4 6 2 3 7 5 1
    * - 16APSK, ring 0
      - 12 14 15 13
    * - 16APSK, ring 1

@@ -492,7 +492,7 @@ module dmap_llr_lane
 
   // candidate points, labels of each ring last point first
   localparam logic [19:0] LABEL_QPSK = {5'd8, 5'd24, 5'd16, 5'd0};
-  localparam logic [39:0] LABEL_8PSK = {5'd4, 5'd24, 5'd28, 5'd12, 5'd8, 5'd20, 5'd16, 5'd0};
+  localparam logic [39:0] LABEL_8PSK = {5'd4, 5'd20, 5'd28, 5'd12, 5'd8, 5'd24, 5'd16, 5'd0};
   localparam logic [19:0] LABEL_16APSK_INNER = {5'd26, 5'd30, 5'd28, 5'd24};
   localparam logic [59:0] LABEL_16APSK_OUTER = {
     5'd8, 5'd10, 5'd2, 5'd18, 5'd22, 5'd6, 5'd14, 5'd12,
