@@ -4,7 +4,7 @@ Gijon-DMAP interface
 This document gives what is seen at the ports and registers of ``dmap``,
 fully enough to verify the block from them. The arithmetic and the register
 map are in *Gijon-DMAP specification*. ``OUT`` is ``min(2, LLR_LANES)``, which
-is 2, and ``CHAINS`` is 8.
+is 1, and ``CHAINS`` is 8.
 
 Ports
 -----
@@ -137,10 +137,11 @@ copies may come from different carriers and may carry the same index. Inputs
 of a lane whose ``sym_valid`` bit is low are ignored. The source may change or
 withdraw a copy while ``sym_ready`` is low. ``sym_ready`` may fall in any cycle,
 and two more beats after the one in which it falls are never needed, because
-the input has a skid buffer of two beats behind its registered ready.
+the input has a skid buffer of two beats behind its registered ready. Copies
+taken in different cycles on different streams may be issued in either order.
 
-At spreading factor 1 the block takes two copies in every cycle without
-contention, and at factor 5 at least 1.95 copies per cycle on average over
+At spreading factor 1 and without contention the block takes copies of
+``OUT`` new symbols per cycle, and at factor 5 at least 1.95 copies per cycle on average over
 4,000 cycles.
 
 LLR output
@@ -151,7 +152,7 @@ Lane k transfers its symbol at a rising edge where ``llr_valid[k]`` and
 1. When only one symbol is offered it is on lane 0, so ``llr_valid`` is
 ``00``, ``01`` or ``11``. While ``llr_ready`` is low the offered symbols and
 their data stay unchanged. At spreading factor 1, with ``llr_ready`` high,
-delivery reaches at least 97.5% of two symbols per cycle.
+delivery reaches at least 97.5% of ``OUT`` symbols per cycle.
 
 Every index from the first one admitted leaves exactly once, with no gap,
 until the next core reset or reload of the release pointer. An erasure leaves
@@ -188,7 +189,8 @@ When requests meet
        when nothing is in flight
    * - copies of one symbol on several carriers, at any skew inside the
        window
-     - all added, each with the weight of its own carrier
+     - each added with the weight of its own carrier until the symbol is
+       closed
    * - a commit under traffic
      - each symbol is combined and demapped wholly under the set that
        applies to its index (see *Configuration* in the specification)
@@ -217,8 +219,10 @@ When requests meet
        takes it a few ``core_clk`` cycles after ``apb_rst_n`` rises
    * - ``core_rst_n`` and ``apb_rst_n`` low together
      - the core takes no commit or snapshot request until ``apb_rst_n`` has
-       risen, so whatever the register side holds before its own reset acts
-       is never committed. Each reset must be held for its minimum length
+       risen, so a request held by the register side's flops before its own
+       reset acts is never taken. A commit written before both resets ends
+       with the committed values or with the defaults, never a mix. Each
+       reset must be held for its minimum length
    * - ``apb_rst_n`` alone in mid-traffic
      - the symbol stream goes on undisturbed
    * - the first cycle after a reset ends

@@ -46,8 +46,8 @@ Units and data flow
      - Two configuration sets and two point tables in ``core_clk``, the
        rotation engine and the status counters.
 
-``LLR_LANES`` in ``dmap_pkg`` is 2, so the block delivers up to two symbols
-per cycle (``OUT`` = 2). The RTL supports 1 and 2 lanes. A third lane would
+``LLR_LANES`` in ``dmap_pkg`` is 1, so the block delivers up to one symbol
+per cycle (``OUT`` = 1). The RTL supports 1 and 2 lanes. A third lane would
 add no throughput because the output carries at most two symbols per cycle.
 
 Pipeline
@@ -206,7 +206,8 @@ Release pointer and window
 
 The release pointer ``P`` is the index of the next symbol to leave. It has no
 value after a core reset and is loaded from the first copy that reaches the
-issue stage. A copy at distance ``d = (index - P) mod 65536`` is handled as
+issue stage. When both copies of the first beat reach the issue stage
+together, copy 0 loads ``P``. A copy at distance ``d = (index - P) mod 65536`` is handled as
 follows.
 
 .. list-table::
@@ -493,6 +494,7 @@ The next set becomes current when the release pointer passes ``A``, and the
 commit has then taken effect. The release holds symbol ``A`` until the point
 table is filled. A commit whose activation index is behind the release
 pointer, or made while the pointer has no value, takes effect at once.
+``A`` is behind the pointer when ``(A - P) mod 65536 >= 32,768``.
 
 Software must choose ``A`` ahead of every copy already in the block (at least
 64 indices ahead of the newest copy sent is enough). A commit is refused, and
@@ -531,7 +533,8 @@ Registers
 
 APB addresses are byte addresses of 32-bit registers. Unused bits read 0. An
 access to an address not listed reads 0, ignores writes and sets
-``apb_pslverr``.
+``apb_pslverr``. A write to a read-only register is ignored, and a read of
+COMMIT returns 0, both without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +555,9 @@ access to an address not listed reads 0, ignores writes and sets
      - STATUS
      - RO, W1C
      - 0 COMMIT_BUSY (RO), 1 COMMIT_REFUSED (W1C), 2 CORE_RESET (W1C),
-       3 CORE_READY (RO)
+       3 CORE_READY (RO). COMMIT_BUSY is set from a COMMIT write until that
+       commit has taken effect and its handshake has ended. Shadow writes and
+       commits are refused while it is set.
    * - 0x010
      - MODE
      - RW
@@ -605,7 +610,9 @@ access to an address not listed reads 0, ignores writes and sets
    * - 0x210
      - STALLS
      - RO
-     - 31:0 cycles with ``sym_ready`` low after the buffer was cleared
+     - 31:0 cycles with ``sym_ready`` low after the buffer was cleared. The
+       count starts at the end of the clear, one cycle before ``sym_ready``
+       first rises
 
 A spreading factor other than 1, 2 or 5 is stored as written and treated as 1.
 The counters count in ``core_clk``, wrap at 2^32 and are cleared by a core
@@ -826,7 +833,7 @@ Crossings
    * - shadow registers (APB to core)
      - qualified by the synchronised request: the core copies them in the one
        cycle in which it sees the request rise, and APB writes to them are
-       refused from the request until the acknowledge falls
+       refused while ``COMMIT_BUSY`` is set
    * - commit pending (core to APB)
      - ``dmap_sync``, a level
    * - snapshot request and acknowledge
