@@ -225,7 +225,9 @@ module dmap_release
       idle_expired <= 1'b0;
       admitted_last <= 1'b0;
     end else begin
-      idle_expired <= !admitted_now && (idle_count >= idle_timeout);
+      // The count is cleared only at the end of the cycle after an admission,
+      // so it still holds the old count then and must not set the expiry.
+      idle_expired <= !admitted_now && !admitted_last && (idle_count >= idle_timeout);
       admitted_last <= admitted_now;
     end
   end
