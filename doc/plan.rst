@@ -300,9 +300,10 @@ that the rules above leave open.
   passes it.
 * Nothing is in flight, for the reload by an early copy, when no accumulate,
   read or clear is outstanding, the reorder buffer is empty and no admitted
-  copy waits for release. The idle time-out counts cycles without an admitted
-  copy, with both issue queues empty, so a stream of early copies can't hold
-  the reload off.
+  copy waits for release. The idle time-out counts the cycles since a copy was
+  last admitted, and it forces release only in cycles in which no copy waits
+  at issue. A copy that is dropped as early or late in the cycle does not
+  count as waiting, so a stream of early copies can't hold the reload off.
 
 Without the history of ACC results, the pipeline model loses a copy when two
 copies of one symbol are 2 or 3 cycles apart, as finding R1 of the design

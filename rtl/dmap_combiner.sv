@@ -970,6 +970,16 @@ module dmap_combiner
   assign wait_depth[0] = (candidate_valid[0] && is_far[0]) ? far_depth[0] : '0;
   assign wait_depth[1] = (candidate_valid[1] && is_far[1] && !load_first) ? far_depth[1] : '0;
 
+  // Heads dropped as early or late in this cycle are left out of the idle
+  // time-out's check, because a steady stream of early copies would otherwise
+  // keep the pointer from ever being reloaded.
+  logic [1:0] head_dropped;
+  logic [1:0] head_waiting;
+
+  assign head_dropped[0] = drop_late[0] || drop_early[0];
+  assign head_dropped[1] = pair ? head_dropped[0] : (drop_late[1] || drop_early[1]);
+  assign head_waiting = candidate_valid & ~head_dropped;
+
   dmap_release u_release (
     .clock(clock),
     .reset(reset),
@@ -990,7 +1000,7 @@ module dmap_combiner
     .admit_window(in_window),
     .stream_admit({issue[1] || (pair && issue[0]), issue[0]}),
     .wait_depth(wait_depth),
-    .streams_empty(candidate_valid == '0),
+    .streams_empty(head_waiting == '0),
     .pointer_valid(pointer_valid),
     .pointer(pointer),
     .base(base),
