@@ -338,9 +338,11 @@ module dmap_apb
   end
 
   // status bits
+  // CORE_RESET is set in every cycle in which the core's flag is up. The flag
+  // outlasts our own reset, which therefore can't hide a core reset, and a
+  // write of 1 doesn't clear the bit until the flag has gone.
   logic commit_refused;
   logic core_reset_seen;
-  logic core_ready_seen;
   logic status_write;
 
   assign status_write = write & hit_status;
@@ -349,11 +351,9 @@ module dmap_apb
     if (reset) begin
       commit_refused <= 1'b0;
       core_reset_seen <= 1'b0;
-      core_ready_seen <= 1'b0;
     end else begin
       commit_refused <= (commit_write & commit_busy) | (commit_refused & ~(status_write & write_data[1]));
-      core_reset_seen <= (core_ready_seen & ~core_ready_sync) | (core_reset_seen & ~(status_write & write_data[2]));
-      core_ready_seen <= core_ready_sync;
+      core_reset_seen <= ~core_ready_sync | (core_reset_seen & ~(status_write & write_data[2]));
     end
   end
 
