@@ -376,15 +376,18 @@ module dmap_apb
     end
   end
 
+  // The copy reads 0 while the core's flag is up, since the core's counters
+  // are cleared then and it answers no request. Our own reset leaves the copy
+  // alone.
   dmap_clock_gate u_counters_gate (
     .clock(clock),
-    .enable(reset | snapshot_take),
+    .enable(~core_ready_sync | snapshot_take),
     .test_enable(test_enable),
     .gated_clock(counters_clock)
   );
 
   always_ff @(posedge counters_clock) begin
-    if (reset) begin
+    if (!core_ready_sync) begin
       counters <= '0;
     end else begin
       counters <= snapshot;

@@ -3,7 +3,8 @@
 // which the synchronised request rises, and the rotation engine then fills
 // that set's point table. The sets swap when the release passes the
 // activation index. The counters are copied into a holding register for the
-// register side on every rise of the snapshot request.
+// register side whenever a snapshot request is answered, which happens only
+// once the buffer is cleared.
 module dmap_config
   import dmap_pkg::*;
 (
@@ -342,11 +343,15 @@ module dmap_config
   );
 
   // snapshot handshake
+  // A new request is answered only once the buffer is cleared. After a core
+  // reset the register side may still copy the snapshot on an acknowledge
+  // from before the reset, and holding the next load off for the 256-cycle
+  // clear keeps the snapshot still until that copy is long done.
   logic snapshot_taken;
   logic snapshot_load;
   logic snapshot_clock;
 
-  assign snapshot_taken = snapshot_request_sync & (~apb_in_reset | snapshot_ack);
+  assign snapshot_taken = snapshot_request_sync & (core_ready & ~apb_in_reset | snapshot_ack);
   assign snapshot_load = snapshot_taken & ~snapshot_ack;
 
   always_ff @(posedge clock) begin

@@ -56,7 +56,7 @@ reason = "shadow registers, which refuse writes from the commit request until it
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.snapshot"]
-reason = "the counter snapshot is held from the core's acknowledge until the request falls, and the slave copies it only on the synchronised acknowledge"
+reason = "the core loads the counter snapshot only in the cycle in which it raises its acknowledge, and loads it again only after the request has fallen and risen again, or after a core reset once its 256-cycle clear has ended. The slave copies it only on the synchronised acknowledge, at least two apb_clk cycles after the load, and an acknowledge from before a core reset is used within four apb_clk cycles of its rise, so the snapshot is steady from the acknowledge until the copy"
 
 # Routing: signals on M2 to M7, the supply up to M9
 [routing]
