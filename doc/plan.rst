@@ -556,7 +556,10 @@ COMMIT returns 0, both without ``apb_pslverr``.
      - STATUS
      - RO, W1C
      - 0 COMMIT_BUSY (RO), 1 COMMIT_REFUSED (W1C), 2 CORE_RESET (W1C),
-       3 CORE_READY (RO). COMMIT_BUSY is set from a COMMIT write until that
+       3 CORE_READY (RO). CORE_RESET is set in every cycle in which the
+       core's reset flag is up (CORE_READY low) and the register side is out
+       of reset. So it reads 1 after power-up, and a write of 1 while the
+       flag is up leaves it set. COMMIT_BUSY is set from a COMMIT write until that
        commit has taken effect and its handshake has ended. Shadow writes and
        commits are refused while it is set.
    * - 0x010
@@ -618,7 +621,9 @@ COMMIT returns 0, both without ``apb_pslverr``.
 A spreading factor other than 1, 2 or 5 is stored as written and treated as 1.
 The counters count in ``core_clk``, wrap at 2^32 and are cleared by a core
 reset. The APB side reads a snapshot that is renewed continuously, at most 16
-``apb_clk`` cycles old.
+``apb_clk`` cycles old. While CORE_READY is low every counter reads 0, so the
+counters read as cleared after a core reset and after power-up. An APB reset
+alone does not change what a counter read returns.
 
 Clocks, resets and crossings
 ----------------------------
@@ -646,7 +651,9 @@ synchronised resets inactive.
        ``STATUS.CORE_RESET`` in the APB domain.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
-     - Resets the bus interface, the status bits and the shadow registers.
+     - Resets the bus interface, COMMIT_REFUSED, CORE_RESET (set again at
+       once while CORE_READY is low) and the shadow registers. Counter reads
+       are not affected.
        A commit in flight finishes with the values that were committed, and
        the shadow registers are reset after it. The core takes no new commit
        or snapshot request while ``apb_rst_n`` is low.
@@ -840,9 +847,12 @@ Crossings
    * - snapshot request and acknowledge
      - ``dmap_sync``, four-phase
    * - counters (core to APB)
-     - qualified: the core copies them into a holding register when it sees
-       the snapshot request rise, and the APB side loads them when it sees
-       the acknowledge rise
+     - qualified: the core copies them into a holding register when it
+       answers a snapshot request, which it does only while CORE_READY is
+       high and ``apb_rst_n`` is high, and the APB side loads them when it
+       sees the acknowledge rise. After a core reset the holding register is
+       loaded again only once the 256-cycle clear has ended, long after a
+       copy on an acknowledge from before the reset
    * - core ready and core reset flag (core to APB)
      - ``dmap_sync``, levels
    * - raw resets
@@ -851,9 +861,10 @@ Crossings
      - ``dmap_sync`` in ``core_clk``, a level that holds off new commit and
        snapshot requests
 
-After a core reset the request synchroniser starts at 0, so a request that
-is already high is taken as new, a few cycles after the reset ends, and the
-core copies the shadow registers, which are still held. Every crossing path
+After a core reset the request synchroniser starts at 0, so a commit
+request that is already high is taken as new, a few cycles after the reset
+ends, and the core copies the shadow registers, which are still held. A
+snapshot request that is high waits for the end of the clear. Every crossing path
 has a ``set_max_delay`` of 1.0 ns with ``-ignore_clock_latency`` and a
 ``set_false_path -hold``.
 

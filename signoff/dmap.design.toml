@@ -51,7 +51,7 @@ reason = "commit and snapshot handshakes and the core's status levels, each a le
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.gen_ring[*].stored_phase", "u_apb.gen_ring[*].stored_radius", "u_apb.idle_timeout", "u_apb.default_weight", "u_apb.gen_weight[*].stored_weight", "u_apb.llr_scale", "u_apb.modulation", "u_apb.spread", "u_apb.activation"]
-reason = "shadow registers, which refuse writes from the commit request until its acknowledge falls, and are copied by the core only on the synchronised request"
+reason = "shadow registers, which refuse writes while COMMIT_BUSY is set (from the COMMIT write until the commit has taken effect and its handshake has ended), and are copied by the core only on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
