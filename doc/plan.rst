@@ -275,8 +275,14 @@ reads, release reads, slot clears.
 Every accumulate result is kept, with its slot and epoch, for the whole
 read-to-write distance. An operation whose slot has an earlier operation in
 flight skips its read, never uses read data (not even for the epoch check),
-and takes the newest matching sum at ACC. Two copies of one symbol in one
-cycle become one operation with the sum of both (pair merge).
+and takes the newest matching sum at ACC.
+
+Both copies of a beat on one index are marked as a pair at MUL. The pair
+enters one issue queue as one entry, the queue that was shorter in the cycle
+before, and issues as one operation with the sum of both (pair merge). No
+queue state can part the two copies, and pairs load both streams alike. Two
+single copies of one index from different beats that meet at the heads of
+the two queues are also issued as one operation.
 
 After a core reset the combiner writes all 4,096 words empty, one word per
 bank per cycle (256 cycles), before ``sym_ready`` rises.

@@ -164,6 +164,7 @@ module dmap
   logic [1:0][PRODUCT_BITS-1:0] copy_product_i;
   logic [1:0][PRODUCT_BITS-1:0] copy_product_q;
   logic [1:0][7:0] copy_weight;
+  logic copy_pair;
   logic copy_ready;
 
   dmap_ingest u_ingest (
@@ -187,6 +188,7 @@ module dmap
     .copy_product_i(copy_product_i),
     .copy_product_q(copy_product_q),
     .copy_weight(copy_weight),
+    .copy_pair(copy_pair),
     .copy_ready(copy_ready),
     .stall_count(stall_count)
   );
@@ -207,6 +209,7 @@ module dmap
     .copy_product_i(copy_product_i),
     .copy_product_q(copy_product_q),
     .copy_weight(copy_weight),
+    .copy_pair(copy_pair),
     .copy_ready(copy_ready),
     .buffer_ready(buffer_ready),
     .config_set(config_set),

@@ -1,10 +1,12 @@
 // Combine buffer: adds the weighted copies of each symbol into its word in
 // one of 16 banks, and releases finished words to the lanes (dmap_release).
 // Each copy stream has a short issue queue, bypassed while empty, so a head
-// that waits for its bank does not hold up the other stream. An operation
-// reads its word at the end of FLY and writes the sum at WB, three cycles
-// later; every sum stays in a three-deep history, and an operation whose
-// slot is still in flight skips its read and takes the newest sum from there.
+// that waits for its bank does not hold up the other stream. Both copies of a
+// beat on one index (copy_pair) enter one queue as one entry and issue as one
+// operation, so the queues can never part them. An operation reads its word
+// at the end of FLY and writes the sum at WB, three cycles later; every sum
+// stays in a three-deep history, and an operation whose slot is still in
+// flight skips its read and takes the newest sum from there.
 module dmap_combiner
   import dmap_pkg::*;
 (
@@ -18,6 +20,7 @@ module dmap_combiner
   input  logic [1:0][PRODUCT_BITS-1:0] copy_product_i,
   input  logic [1:0][PRODUCT_BITS-1:0] copy_product_q,
   input  logic [1:0][7:0] copy_weight,
+  input  logic copy_pair,
   output logic copy_ready,
   output logic buffer_ready,
 
@@ -46,7 +49,7 @@ module dmap_combiner
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int COPY_BITS = 16 + 2 * PRODUCT_BITS + 8 + BANKS;
+  localparam int COPY_BITS = 16 + 2 * (2 * PRODUCT_BITS + 8) + BANKS + 1;
   localparam int PAIR_BITS = PRODUCT_BITS + 1;
   localparam int SOURCES = 6;
 
@@ -65,7 +68,12 @@ module dmap_combiner
            || (nibble_equal[2] && nibble_equal[1] && nibble_below[0]);
   endfunction
 
+  // the other copy of a pair in the upper fields
   typedef struct packed {
+    logic pair;
+    logic [7:0] second_weight;
+    logic [PRODUCT_BITS-1:0] second_q;
+    logic [PRODUCT_BITS-1:0] second_i;
     logic [BANKS-1:0] bank;
     logic [7:0] weight;
     logic [PRODUCT_BITS-1:0] product_q;
@@ -176,8 +184,31 @@ module dmap_combiner
   logic [1:0] candidate_valid;
   logic [1:0] consumed;
 
+  // Pair merge. A pair goes to the stream whose queue was shorter last
+  // cycle, so pairs do not load one stream alone. Either copy can lead the
+  // entry, since both carry the same index and bank. The other copy's fields
+  // are zeroed at FLY unless the entry is a pair.
+  logic pair_second;
+  logic [1:0] pair_here;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pair_second <= 1'b0;
+    end else begin
+      pair_second <= (queue_count[1] < queue_count[0]);
+    end
+  end
+
+  assign pair_here[0] = copy_pair && !pair_second;
+  assign pair_here[1] = copy_pair && pair_second;
+  assign accept[0] = copy_valid[0] && copy_ready && !pair_here[1];
+  assign accept[1] = copy_valid[1] && copy_ready && !pair_here[0];
+
   for (genvar q = 0; q < 2; q++) begin : gen_queue
-    assign accept[q] = copy_valid[q] && copy_ready;
+    assign incoming[q].pair = pair_here[q];
+    assign incoming[q].second_weight = copy_weight[1-q];
+    assign incoming[q].second_q = copy_product_q[1-q];
+    assign incoming[q].second_i = copy_product_i[1-q];
     assign incoming[q].index = copy_index[q];
     assign incoming[q].product_i = copy_product_i[q];
     assign incoming[q].product_q = copy_product_q[q];
@@ -346,7 +377,9 @@ module dmap_combiner
   // ---------------------------------------------------------------------
   // ISS: issue decision
 
-  logic pair;
+  logic [1:0] pair;
+  logic joined;
+  logic [1:0] issue_pair;
   logic same_bank;
   logic [1:0] port_free;
   logic [1:0] wants_load;
@@ -368,8 +401,14 @@ module dmap_combiner
     end
   end
 
-  assign pair = candidate_valid[0] && candidate_valid[1]
+  // Two single heads on one index, from different beats, are also joined
+  // into one operation of the first stream. A pair entry is never joined.
+  assign pair[0] = candidate_valid[0] && candidate[0].pair;
+  assign pair[1] = candidate_valid[1] && candidate[1].pair;
+  assign joined = candidate_valid[0] && candidate_valid[1] && !candidate[0].pair && !candidate[1].pair
                 && pair_match[{!queue_not_empty[0], !queue_not_empty[1]}];
+  assign issue_pair[0] = pair[0] || joined;
+  assign issue_pair[1] = pair[1];
   assign same_bank = bank_match[{!queue_not_empty[0], !queue_not_empty[1]}];
 
   for (genvar q = 0; q < 2; q++) begin : gen_port
@@ -381,6 +420,7 @@ module dmap_combiner
   // second stream waits that cycle and is classified again afterwards.
   logic [1:0] ready;
   logic first_alive;
+  logic both_pairs;
   logic conflict;
   logic second_wins;
 
@@ -390,16 +430,20 @@ module dmap_combiner
   assign drop_early[0] = candidate_valid[0] && is_early[0] && !drained;
   assign first_alive = candidate_valid[0] && !drop_late[0] && !drop_early[0];
 
+  // The event counts take at most three copies a cycle, so a second pair
+  // that would be dropped with the first one waits a cycle.
+  assign both_pairs = pair[0] && pair[1];
+
   always_comb begin
     load_second = 1'b0;
     ready[1] = 1'b0;
     drop_late[1] = 1'b0;
     drop_early[1] = 1'b0;
-    if (!pair && !load_first) begin
+    if (!joined && !load_first) begin
       load_second = wants_load[1] && !first_alive;
       ready[1] = candidate_valid[1] && port_free[1] && (load_second || near_admit[1]);
-      drop_late[1] = candidate_valid[1] && (is_late[1] || near_late[1]);
-      drop_early[1] = candidate_valid[1] && is_early[1] && (!drained || ready[0]);
+      drop_late[1] = candidate_valid[1] && (is_late[1] || near_late[1]) && !(both_pairs && drop_late[0]);
+      drop_early[1] = candidate_valid[1] && is_early[1] && (!drained || ready[0]) && !(both_pairs && drop_early[0]);
     end
   end
 
@@ -413,7 +457,7 @@ module dmap_combiner
   assign issue[0] = ready[0] && !(conflict && second_wins);
   assign issue[1] = ready[1] && !(conflict && !second_wins);
   assign consumed[0] = issue[0] || drop_late[0] || drop_early[0];
-  assign consumed[1] = pair ? consumed[0] : (issue[1] || drop_late[1] || drop_early[1]);
+  assign consumed[1] = joined ? consumed[0] : (issue[1] || drop_late[1] || drop_early[1]);
 
   // late and early events
   logic [1:0] late_next;
@@ -422,14 +466,14 @@ module dmap_combiner
   always_comb begin
     late_next = '0;
     early_next = '0;
-    if (drop_late[0]) begin
-      late_next = pair ? 2'd2 : 2'd1;
+    for (int q = 0; q < 2; q++) begin
+      if (drop_late[q]) begin
+        late_next = late_next + (issue_pair[q] ? 2'd2 : 2'd1);
+      end
+      if (drop_early[q]) begin
+        early_next = early_next + (issue_pair[q] ? 2'd2 : 2'd1);
+      end
     end
-    if (drop_early[0]) begin
-      early_next = pair ? 2'd2 : 2'd1;
-    end
-    late_next = late_next + 2'(drop_late[1]);
-    early_next = early_next + 2'(drop_early[1]);
   end
 
   always_ff @(posedge clock) begin
@@ -502,15 +546,18 @@ module dmap_combiner
       fly_first_i_reg <= candidate[l].product_i;
       fly_first_q_reg <= candidate[l].product_q;
       fly_first_weight_reg <= candidate[l].weight;
-      fly_pair_reg <= 1'b0;
+      fly_pair_reg <= issue_pair[l];
       fly_second_i_reg <= '0;
       fly_second_q_reg <= '0;
       fly_second_weight_reg <= '0;
-      if (l == 0 && pair) begin
-        fly_pair_reg <= 1'b1;
+      if (l == 0 && joined) begin
         fly_second_i_reg <= candidate[1].product_i;
         fly_second_q_reg <= candidate[1].product_q;
         fly_second_weight_reg <= candidate[1].weight;
+      end else if (candidate[l].pair) begin
+        fly_second_i_reg <= candidate[l].second_i;
+        fly_second_q_reg <= candidate[l].second_q;
+        fly_second_weight_reg <= candidate[l].second_weight;
       end
     end
 
@@ -988,7 +1035,9 @@ module dmap_combiner
     .admit_valid(issue),
     .admit_index({candidate[1].index, candidate[0].index}),
     .admit_window(in_window),
-    .stream_admit({issue[1] || (pair && issue[0]), issue[0]}),
+    .stream_admit({issue[1] || (issue_pair[0] && issue[0]), issue[0] || (issue_pair[1] && issue[1])}),
+    .stream_index({issue[1] ? candidate[1].index : candidate[0].index,
+                   issue[0] ? candidate[0].index : candidate[1].index}),
     .wait_depth(wait_depth),
     .streams_empty(candidate_valid == '0),
     .pointer_valid(pointer_valid),

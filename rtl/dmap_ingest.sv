@@ -7,7 +7,8 @@
 // configuration set, so the weight select in DS starts from flops. In DS each
 // copy takes its carrier's frame position and rotation, pilots go off to the
 // per-carrier sums and the SNR engine, and data copies pick their weight. MUL
-// forms the products in the output register.
+// forms the products in the output register and marks a beat whose two copies
+// share an index as a pair.
 module dmap_ingest
   import dmap_pkg::*;
   import dmap_tables_pkg::*;
@@ -35,6 +36,7 @@ module dmap_ingest
   output logic [1:0][PRODUCT_BITS-1:0] copy_product_i,
   output logic [1:0][PRODUCT_BITS-1:0] copy_product_q,
   output logic [1:0][7:0] copy_weight,
+  output logic copy_pair,
   input  logic copy_ready,
 
   output logic [1:0] stall_count
@@ -555,11 +557,15 @@ module dmap_ingest
 
   logic out_clock;
 
+  // Both copies of a beat on one index are flagged here, so the combiner
+  // keeps them in one operation from its input on.
   always_ff @(posedge clock) begin
     if (reset) begin
       copy_valid <= '0;
+      copy_pair <= 1'b0;
     end else if (advance) begin
       copy_valid <= ds_data;
+      copy_pair <= (&ds_data) && (ds_index[0] == ds_index[1]);
     end
   end
 

@@ -34,6 +34,7 @@ module dmap_release
   input  logic [1:0][15:0] admit_index,
   input  logic [1:0] admit_window,
   input  logic [1:0] stream_admit,
+  input  logic [1:0][15:0] stream_index,
   input  logic [1:0][4:0] wait_depth,
   input  logic streams_empty,
   output logic pointer_valid,
@@ -154,7 +155,7 @@ module dmap_release
   for (genvar q = 0; q < 2; q++) begin : gen_front_register
     always_ff @(posedge clock) begin
       if (stream_admit[q]) begin
-        front[q] <= admit_index[q];
+        front[q] <= stream_index[q];
       end
     end
   end
