@@ -256,10 +256,16 @@ is absorbed by forced release, and the time-out never runs past the newest
 admitted index.
 
 The release reads up to 16 indices ahead of ``P`` in any order that the banks
-allow, into a 16-entry reorder buffer. A read of a word that is finished, or
-forced, closes its symbol. A read of a word that is not final leaves the
-symbol open and is repeated later. A copy of a symbol whose release read is
-outstanding waits at issue until the read returns. A release read or clear of
+allow, into a 16-entry reorder buffer. Each entry keeps its symbol's copy
+count, taken from every sum at WB and from every release read. An entry is
+read when that count has reached the spreading factor, or when forced release
+has reached it. An entry that came into the window after copies of its symbol
+were admitted, and has taken no copy since, has no count yet. It is read once
+(a poll), except while it lies up to 16 indices ahead of a stream's last
+copy. A read of a word that is finished, or forced, closes its symbol. A read
+of a word that is not final leaves the symbol open. A copy of a symbol whose
+release read is outstanding waits at issue until the read returns, so reads
+of unfinished words are kept to the polls. A release read or clear of
 a slot waits while an accumulate on that slot is in flight. After a symbol
 leaves, its slot is written empty, and the window's end moves only once that
 write is done.
@@ -300,8 +306,9 @@ that the rules above leave open.
 * A release read or clear counts the combiner's issue of the same cycle as in
   flight.
 * Whether a release read is forced is decided when it is issued and travels
-  with it. A symbol read and found unfinished is read again only after a new
-  copy, or when it must be forced.
+  with it. A symbol read and found unfinished is read again only when later
+  copies have brought its count to the spreading factor, or when it must be
+  forced.
 * Every released symbol, forced ones too, is cleared before the pointer
   passes it.
 * Nothing is in flight, for the reload by an early copy, when no accumulate,
@@ -882,6 +889,16 @@ cycle, so the 16 banks are 25% busy. At spreading factor 5 the input's two
 copies per cycle cost four accesses and their 0.4 symbols two more, 38% in
 all. The look-ahead of 16 and the per-stream issue queues of eight keep
 conflicts off the critical rate (testbench runs ``workload`` and ``sf5``).
+
+A copy waits at issue for a busy bank, for the other stream on its bank, or
+for a release read of its own slot. With the input at two copies per cycle
+the queues stay nearly full, so a wait costs an input cycle unless the
+stream has spare issue slots. Two things keep the waits rare when carriers
+share both streams and the copies of a symbol come a few cycles apart. The
+release reads a word only once its count says it is finished, apart from
+one poll, so the next copy of an unfinished symbol does not meet a read.
+Pairs go to the shorter queue, and each one frees an issue slot on its
+stream.
 
 Read and hold budgets
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,8 +1,9 @@
 // Release of finished symbols from the combine buffer.
 // Sixteen consecutive indices fall in sixteen different banks, so the reorder
 // buffer keeps one entry per bank and entry k always holds the index with low
-// bits k in the range [base, base + 15]. An entry at or past the release
-// pointer is read whenever its bank is free; a read of a finished or forced
+// bits k in the range [base, base + 15]. Each entry keeps the copy count of
+// its symbol from the sums at WB and is read once the count reaches the
+// spreading factor, or when it must be forced; a read of a finished or forced
 // word closes the symbol, which is then cleared in its bank and handed to the
 // lanes in index order. The base moves on once an entry has been handed off
 // and cleared, and with it the end of the admission window.
@@ -35,6 +36,9 @@ module dmap_release
   input  logic [1:0] admit_window,
   input  logic [1:0] stream_admit,
   input  logic [1:0][15:0] stream_index,
+  input  logic [1:0] sum_valid,
+  input  logic [1:0][15:0] sum_index,
+  input  logic [1:0][COUNT_BITS-1:0] sum_count,
   input  logic [1:0][4:0] wait_depth,
   input  logic streams_empty,
   output logic pointer_valid,
@@ -77,6 +81,8 @@ module dmap_release
   logic [ENTRIES-1:0] cleared;
   logic [ENTRIES-1:0] need_poll;
   logic [ENTRIES-1:0] dirty;
+  logic [ENTRIES-1:0][COUNT_BITS-1:0] entry_count;
+  logic [ENTRIES-1:0] enough;
   logic [ENTRIES-1:0] entry_set;
   logic [ENTRIES-1:0] forced_mask;
   logic [ENTRIES-1:0] read_forced;
@@ -106,12 +112,13 @@ module dmap_release
   assign entry_reading = read_flight | read_return;
   assign entry_closed = closed | left;
 
-  // Reads. An entry that took a copy in the window (dirty) is read once the
-  // copy has left the pipeline. An entry that may hold copies from before it
-  // came into the window is polled once, but not while it lies just ahead of
-  // a stream's last copy, where that stream is likely to write it next: a
-  // copy that meets the poll would have to wait. Past the newest admitted
-  // index there is nothing to poll.
+  // Reads. An entry is read once its copy count has reached the spreading
+  // factor, and otherwise only when it must be forced. A read of an unfinished
+  // word would make the symbol's next copy wait. An entry that may hold copies
+  // from before it came into the window, and has taken none since, has no
+  // count yet and is polled once, but not while it lies just ahead of a
+  // stream's last copy, where that stream is likely to write it next. Past the
+  // newest admitted index there is nothing to poll, and the count starts at 0.
   logic [ENTRIES-1:0] admitted_range;
   logic [ENTRIES-1:0] near_front;
   logic [1:0] front_valid;
@@ -141,7 +148,7 @@ module dmap_release
   end
 
   assign read_request = {ENTRIES{pointer_valid}} & ~entry_reading & ~closed & ~left
-                        & ((need_poll & admitted_range & ~near_front) | dirty | forced_mask);
+                        & ((need_poll & admitted_range & ~near_front) | (dirty & enough) | forced_mask);
   assign clear_request = {ENTRIES{pointer_valid}} & (closed | left) & ~cleared;
 
   always_ff @(posedge clock) begin
@@ -345,6 +352,7 @@ module dmap_release
   logic [ENTRIES-1:0] return_finished;
   logic [ENTRIES-1:0] return_close;
   logic [ENTRIES-1:0] return_erased;
+  logic [ENTRIES-1:0][COUNT_BITS-1:0] count_returned;
 
   for (genvar k = 0; k < ENTRIES; k++) begin : gen_return
     word_t returned;
@@ -357,6 +365,7 @@ module dmap_release
     assign return_finished[k] = !return_empty[k] && (returned.count >= spread);
     assign return_close[k] = return_finished[k] || read_forced[k];
     assign return_erased[k] = return_empty[k] || (returned.weight_sum == '0);
+    assign count_returned[k] = return_empty[k] ? '0 : returned.count;
 
     dmap_clock_gate u_gate (
       .clock(clock),
@@ -449,6 +458,34 @@ module dmap_release
     assign admit_hit[k] = (lane_hit != '0);
   end
 
+  // Copy count of each entry, taken from the sums at WB. A sum carries the
+  // word's whole count, copies from before the entry came into the window
+  // included, so an entry that takes a copy needs no poll. The two lanes
+  // never write one bank in the same cycle.
+  logic [1:0] sum_in_window;
+  logic [ENTRIES-1:0] sum_hit;
+  logic [ENTRIES-1:0][COUNT_BITS-1:0] count_summed;
+
+  for (genvar l = 0; l < 2; l++) begin : gen_sum_window
+    logic sum_borrow;
+
+    assign sum_borrow = (sum_index[l][3:0] < base[3:0]);
+    assign sum_in_window[l] = sum_valid[l]
+                              && (sum_index[l][15:4] == (sum_borrow ? base_high_next : base[15:4]));
+  end
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_sum_hit
+    logic [1:0] lane_hit;
+
+    for (genvar l = 0; l < 2; l++) begin : gen_lane_hit
+      assign lane_hit[l] = sum_in_window[l] && (sum_index[l][3:0] == 4'(k));
+    end
+
+    assign sum_hit[k] = (lane_hit != '0);
+    assign count_summed[k] = lane_hit[0] ? sum_count[0] : sum_count[1];
+    assign enough[k] = (entry_count[k] >= set_spread[entry_set[k]]);
+  end
+
   // entry state
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -460,6 +497,7 @@ module dmap_release
       cleared <= '0;
       need_poll <= '0;
       dirty <= '0;
+      entry_count <= '0;
     end else if (load_valid) begin
       read_flight <= '0;
       read_return <= '0;
@@ -469,6 +507,7 @@ module dmap_release
       cleared <= '0;
       need_poll <= '1;
       dirty <= '0;
+      entry_count <= '0;
     end else begin
       read_flight <= read_grant;
       read_return <= read_flight;
@@ -482,8 +521,19 @@ module dmap_release
           need_poll[k] <= 1'b0;
           dirty[k] <= 1'b0;
         end
+        if (read_return[k]) begin
+          entry_count[k] <= count_returned[k];
+        end
         if (read_return[k] && return_close[k]) begin
           closed[k] <= 1'b1;
+        end
+        if (!admitted_range[k]) begin
+          need_poll[k] <= 1'b0;
+        end
+        if (sum_hit[k]) begin
+          need_poll[k] <= 1'b0;
+          dirty[k] <= 1'b1;
+          entry_count[k] <= count_summed[k];
         end
         if (clear_grant[k]) begin
           cleared[k] <= 1'b1;
@@ -501,6 +551,7 @@ module dmap_release
           left[k] <= 1'b0;
           cleared[k] <= 1'b0;
           need_poll[k] <= 1'b1;
+          entry_count[k] <= '0;
         end
       end
     end
