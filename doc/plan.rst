@@ -262,7 +262,7 @@ read when that count has reached the spreading factor, or when forced release
 has reached it. An entry that came into the window after copies of its symbol
 were admitted, and has taken no copy since, has no count yet. It is read once
 (a poll), except while it lies up to 16 indices ahead of a stream's last
-copy. A read of a word that is finished, or forced, closes its symbol. A read
+copy inside the window. A read of a word that is finished, or forced, closes its symbol. A read
 of a word that is not final leaves the symbol open. A copy of a symbol whose
 release read is outstanding waits at issue until the read returns, so reads
 of unfinished words are kept to the polls. A release read or clear of

@@ -117,8 +117,11 @@ module dmap_release
   // word would make the symbol's next copy wait. An entry that may hold copies
   // from before it came into the window, and has taken none since, has no
   // count yet and is polled once, but not while it lies just ahead of a
-  // stream's last copy, where that stream is likely to write it next. Past the
-  // newest admitted index there is nothing to poll, and the count starts at 0.
+  // stream's last copy in the window, where that stream is likely to write it
+  // next. Copies outside the window are left out of the stream fronts because,
+  // with carriers sharing the streams, a leading carrier's copy would lift the
+  // guard from the lagging carrier's next symbols. Past the newest admitted
+  // index there is nothing to poll, and the count starts at 0.
   logic [ENTRIES-1:0] admitted_range;
   logic [ENTRIES-1:0] near_front;
   logic [1:0] front_valid;
