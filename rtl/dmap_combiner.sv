@@ -49,8 +49,8 @@ module dmap_combiner
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int COPY_BITS = 16 + 2 * (2 * PRODUCT_BITS + 8) + BANKS + 1;
   localparam int PAIR_BITS = PRODUCT_BITS + 1;
+  localparam int COPY_BITS = 16 + 2 * PAIR_BITS + 9 + BANKS + 1;
   localparam int SOURCES = 6;
 
   // 12-bit unsigned a < b as a nibble tree. Written out because synthesis
@@ -68,16 +68,13 @@ module dmap_combiner
            || (nibble_equal[2] && nibble_equal[1] && nibble_below[0]);
   endfunction
 
-  // the other copy of a pair in the upper fields
+  // a pair carries the sums of both copies' products and weights
   typedef struct packed {
     logic pair;
-    logic [7:0] second_weight;
-    logic [PRODUCT_BITS-1:0] second_q;
-    logic [PRODUCT_BITS-1:0] second_i;
     logic [BANKS-1:0] bank;
-    logic [7:0] weight;
-    logic [PRODUCT_BITS-1:0] product_q;
-    logic [PRODUCT_BITS-1:0] product_i;
+    logic [8:0] weight;
+    logic [PAIR_BITS-1:0] product_q;
+    logic [PAIR_BITS-1:0] product_i;
     logic [15:0] index;
   } copy_t;
 
@@ -108,9 +105,9 @@ module dmap_combiner
   logic [1:0][15:0] fly_index;
   logic [1:0] fly_skip;
   logic [1:0][SOURCES-1:0] fly_source;
-  logic [1:0][PRODUCT_BITS-1:0] fly_first_i;
-  logic [1:0][PRODUCT_BITS-1:0] fly_first_q;
-  logic [1:0][7:0] fly_first_weight;
+  logic [1:0][PAIR_BITS-1:0] fly_first_i;
+  logic [1:0][PAIR_BITS-1:0] fly_first_q;
+  logic [1:0][8:0] fly_first_weight;
   logic [1:0][PRODUCT_BITS-1:0] fly_second_i;
   logic [1:0][PRODUCT_BITS-1:0] fly_second_q;
   logic [1:0][7:0] fly_second_weight;
@@ -184,12 +181,19 @@ module dmap_combiner
   logic [1:0] candidate_valid;
   logic [1:0] consumed;
 
-  // Pair merge. A pair goes to the stream whose queue was shorter last
-  // cycle, so pairs do not load one stream alone. Either copy can lead the
-  // entry, since both carry the same index and bank. The other copy's fields
-  // are zeroed at FLY unless the entry is a pair.
+  // Pair merge. The two products are added here, so a queue entry holds a
+  // pair in one extra bit. A pair goes to the stream whose queue was shorter
+  // last cycle, so pairs do not load one stream alone. Either stream's index
+  // and bank serve, since both copies carry the same.
   logic pair_second;
   logic [1:0] pair_here;
+  logic [PAIR_BITS-1:0] pair_sum_i;
+  logic [PAIR_BITS-1:0] pair_sum_q;
+  logic [8:0] pair_weight;
+
+  assign pair_sum_i = PAIR_BITS'(signed'(copy_product_i[0])) + PAIR_BITS'(signed'(copy_product_i[1]));
+  assign pair_sum_q = PAIR_BITS'(signed'(copy_product_q[0])) + PAIR_BITS'(signed'(copy_product_q[1]));
+  assign pair_weight = 9'(copy_weight[0]) + 9'(copy_weight[1]);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -206,13 +210,10 @@ module dmap_combiner
 
   for (genvar q = 0; q < 2; q++) begin : gen_queue
     assign incoming[q].pair = pair_here[q];
-    assign incoming[q].second_weight = copy_weight[1-q];
-    assign incoming[q].second_q = copy_product_q[1-q];
-    assign incoming[q].second_i = copy_product_i[1-q];
     assign incoming[q].index = copy_index[q];
-    assign incoming[q].product_i = copy_product_i[q];
-    assign incoming[q].product_q = copy_product_q[q];
-    assign incoming[q].weight = copy_weight[q];
+    assign incoming[q].product_i = copy_pair ? pair_sum_i : PAIR_BITS'(signed'(copy_product_i[q]));
+    assign incoming[q].product_q = copy_pair ? pair_sum_q : PAIR_BITS'(signed'(copy_product_q[q]));
+    assign incoming[q].weight = copy_pair ? pair_weight : 9'(copy_weight[q]);
     assign incoming[q].bank = BANKS'(1) << copy_index[q][3:0];
 
     assign candidate_valid[q] = queue_not_empty[q] || accept[q];
@@ -531,9 +532,9 @@ module dmap_combiner
     logic [15:0] fly_index_reg;
     logic fly_skip_reg;
     logic [SOURCES-1:0] fly_source_reg;
-    logic [PRODUCT_BITS-1:0] fly_first_i_reg;
-    logic [PRODUCT_BITS-1:0] fly_first_q_reg;
-    logic [7:0] fly_first_weight_reg;
+    logic [PAIR_BITS-1:0] fly_first_i_reg;
+    logic [PAIR_BITS-1:0] fly_first_q_reg;
+    logic [8:0] fly_first_weight_reg;
     logic fly_pair_reg;
     logic [PRODUCT_BITS-1:0] fly_second_i_reg;
     logic [PRODUCT_BITS-1:0] fly_second_q_reg;
@@ -551,13 +552,9 @@ module dmap_combiner
       fly_second_q_reg <= '0;
       fly_second_weight_reg <= '0;
       if (l == 0 && joined) begin
-        fly_second_i_reg <= candidate[1].product_i;
-        fly_second_q_reg <= candidate[1].product_q;
-        fly_second_weight_reg <= candidate[1].weight;
-      end else if (candidate[l].pair) begin
-        fly_second_i_reg <= candidate[l].second_i;
-        fly_second_q_reg <= candidate[l].second_q;
-        fly_second_weight_reg <= candidate[l].second_weight;
+        fly_second_i_reg <= candidate[1].product_i[PRODUCT_BITS-1:0];
+        fly_second_q_reg <= candidate[1].product_q[PRODUCT_BITS-1:0];
+        fly_second_weight_reg <= candidate[1].weight[7:0];
       end
     end
 
@@ -603,9 +600,9 @@ module dmap_combiner
       read_skip_reg <= fly_skip[l];
       read_source_reg <= fly_source[l];
       read_pair_reg <= fly_pair[l];
-      read_add_i_reg <= PAIR_BITS'(signed'(fly_first_i[l])) + PAIR_BITS'(signed'(fly_second_i[l]));
-      read_add_q_reg <= PAIR_BITS'(signed'(fly_first_q[l])) + PAIR_BITS'(signed'(fly_second_q[l]));
-      read_add_weight_reg <= 9'(fly_first_weight[l]) + 9'(fly_second_weight[l]);
+      read_add_i_reg <= fly_first_i[l] + PAIR_BITS'(signed'(fly_second_i[l]));
+      read_add_q_reg <= fly_first_q[l] + PAIR_BITS'(signed'(fly_second_q[l]));
+      read_add_weight_reg <= fly_first_weight[l] + 9'(fly_second_weight[l]);
     end
 
     assign read_index[l] = read_index_reg;
