@@ -1021,7 +1021,7 @@ module dmap_combiner
   logic [1:0] head_waiting;
 
   assign head_dropped[0] = drop_late[0] || drop_early[0];
-  assign head_dropped[1] = pair ? head_dropped[0] : (drop_late[1] || drop_early[1]);
+  assign head_dropped[1] = joined ? head_dropped[0] : (drop_late[1] || drop_early[1]);
   assign head_waiting = candidate_valid & ~head_dropped;
 
   dmap_release u_release (
