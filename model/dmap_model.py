@@ -106,7 +106,7 @@ RING_SIZES = {
 BITS = {MOD_QPSK: 2, MOD_8PSK: 3, MOD_16APSK: 4, MOD_32APSK: 5}
 LABELS = {
     MOD_QPSK: [[0, 2, 3, 1]],
-    MOD_8PSK: [[0, 4, 5, 2, 3, 7, 6, 1]],
+    MOD_8PSK: [[0, 4, 6, 2, 3, 7, 5, 1]],
     MOD_16APSK: [[12, 14, 15, 13], [0, 8, 10, 2, 6, 7, 3, 11, 9, 1, 5, 4]],
     MOD_32APSK: [
         [17, 21, 23, 19],
@@ -486,16 +486,16 @@ class Model:
             config = self.config_for(index)
             weight = config.weights[snr] if snr is not None else config.default_weight
             admitted.append((index, di * weight, dq * weight, weight))
-        self.pass_time(1, admitted_now=bool(admitted))
-        for index, product_i, product_q, weight in admitted:
-            self.admit(index, product_i, product_q, weight)
+        # Only copies that are admitted restart the idle time-out. Early and late
+        # copies are dropped, and a stream of them must not hold the time-out off.
+        self.pass_time(1)
+        taken = [self.admit(index, product_i, product_q, weight) for index, product_i, product_q, weight in admitted]
+        if any(taken):
+            self.idle_cycles = 0
         self.beat += 1
 
-    def pass_time(self, cycles, admitted_now=False):
+    def pass_time(self, cycles):
         low, high = self.idle_timeouts()
-        if admitted_now:
-            self.idle_cycles = 0
-            return
         self.idle_cycles += cycles
         if self.newest is None:
             return
@@ -543,7 +543,7 @@ class Model:
         if kind == "late":
             self.counters["late"][0] += 1
             self.counters["late"][1] += 1
-            return
+            return False
         if kind == "early":
             state = self.in_flight()
             if state == "none":
@@ -551,14 +551,14 @@ class Model:
             elif state == "some":
                 self.counters["early"][0] += 1
                 self.counters["early"][1] += 1
-                return
+                return False
             else:
                 raise ModelError("early copy %d: in-flight state depends on timing" % index)
         sym = self.symbol(index)
         if sym.released:
             self.counters["late"][0] += 1
             self.counters["late"][1] += 1
-            return
+            return False
         racing = sym.finished or sym.forced or sym.maybe_forced
         sym.copies.append(Copy(self.beat, product_i, product_q, weight, not racing))
         spread = self.config_for(index).spreading_factor()
@@ -568,6 +568,7 @@ class Model:
             self.newest = index
         self.force_up_to(self.newest - (WINDOW - FORCE_MARGIN), certain=True)
         self.advance_ceiling()
+        return True
 
     def in_flight(self):
         if self.newest is None:

@@ -87,6 +87,27 @@ def float_llrs(config, x, y, gain):
     return result
 
 
+def dvb_s2_labels():
+    # bit labels by angle in degrees, read off the QPSK and 8PSK bit-mapping figures of EN 302 307
+    figures = {
+        MOD_QPSK: {45: 0b00, 135: 0b10, 225: 0b11, 315: 0b01},
+        MOD_8PSK: {45: 0b000, 90: 0b100, 135: 0b110, 180: 0b010, 225: 0b011, 270: 0b111, 315: 0b101,
+                   0: 0b001},
+    }
+    default_phase = Config().phase[0]
+    check(default_phase * 360 % 768 == 0 and default_phase * 360 // 768 == 45, "default offset is not 45 degrees")
+    for modulation, figure in figures.items():
+        count = len(LABELS[modulation][0])
+        want = [figure[(45 + k * 360 // count) % 360] for k in range(count)]
+        check(LABELS[modulation][0] == want, "%d: labels %s, the standard gives %s" % (
+            modulation, LABELS[modulation][0], want))
+        for k in range(count):
+            step = want[k] ^ want[(k + 1) % count]
+            check(step & (step - 1) == 0, "%d: neighbours %d and %d differ in more than one bit" % (
+                modulation, k, (k + 1) % count))
+    print("labels: QPSK %s, 8PSK %s" % (LABELS[MOD_QPSK][0], LABELS[MOD_8PSK][0]))
+
+
 def llr_signs():
     rng = random.Random(7)
     for modulation in (MOD_QPSK, MOD_8PSK, MOD_16APSK, MOD_32APSK):
@@ -156,6 +177,7 @@ def snr():
 if __name__ == "__main__":
     gold_sequence()
     tables()
+    dvb_s2_labels()
     point_estimate()
     llr_signs()
     weight_scaling()
