@@ -49,6 +49,7 @@ MARK_NO_STALL_ON = 3
 MARK_NO_STALL_OFF = 4
 MARK_LIVE_START = 5
 MARK_LIVE_CHECK = 6
+MARK_SF2_WINDOW = 7
 
 # Expected opcodes (64-bit lines, opcode in bits 63:60)
 E_END = 0
@@ -374,8 +375,8 @@ class Scenario:
     def garbage(self, enable):
         self.op(S_GARBAGE, int(enable))
 
-    def mark(self, kind, window=0, phase=0):
-        self.op(S_MARK, (window << 16) | (phase << 8) | kind)
+    def mark(self, kind, window=0, phase=0, threshold=0):
+        self.op(S_MARK, (threshold << 48) | (window << 16) | (phase << 8) | kind)
 
     def group(self):
         self.model.outputs.append(("group",))

@@ -18,7 +18,7 @@ from dmap_model import (  # noqa: E402
 )
 from cases import (  # noqa: E402
     MARK_LIVE_CHECK, MARK_LIVE_START, MARK_NO_STALL_OFF, MARK_NO_STALL_ON, MARK_SF1_WINDOW,
-    MARK_SF5_WINDOW, PILOT_AMPLITUDE, Scenario, Transmitter, compress_expected, write_hex,
+    MARK_SF2_WINDOW, MARK_SF5_WINDOW, PILOT_AMPLITUDE, Scenario, Transmitter, compress_expected, write_hex,
 )
 
 
@@ -191,9 +191,48 @@ def run_sf5():
         sc.pack(copies)
         sc.wait_out()
         first += count
+
+    # Two carriers share both streams. Each index goes to either carrier, which sends all its copies
+    # back to back, and each copy of a beat is the next one of either carrier. The window opens after
+    # 600 beats and must reach 1.95 copies per cycle.
+    shared = [Transmitter(c, 10.0, rng, frame_length=1440) for c in (5, 6)]
+    for tx in shared:
+        tx.frame_start()
+    for phase, spread, count, kind in ((5, 5, 1920, MARK_SF5_WINDOW), (6, 2, 4800, MARK_SF2_WINDOW)):
+        if spread != config.spreading_factor():
+            sc.commit_now(config.copy(spread=spread))
+        copies = shared_streams(sc, shared, first, count, spread)
+        sc.pack(copies[:1200])
+        sc.mark(kind, window, phase, threshold=1950)
+        sc.pack(copies[1200:])
+        sc.wait_out()
+        first += count
     sc.check_counters()
     sc.finish()
     return sc
+
+
+def shared_streams(sc, carriers, first, count, spread, drift=8):
+    """Copies of two carriers that share both streams, in the order the source offers them. Neither
+    carrier runs more than drift indices ahead, so both work on neighbouring indices."""
+    rng = sc.rng
+    queues = [[], []]
+    for index in range(first, first + count):
+        tx = rng.randrange(2)
+        for _ in range(spread):
+            queues[tx].extend(symbol_copies(sc, carriers[tx], index))
+    copies = []
+    heads = [0, 0]
+    while heads[0] < len(queues[0]) or heads[1] < len(queues[1]):
+        live = [c for c in (0, 1) if heads[c] < len(queues[c])]
+        choice = rng.choice(live)
+        if len(live) == 2:
+            ahead = queues[choice][heads[choice]][2] - queues[1 - choice][heads[1 - choice]][2]
+            if ahead > drift:
+                choice = 1 - choice
+        copies.append(queues[choice][heads[choice]])
+        heads[choice] += 1
+    return copies
 
 
 def scattered_weights():
@@ -744,6 +783,38 @@ def run_modulations():
     sc.pack(copies)
     index += 40
     sc.wait_out()
+
+    # 8PSK at the default offsets, noise-free on every point and 12 degrees to either side of it, so
+    # that points 2 and 6 (135 and 315 degrees) are met
+    config = base.copy(modulation=MOD_8PSK, llr_scale=255, radius=(1000, 1000, 1700))
+    sc.commit_now(config)
+    samples = []
+    for k in range(8):
+        for offset in (0, -12, 12):
+            angle = math.radians(45 + 45 * k + offset)
+            samples.append((round(1000 * math.cos(angle)), round(1000 * math.sin(angle))))
+    sc.pack([c for k, sample in zip(range(index, index + len(samples)), samples) for c in exact.emit(k, sample)])
+    index += len(samples)
+    sc.wait_out()
+
+    # SF 1 in index order, shuffled within windows of three. Most beats carry one copy, and some carry
+    # both copies of one index from one carrier at consecutive positions. Copies that wait at issue for
+    # a release read leave the two issue queues unequal, and a pair must still be one operation.
+    sc.commit_now(base.copy(llr_scale=28))
+    paired = Transmitter(6, 8.0, rng, frame_length=1440)
+    paired.frame_start()
+    order = []
+    for start in range(index, index + 900, 3):
+        window = list(range(start, start + 3))
+        rng.shuffle(window)
+        order.extend(window)
+    for k in order:
+        if rng.random() < 0.15:
+            sc.beat(symbol_copies(sc, paired, k)[0], symbol_copies(sc, paired, k)[0])
+        else:
+            sc.beat(symbol_copies(sc, paired, k)[0])
+    index += 900
+    sc.wait_out()
     sc.check_counters()
     sc.finish()
     return sc
@@ -1122,6 +1193,44 @@ def run_windows():
     if sc.model.counters["early"][0] <= 65536:
         raise ModelError("windows: EARLY did not pass 65,535")
     sc.idle(700)
+    sc.wait_out()
+
+    # A quiet longer than the idle time-out, then a symbol whose second copy comes 58 or 100 cycles
+    # after its first. Only the first copy has been admitted since, so the symbol waits for the second.
+    sc.commit_now(config.copy(idle_timeout=235))
+    symbol = sc.model.ceiling
+    for quiet, gap in ((620, 58), (400, 100)):
+        sc.beat(symbol_copies(sc, a, symbol)[0], symbol_copies(sc, b, symbol)[0])
+        sc.idle(quiet)
+        sc.beat(symbol_copies(sc, a, symbol + 1)[0])
+        sc.idle(gap - 1)
+        sc.beat(symbol_copies(sc, b, symbol + 1)[0])
+        symbol += 2
+    sc.idle(400)
+    sc.wait_out(timeout=5000)
+
+    # A symbol one copy short, then one early copy in every cycle for 920 cycles. Dropped copies don't
+    # hold the time-out off, so it forces the symbol, and the next early copy reloads the pointer. Around
+    # the time-out, whose cycle the bench takes as uncertain by 64, the stream carries late copies
+    # instead, which are dropped either way. The model then lets the forced symbol leave before the
+    # reload, 64 cycles after the time-out is certain.
+    timeout = 516
+    sc.commit_now(config.copy(idle_timeout=timeout))
+    symbol = sc.model.ceiling
+    sc.beat(symbol_copies(sc, a, symbol)[0], symbol_copies(sc, b, symbol)[0])
+    sc.beat(symbol_copies(sc, a, symbol + 1)[0])
+    for j in range(920):
+        since = j + 1
+        if since < timeout - 64:
+            sc.beat(lone(2, symbol + 10000 + 2 * j))
+        elif since < timeout + 128:
+            sc.beat(lone(2, symbol + 1 - 5000))
+        else:
+            if since == timeout + 128:
+                sc.model.finalise(sc.model.ceiling)
+            sc.beat(lone(2, symbol + 10000 + 2 * j))
+    sc.idle(700)
+    sc.wait_out(timeout=5000)
     sc.check_counters()
     sc.finish()
     return sc
@@ -1130,11 +1239,37 @@ def run_windows():
 def run_apb():
     """Register map, one wait state, errors, write-one-to-clear, refusals and counter snapshots."""
     sc = Scenario("apb", 110)
+    status_flags = STATUS_CORE_RESET | STATUS_CORE_READY
     sc.init_reset(8, 8)
     sc.apb_read(REG_ID, ID_VALUE)
+    sc.apb_range(REG_LATE, 0, 0)
+    sc.apb_stalls()
     sc.apb_poll(REG_STATUS, STATUS_CORE_READY, STATUS_CORE_READY)
+    sc.apb_read(REG_STATUS, status_flags, status_flags)
     sc.apb_write(REG_STATUS, STATUS_CORE_RESET | STATUS_COMMIT_REFUSED)
     sc.apb_read(REG_STATUS, STATUS_CORE_READY)
+
+    # CORE_RESET written once the register side sees the core's flag, which is still up, stays set
+    sc.apb_sync()
+    sc.core_reset(4)
+    sc.apb_wait(4)
+    sc.apb_write(REG_STATUS, STATUS_CORE_RESET)
+    sc.apb_poll(REG_STATUS, STATUS_CORE_READY, STATUS_CORE_READY)
+    sc.apb_read(REG_STATUS, status_flags, status_flags)
+    sc.apb_write(REG_STATUS, STATUS_CORE_RESET)
+    sc.apb_read(REG_STATUS, STATUS_CORE_READY, status_flags)
+
+    # A register reset 5 ns into a 100-cycle core reset. The APB queue is empty, so the register reset
+    # starts at the next apb_clk falling edge, about 9 ns on, and the core reset 4 ns on. The register
+    # side is then out of reset for the whole of the core's clear, and must see it.
+    sc.apb_sync()
+    sc.apb_reset(4)
+    sc.idle(3)
+    sc.core_reset(100)
+    sc.apb_poll(REG_STATUS, STATUS_CORE_READY, STATUS_CORE_READY)
+    sc.apb_read(REG_STATUS, status_flags, status_flags)
+    sc.apb_write(REG_STATUS, STATUS_CORE_RESET)
+    sc.apb_read(REG_STATUS, STATUS_CORE_READY, status_flags)
     for address, (mask, default) in sorted(REGISTER_FIELDS.items()):
         sc.apb_read(address, default)
     for address, (mask, default) in sorted(REGISTER_FIELDS.items()):
@@ -1194,6 +1329,28 @@ def run_apb():
     sc.apb_write(REG_WEIGHT0 + 8, 0x44)
     sc.apb_read(REG_WEIGHT0 + 8, 0x44)
     sc.check_counters()
+
+    # after both resets every counter reads 0
+    sc.apb_sync()
+    sc.apb_reset(4)
+    sc.core_reset(4)
+    sc.apb_poll(REG_STATUS, STATUS_CORE_READY, STATUS_CORE_READY)
+    sc.check_counters()
+
+    # Core resets of 4 to 24 cycles at 12 points of the snapshot handshake, each after a late copy that
+    # makes the snapshot differ from the cleared counters. The core must not reload the snapshot between
+    # its acknowledge and the register side's copy.
+    for step in range(12):
+        first = 20000 + 10 * step
+        sc.beat((2, 1, first, *scramble(600, -400, rotation(0))))
+        sc.beat((2, 1, first - 5000, *scramble(600, -400, rotation(0))))
+        sc.wait_out()
+        sc.apb_wait(8)
+        sc.apb_range(REG_LATE, 1, 1)
+        sc.idle(5 * step)
+        sc.core_reset(4 + (7 * step) % 21)
+        sc.apb_poll(REG_STATUS, STATUS_CORE_READY, STATUS_CORE_READY)
+    sc.check_counters()
     sc.finish()
     return sc
 
@@ -1235,6 +1392,18 @@ def run_backpressure():
     sc.lanes(lane0, lane1, 0)
     sc.ready(0)
     sc.check_counters()
+
+    # A register reset alone changes no counter read, even in its first cycles. STALLS holds the
+    # stalls of the full window above, and 14 late copies go into LATE.
+    last = first + 6000
+    for k in range(14):
+        sc.beat(symbol_copies(sc, even, last - 5000 + 7 * k)[0])
+    sc.check_counters()
+    counters = sc.model.counters
+    sc.apb_reset(4)
+    for _ in range(6):
+        sc.apb_range(REG_LATE, *counters["late"])
+        sc.apb_stalls()
     sc.finish()
     return sc
 

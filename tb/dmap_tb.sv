@@ -46,6 +46,7 @@ module dmap_tb;
   localparam int MARK_NO_STALL_OFF = 4;
   localparam int MARK_LIVE_START = 5;
   localparam int MARK_LIVE_CHECK = 6;
+  localparam int MARK_SF2_WINDOW = 7;
 
   // Ports
   logic core_clk;
@@ -348,8 +349,12 @@ module dmap_tb;
   longint unsigned sf5_length;
   longint unsigned sf5_copies;
   int sf5_phase;
+  int sf5_spread;
+  int sf5_threshold;
   real sf5_min;
   int sf5_windows;
+  real sf2_min;
+  int sf2_windows;
   longint unsigned live_start_cycle;
   longint unsigned live_start_copies;
 
@@ -425,9 +430,19 @@ module dmap_tb;
         real rate;
         sf5_running = 1'b0;
         rate = real'(copies_accepted - sf5_copies) / real'(sf5_length);
-        $display("sf5 phase %0d: %0.4f copies per cycle over %0d cycles", sf5_phase, rate, sf5_length);
-        if (sf5_windows == 0 || rate < sf5_min) sf5_min = rate;
-        sf5_windows++;
+        $display("sf%0d phase %0d: %0.4f copies per cycle over %0d cycles", sf5_spread, sf5_phase, rate,
+                 sf5_length);
+        if (sf5_spread == 2) begin
+          if (sf2_windows == 0 || rate < sf2_min) sf2_min = rate;
+          sf2_windows++;
+        end else begin
+          if (sf5_windows == 0 || rate < sf5_min) sf5_min = rate;
+          sf5_windows++;
+        end
+        if (rate * 1000.0 < real'(sf5_threshold)) begin
+          fail($sformatf("sf%0d phase %0d: %0.4f copies per cycle, below %0.3f", sf5_spread, sf5_phase, rate,
+                         real'(sf5_threshold) / 1000.0));
+        end
       end
     end
   end
@@ -729,6 +744,8 @@ module dmap_tb;
     sf5_running = 1'b0;
     sf5_windows = 0;
     sf5_min = 0.0;
+    sf2_windows = 0;
+    sf2_min = 0.0;
     apb_pushed = 0;
     apb_done = 0;
     garbage_enable = 1'b0;
@@ -806,10 +823,13 @@ module dmap_tb;
               sf1_armed = 1'b1;
               sf1_length = longint'(word[47:16]);
             end
-            MARK_SF5_WINDOW: begin
+            // a window with a threshold (copies per 1,000 cycles) fails the run below it
+            MARK_SF5_WINDOW, MARK_SF2_WINDOW: begin
               sf5_armed = 1'b1;
               sf5_length = longint'(word[47:16]);
               sf5_phase = int'(word[15:8]);
+              sf5_threshold = int'(word[63:48]);
+              sf5_spread = (int'(word[7:0]) == MARK_SF2_WINDOW) ? 2 : 5;
             end
             MARK_NO_STALL_ON: no_stall = 1'b1;
             MARK_NO_STALL_OFF: no_stall = 1'b0;
@@ -852,6 +872,7 @@ module dmap_tb;
     if (sf1_running || sf1_armed) fail("the sf1 window did not close before the stream ended");
     if (sf5_running || sf5_armed) fail("an sf5 window did not close before the stream ended");
     if (sf5_windows > 0) $display("FIGURE sf5_copies_per_cycle %0.4f", sf5_min);
+    if (sf2_windows > 0) $display("FIGURE sf2_copies_per_cycle %0.4f", sf2_min);
     $display("%0d symbols checked, %0d copies accepted, %0d stall cycles", symbols_checked, copies_accepted,
              stall_count);
     $display("FIGURE cycles %0d", cycle);
