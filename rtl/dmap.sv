@@ -268,8 +268,7 @@ module dmap
 
   // snapshot crossing check
   // The register side copies the snapshot on its acknowledge alone, so it must hold until copied.
-  assert property (@(posedge core_clk)
-    $changed(snapshot) |-> !$past(snapshot_request & u_apb.snapshot_ack_sync))
-    else $error("snapshot reloaded while the register side copies it");
+  a_snapshot_held: assert property (@(posedge core_clk)
+    (snapshot == $past(snapshot)) || !$past(snapshot_request && u_apb.snapshot_ack_sync));
 
 endmodule
