@@ -269,4 +269,9 @@ module dmap
     .llr_index(llr_index)
   );
 
+  // snapshot crossing check
+  // The register side copies the snapshot on its acknowledge alone, so it must hold until copied.
+  a_snapshot_held: assert property (@(posedge core_clk)
+    (snapshot == $past(snapshot)) || !$past(snapshot_request && u_apb.snapshot_ack_sync));
+
 endmodule
