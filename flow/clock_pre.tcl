@@ -2,8 +2,9 @@
 # the SRAM clock pins
 source $::env(DMAP_FLOW_DIR)/setup.tcl
 
-# The tree is routed on M4 to M7 (see route_pre.tcl), so clock wires are
-# estimated with M5's resistance, not the platform's 51 ohm/um
+# Leaf clock nets are routed on the signal layers and the trunk on M6 and M7
+# (see route_pre.tcl), so clock wires are estimated with M5's resistance, not
+# the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -309,13 +310,34 @@ dict for {tap loads} $tap_loads {
         incr tap_count
     }
 }
+
+# An arm under more than four branch buffers gets a second arm buffer
+# beside the first, and each drives half of them. The eight branch buffers
+# under one arm read 63.9 ps of slew at SS on the routed block, against
+# 53.7 ps for the worst clock pin on global routes (run r32).
+set arm_size 4
 set branch_count 0
+set second_arms 0
 dict for {branch taps} $branch_taps {
     lassign $branch name x y
+    set groups [place_groups $taps $branch_size]
+    set arm_net [lindex $taps 0 3]
+    set second_net $arm_net
+    if {[llength $groups] > $arm_size} {
+        set arm [[$arm_net getFirstOutput] getInst]
+        lassign [$arm getLocation] arm_x arm_y
+        set second_net [clock_buffer $trunk_master [$arm getName]_second \
+            [[$arm findITerm A] getNet] $arm_x [expr {$arm_y + 4 * $row}]]
+        incr second_arms
+    }
     set number 0
-    foreach group [place_groups $taps $branch_size] {
+    foreach group $groups {
         set members [lindex $group 1]
-        set net [clock_buffer $trunk_master ${name}_$number [lindex $members 0 3] $x [expr {$y + $number * $row}]]
+        set input_net $arm_net
+        if {$number >= [llength $groups] / 2} {
+            set input_net $second_net
+        }
+        set net [clock_buffer $trunk_master ${name}_$number $input_net $x [expr {$y + $number * $row}]]
         foreach member $members {
             [lindex $member 0] connect $net
         }
@@ -323,18 +345,20 @@ dict for {branch taps} $branch_taps {
         incr branch_count
     }
 }
-puts "dmap: $tap_count tap buffers in [dict size $tap_loads] tap squares, $branch_count branch buffers"
+puts "dmap: $tap_count tap buffers in [dict size $tap_loads] tap squares, $branch_count branch buffers, $second_arms second arm buffers"
 
 # Trunk wires
 # Every trunk net above the taps is wired at twice the spacing on every
-# layer, and at twice the width on M6 and M7, which halves its resistance
-# there. On the placement estimate a 67 um stage spent 10 to 21 ps in the
-# wire against 25 to 38 ps in its BUFx24. Every routing layer of the kit
+# layer, and at three times the width on M6 and M7, which cuts its
+# resistance there to a third. The deck forbids an even multiple of the
+# minimum width on M6 and M7 (M6.W.3 and M7.W.3), which twice the width
+# broke on every trunk wire (run r32). On the placement estimate a 67 um
+# stage spent 10 to 21 ps in the wire against 25 to 38 ps in its BUFx24. Every routing layer of the kit
 # carries a rectangles-only rule, and at twice the width on M2 to M5 a trunk
 # wire and the via that lands on it make an L: after 46 passes the detailed
 # router still held 111 violations, 108 of them rectangles-only on trunk
 # nets on M2 to M5 and none on M6 or M7 (first attempt of run r32).
-create_ndr -name clock_trunk -spacing {*2} -width {M6:M7 *2}
+create_ndr -name clock_trunk -spacing {*2} -width {M6:M7 *3}
 set trunk_nets 0
 foreach inst [$block getInsts] {
     if {![regexp {^clock_(pin|root|node|north|south)} [$inst getName]]} continue

@@ -70,7 +70,7 @@ foreach {level pattern} {
     "pin repeater" {^clock_pin_repeater$}
     root {^clock_root$}
     nodes {^clock_node_(northwest|southwest|southeast)_(west|east)$}
-    "quarter centres" {^clock_(northwest|southwest|southeast)_arm_[0-9]+$}
+    "quarter centres" {^clock_(northwest|southwest|southeast)_arm_[0-9]+(_second)?$}
     branches {^clock_(northwest|southwest|southeast)_[0-9]+_[0-9]+$}
     taps {^clock_tap_[0-9]+_[0-9]+_[0-9]+$}
 } {
