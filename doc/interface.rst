@@ -141,8 +141,15 @@ the input has a skid buffer of two beats behind its registered ready. Copies
 taken in different cycles on different streams may be issued in either order.
 
 At spreading factor 1 and without contention the block takes copies of
-``OUT`` new symbols per cycle, and at factor 5 at least 1.95 copies per cycle on average over
-4,000 cycles.
+``OUT`` new symbols per cycle. At factor 5 it takes at least 1.95 copies per
+cycle on average over 4,000 cycles, with ``llr_ready`` high, no pilots and two
+copies offered in every cycle, for two kinds of traffic: the copies of each
+symbol come from five carriers at fixed skews of up to 38 indices, or two
+carriers share both streams, each carrier sends every copy of a symbol back
+to back, each index goes to either carrier at random and neither carrier is
+more than 8 indices ahead of the other. At factor 2 the same figure holds for
+the second kind. Other traffic, such as carriers that drift further apart,
+is not covered by these figures.
 
 LLR output
 ----------
