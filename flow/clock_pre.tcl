@@ -348,17 +348,22 @@ dict for {branch taps} $branch_taps {
 puts "dmap: $tap_count tap buffers in [dict size $tap_loads] tap squares, $branch_count branch buffers, $second_arms second arm buffers"
 
 # Trunk wires
-# Every trunk net above the taps is wired at twice the spacing on every
-# layer, and at three times the width on M6 and M7, which cuts its
-# resistance there to a third. The deck forbids an even multiple of the
-# minimum width on M6 and M7 (M6.W.3 and M7.W.3), which twice the width
-# broke on every trunk wire (run r32). On the placement estimate a 67 um
-# stage spent 10 to 21 ps in the wire against 25 to 38 ps in its BUFx24. Every routing layer of the kit
+# Every trunk net above the taps is wired at three times the width on M6
+# and M7, which cuts its resistance there to a third. The deck forbids an
+# even multiple of the minimum width on M6 and M7 (M6.W.3 and M7.W.3), which
+# twice the width broke on every trunk wire (run r32). The spacing stays at
+# the default: at three times the width and twice the spacing, the global
+# router dropped the rule from the nets of the arm buffers that stand
+# stacked west of a bank in the northwest quarter (GRT-0273), and in
+# clearing that overflow it moved the root's west wire to M4, where the
+# western node buffers read 74.8 ps of slew at SS (run r33). On the placement
+# estimate a 67 um stage spent 10 to 21 ps in the wire against 25 to 38 ps
+# in its BUFx24. Every routing layer of the kit
 # carries a rectangles-only rule, and at twice the width on M2 to M5 a trunk
 # wire and the via that lands on it make an L: after 46 passes the detailed
 # router still held 111 violations, 108 of them rectangles-only on trunk
 # nets on M2 to M5 and none on M6 or M7 (first attempt of run r32).
-create_ndr -name clock_trunk -spacing {*2} -width {M6:M7 *3}
+create_ndr -name clock_trunk -width {M6:M7 *3}
 set trunk_nets 0
 foreach inst [$block getInsts] {
     if {![regexp {^clock_(pin|root|node|north|south)} [$inst getName]]} continue
