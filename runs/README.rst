@@ -308,6 +308,15 @@ with the clock tree propagated. Runs use 8 threads.
      - 0
      - 0 router violations; 97 DRC markers (M6.W.3, M7.W.3)
      - 120,537 cells, 17,357 um2 of cells; clock 323.0 ps and 59.7 ps at SS, 240.2 ps and 49.9 ps at FF, 8 clock pins over 60 ps (63.9 ps at SS)
+   * - r33
+     - 3272251, flow of df48c9b
+     - trunk rule at three times the width and twice the spacing, second arm buffers, through global routing; the router dropped the rule from two trunk nets and moved the root's west wire to M4, so the targets check fails on clock slew
+     - +12.49 (global-route estimate)
+     - not read
+     - +18.04 (global-route estimate)
+     - 0
+     - not run
+     - clock 312.1 ps and 50.2 ps at SS, 226.8 ps and 44.4 ps at FF, 4 clock pins over 60 ps (74.8 ps at SS); hold buffers 5.40% of cell area
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
 ``dmap`` rows come from the release 1.2 attempt (run r32, SIGNOFF FAIL on

@@ -15,6 +15,21 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 ## Status
 
+**The RTL changed after the last layout.** Eight faults were found by driving
+the block at its ports and are repaired in the RTL of commit 4c8376e: the
+8PSK labels of points 2 and 6, a pair of copies split at issue, the idle
+time-out after a long quiet and under a stream of early copies, input
+throughput with carriers sharing both streams, `STATUS.CORE_RESET` across
+overlapping resets, counter reads after an APB reset, and the counter
+snapshot across a core reset. Each has a test in the bench that fails on the
+earlier RTL (`tb/README.rst`). On this RTL sign-off's `design` and `bench`
+checks pass (16 of 16 bench items), coverage reaches 100% of lines and
+99.6% of branches, and the mutant check passes its bars (checks run on
+commit d4fb5a4 with the bench of 4c8376e). No layout of this RTL is routed
+yet: its run (r34) had reached the clock stage when this README was
+written, so no row of the table below comes from the present RTL unless it
+says so. The figures of the layout rows come from earlier RTL.
+
 Release 1.1 (run r28) ends in **SIGNOFF PASS**, with both modes at SS, TT
 and FF, but the design is **not signed off**: the project's targets check
 misses clock insertion at SS (373.0 ps against 350 ps), so `make signoff`
@@ -60,8 +75,11 @@ buffers that global routing's repair adds to split large nets and does not
 size again. A second sizing pass at global routing, with 25% of slew
 margin, closed it (runs r25 to r27).
 
-**RTL freeze.** The RTL is frozen at commit 3272251. Later RTL changes need a
-reason from a report, a review finding or a failing test. The die is an L in
+**RTL freeze.** The RTL was frozen at commit 3272251 and reopened for the
+eight repairs above, each with a failing test as its reason. Later RTL
+changes need the same. The ECO stage (`make eco`) is part of the flow and
+runs on every layout, the new one included; no earlier ECO patch or metal
+change exists outside it. The die is an L in
 a 267.84 um square, whose northeast quarter (133.92 um a side) is left to the
 decoder's input buffer, so the L covers 53,804 um2. The frozen netlist filled
 49.4% of it as placed (run r09), against the 52% target, and the outline is
@@ -130,11 +148,32 @@ judges it:
   block of run r32 (323.0 ps), but that run is not signed off, so the row
   stays.
 * Run r32's sign-off fails `drc` on M6.W.3 and M7.W.3: the trunk rule's
-  double width on M6 and M7 is an even multiple of the minimum width. An
-  odd multiple is the next attempt.
+  double width on M6 and M7 is an even multiple of the minimum width. The
+  rule now has three times the width. At twice the spacing that rule made
+  the global router drop it from two trunk nets and move the root's west
+  wire to M4, where the western node buffers read 74.8 ps of slew at SS on
+  global routes (run r33), so it keeps the default spacing. Run r34 is the
+  first with it, and no routed block with the new rule exists yet.
 * Clock slew: 8 branch buffers under `clock_southeast_1` see 63.9 ps at SS
-  on run r32's routed block, against 60 ps (53.7 ps on global routes). Not
-  yet read.
+  on run r32's routed block, against 60 ps (53.7 ps on global routes). An
+  arm under more than four branch buffers now has a second arm buffer. Not
+  yet measured on a routed block.
+* The RTL repairs of commit 4c8376e have no layout yet (run r34 in
+  progress), so every layout figure in the table comes from earlier RTL.
+* Throughput with carriers sharing both streams is measured by the bench
+  only for the traffic that the interface names (neither carrier more than
+  8 indices ahead). Scratch simulations of the repaired RTL outside the
+  bench read 1.932 to 1.942 copies per cycle at SF 2 (four seeds) when the
+  carriers swap streams on every beat, below 1.95 and outside the stated
+  figure. Traffic with more drift between the carriers was not measured on
+  the repaired RTL.
+* The bench's twelve runs took 41.5 to 45 s together on a loaded machine
+  after the new tests (29.1 s on a quiet one before them), against the
+  40 s that sign-off asks for. Not measured on a quiet machine.
+* The snapshot's stability across a core reset is not visible at the ports
+  in a zero-delay simulation, so its test is the assertion `a_snapshot_held`
+  in `dmap.sv`, which watches the register side's synchronised acknowledge
+  and not the core's acknowledge itself.
 * Run r32's sign-off hold slack is +2.82 ps (setup +19.75 ps), against
   +9.88 ps in release 1.1. It passes, but its path has not been read.
 * Port registers at the edge: fixed in the flow (runs r29 to r31), where
