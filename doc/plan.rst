@@ -738,9 +738,15 @@ sized by load, so that a dense square (the configuration tables beside the
 inner corner) gets more buffers rather than deeper ones. A buffer that
 drove two quarters, or half an H, read up to 75.6 ps of slew at SS on
 global routes (runs r29 and r30), and with one buffer for each part no
-clock pin is over 60 ps (run r31). Every trunk net above the taps carries
-a rule of double spacing, and of double width on M6 and M7, which halves
-its resistance there. The global router holds the clock layer range only
+clock pin is over 60 ps (run r31). An arm that feeds more than four branch
+buffers has a second arm buffer beside it, each driving half of them,
+since the eight branch buffers under one arm read 63.9 ps of slew at SS on
+the routed block of run r32. Every trunk net above the taps carries a rule
+of three times the width on M6 and M7, which cuts its resistance there to
+a third. The deck forbids an even multiple of the minimum width on these
+layers (run r32), and at twice the spacing the global router dropped the
+rule from two trunk nets and moved the root's west wire to M4 (run r33),
+so the rule keeps the default spacing. The global router holds the clock layer range only
 to clock nets that drive no flop (the trunk, the taps and the tree
 builder's upper levels), and that range is M6 and M7, over the banks,
 whose abstract blocks M1 to M4. Leaf nets take the signal layers. Every
@@ -749,7 +755,7 @@ on M2 to M5 makes an L with each via that lands on it, which the router
 cannot repair (108 violations after 46 passes, run r32). With the range
 at M4 to M7 the trunk lay mostly on M4 and M5 (run r31). On M6 and M7 it
 reads 308.7 ps of insertion and 51.0 ps of skew at SS on global routes
-(run r32).
+(run r32), and 312.1 ps and 50.2 ps at three times the width (run r33).
 
 A gate whose flops lie in more than one square, or number more than 32, is
 split into copies by place. Each copy takes both the functional and the
