@@ -220,8 +220,9 @@ class Scenario:
         self.op(S_APB_RESET, (jitter << 24) | (int(blocking) << 16) | cycles)
         self.shadow = {address: default for address, (_, default) in REGISTER_FIELDS.items()}
 
-    def apb_abort(self, address, after, cycles=4):
-        self.op(S_APB_ABORT, (address << 96) | (after << 16) | cycles)
+    def apb_abort(self, address, after, cycles=4, write_data=None):
+        write = APB_WRITE | ((write_data & 0xFFFFFFFF) << 64) if write_data is not None else 0
+        self.op(S_APB_ABORT, write | (address << 96) | (after << 16) | cycles)
         self.shadow = {address: default for address, (_, default) in REGISTER_FIELDS.items()}
 
     # register bus

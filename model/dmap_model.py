@@ -15,6 +15,7 @@ from dataclasses import dataclass, field
 INDEX_MODULUS = 1 << 16
 WINDOW = 4096
 FORCE_MARGIN = 64
+REORDER_ENTRIES = 16
 BLOCK_DATA = 1440
 BLOCK_PILOTS = 36
 BLOCK_LENGTH = BLOCK_DATA + BLOCK_PILOTS
@@ -396,6 +397,7 @@ class Symbol:
         self.finished = False       # count reached the spreading factor (certain copies)
         self.forced = False         # certainly forced when the release reaches it
         self.maybe_forced = False   # may be forced at any time from now on
+        self.closed = False         # finished and certainly read by the release
         self.released = False
 
     def certain_count(self):
@@ -555,7 +557,7 @@ class Model:
             else:
                 raise ModelError("early copy %d: in-flight state depends on timing" % index)
         sym = self.symbol(index)
-        if sym.released:
+        if sym.released or sym.closed:
             self.counters["late"][0] += 1
             self.counters["late"][1] += 1
             return False
@@ -569,6 +571,16 @@ class Model:
         self.force_up_to(self.newest - (WINDOW - FORCE_MARGIN), certain=True)
         self.advance_ceiling()
         return True
+
+    def settle(self):
+        """After a quiet of at least 64 cycles every finished symbol in the reorder window has been
+        read, so it takes no more copies."""
+        if self.ceiling is None:
+            return
+        for index in range(self.ceiling, self.ceiling + REORDER_ENTRIES):
+            sym = self.symbols.get(index)
+            if sym is not None and sym.finished:
+                sym.closed = True
 
     def in_flight(self):
         if self.newest is None:

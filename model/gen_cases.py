@@ -412,6 +412,24 @@ def run_forward():
     sc.wait_out(timeout=1500)
     first += 400
 
+    # A symbol one copy short holds the window's base at low bits 8, and the symbols after it are
+    # finished and read. More copies of them must be dropped as late, also those past the end of
+    # the base's bank word (low bits below 8).
+    hole = (first + 15) // 16 * 16 + 8
+    for index in range(first, hole + 13):
+        if index == hole:
+            sc.beat(symbol_copies(sc, carriers[0], index)[0])
+        else:
+            sc.beat(symbol_copies(sc, carriers[0], index)[0], symbol_copies(sc, carriers[1], index)[0])
+    sc.idle(100)
+    sc.model.settle()
+    for index in (hole + 8, hole + 9, hole + 10, hole + 4):
+        sc.beat(symbol_copies(sc, carriers[2], index)[0])
+        sc.idle(4)
+    sc.beat(symbol_copies(sc, carriers[1], hole)[0])
+    sc.wait_out()
+    first = hole + 13
+
     # spreading factor 5, copies spaced 1 to 7 cycles
     config5 = config.copy(spread=5, llr_scale=30)
     sc.commit_now(config5)
@@ -446,6 +464,27 @@ def run_forward():
     sc.mark(MARK_NO_STALL_OFF)
     sc.idle(10)
     sc.beat(symbol_copies(sc, carriers[4], hole)[0])
+    sc.wait_out()
+
+    # Two copies on one bank in consecutive cycles hold the target's first copy at the head of
+    # stream 0 for two cycles while their sums are written, so the target's pair two cycles later
+    # goes to stream 1. A single head and a pair entry on one index are separate operations, and
+    # the target must finish with all five copies, long before the idle time-out.
+    target = first + 40
+    held = (target - 32, target - 16)
+    copies = []
+    for index in range(first, target):
+        copies.extend(symbol_copies(sc, carriers[c], index)[0] for c in range(4 if index in held else 5))
+    sc.pack(copies)
+    sc.idle(30)
+    for index in held:
+        sc.beat(symbol_copies(sc, carriers[4], index)[0])
+    sc.idle(1)
+    sc.beat(symbol_copies(sc, carriers[0], target)[0])
+    sc.idle(1)
+    sc.beat(symbol_copies(sc, carriers[1], target)[0], symbol_copies(sc, carriers[2], target)[0])
+    sc.beat(symbol_copies(sc, carriers[3], target)[0], symbol_copies(sc, carriers[4], target)[0])
+    sc.wait_out(timeout=1000)
     sc.check_counters()
     sc.finish()
     return sc
@@ -1065,6 +1104,27 @@ def run_resets():
         sc.model.outputs.extend(outcomes)
         sc.wait_out()
         probe_index += 6
+
+    # A COMMIT write abandoned by a register reset that falls as its access phase starts. The block
+    # may still take the write, before its synchroniser passes the reset on, and then the core takes
+    # the request only after apb_rst_n rises, so the reset ends with the request up and no
+    # acknowledge yet. The shadow registers must be reset once the handshake is over.
+    sc.core_reset(4)
+    for address, value in ((REG_MODE, 0x11), (REG_LLR_SCALE, 61), (REG_DEFAULT_WEIGHT, 101)):
+        sc.apb_write(address, value)
+    sc.apb_poll(REG_STATUS, STATUS_CORE_READY, STATUS_CORE_READY)
+    sc.apb_abort(REG_COMMIT, 1, write_data=1)
+    sc.apb_poll(REG_STATUS, STATUS_COMMIT_BUSY, 0)
+    sc.apb_read(REG_MODE, 0x01)
+    sc.apb_read(REG_LLR_SCALE, 16)
+    sc.apb_sync()
+    a.frame_start()
+    copies, outcomes = probe_outcomes(sc, [committed, default], a, probe_index, 6)
+    sc.group()
+    for copy in copies:
+        sc.beat_manual(copy)
+    sc.model.outputs.extend(outcomes)
+    sc.wait_out()
     sc.shadow = {address: default_value for address, (_, default_value) in REGISTER_FIELDS.items()}
     sc.core_reset(4)
     sc.finish()

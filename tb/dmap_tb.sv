@@ -577,8 +577,9 @@ module dmap_tb;
         S_APB_ABORT: begin
           apb_psel = 1'b1;
           apb_penable = 1'b0;
-          apb_pwrite = 1'b0;
+          apb_pwrite = item[123];
           apb_paddr = item[107:96];
+          apb_pwdata = item[95:64];
           @(negedge apb_clk);
           apb_penable = 1'b1;
           for (int k = 1; k < int'(item[23:16]); k++) @(negedge apb_clk);
