@@ -23,9 +23,11 @@ throughput with carriers sharing both streams, `STATUS.CORE_RESET` across
 overlapping resets, counter reads after an APB reset, and the counter
 snapshot across a core reset. Each has a test in the bench that fails on the
 earlier RTL (`tb/README.rst`). On this RTL sign-off's `design` and `bench`
-checks pass (16 of 16 bench items), coverage reaches 100% of lines and
-99.6% of branches, and the mutant check passes its bars (checks run on
-commit d4fb5a4 with the bench of 4c8376e). No layout of this RTL is routed
+checks pass (16 of 16 bench items) and coverage reaches 100% of lines and
+99.6% of branches (sign-off's checks on commit 4c8376e). The mutant check
+passes with 27 of 30 and 18 of 20 caught (commit e89e019); the survivors
+that the repairs brought, 24 and 106, change only the cycle of a release
+read, which the specification leaves free. No layout of this RTL is routed
 yet: its run (r34) had reached the clock stage when this README was
 written, so no row of the table below comes from the present RTL unless it
 says so. The figures of the layout rows come from earlier RTL.
