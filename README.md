@@ -28,9 +28,10 @@ checks pass (16 of 16 bench items) and coverage reaches 100% of lines and
 passes with 27 of 30 and 18 of 20 caught (commit e89e019); the survivors
 that the repairs brought, 24 and 106, change only the cycle of a release
 read, which the specification leaves free. No layout of this RTL is routed
-yet: its run (r34) had reached the clock stage when this README was
-written, so no row of the table below comes from the present RTL unless it
-says so. The figures of the layout rows come from earlier RTL.
+yet: its run (r34) had finished placement (setup +0.064 ps after the
+placement repair), the clock stage and the slew step, and was in global
+routing when this README was written, so no row of the table below comes
+from the present RTL. The figures of the layout rows come from earlier RTL.
 
 Release 1.1 (run r28) ends in **SIGNOFF PASS**, with both modes at SS, TT
 and FF, but the design is **not signed off**: the project's targets check
