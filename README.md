@@ -31,7 +31,7 @@ read, which the specification leaves free. No layout of this RTL is routed
 yet: its run (r34) had finished placement (setup +0.064 ps after the
 placement repair), the clock stage and the slew step, and was in global
 routing when this README was written, so no row of the table below comes
-from the present RTL. The figures of the layout rows come from earlier RTL.
+from the present RTL.
 
 Release 1.1 (run r28) ends in **SIGNOFF PASS**, with both modes at SS, TT
 and FF, but the design is **not signed off**: the project's targets check
