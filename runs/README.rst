@@ -319,13 +319,13 @@ with the clock tree propagated. Runs use 8 threads.
      - clock 312.1 ps and 50.2 ps at SS, 226.8 ps and 44.4 ps at FF, 4 clock pins over 60 ps (74.8 ps at SS); hold buffers 5.40% of cell area
    * - r34
      - 4c8376e (the eight repairs), flow of 88013a8
-     - first layout of the repaired RTL, trunk rule at three times the width and the default spacing; placement, clock stage (hold met within its 22 ps margin) and slew step (18 and 3 twins, no rule dropped) done, global routing still running when this table was written
-     - +0.064 (placement repair)
+     - first layout of the repaired RTL, trunk rule at three times the width and the default spacing, through global routing (no rule dropped, targets check passes at SS and FF); detailed routing and sign-off running when this table was written
+     - +19.02 (global-route estimate)
      - not read
-     - not read
-     - not read
+     - +18.04 (global-route estimate)
+     - 0
      - not run
-     - 25,368 um2 of synthesised cells (25,125 in run r33)
+     - 25,368 um2 of synthesised cells; clock 310.0 ps and 54.4 ps at SS, 217.9 ps and 38.6 ps at FF, no clock pin over 60 ps (56.3 ps at SS); hold buffers 5.46% of cell area
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
 ``dmap`` rows come from the release 1.2 attempt (run r32, SIGNOFF FAIL on
