@@ -68,3 +68,24 @@ Every target of the check passes at both corners, so detailed routing
 started from this database.
 
 The SRAM figures are estimates.
+
+Detailed routing
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` then ran detailed routing, the final
+stage, the ECO and sign-off from that database. Detailed routing took
+2 hours 39 minutes (41.2 GB peak) and ended clean after 8 passes::
+
+   [INFO DRT-0199]   Number of violations = 33476.
+   [INFO DRT-0199]   Number of violations = 4861.
+   [INFO DRT-0199]   Number of violations = 3415.
+   [INFO DRT-0199]   Number of violations = 169.
+   [INFO DRT-0199]   Number of violations = 48.
+   [INFO DRT-0199]   Number of violations = 32.
+   [INFO DRT-0199]   Number of violations = 32.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length on LAYER M6 = 59784 um.
+   Total wire length on LAYER M7 = 13705 um.
+
+The first two passes took 48 and 50 minutes and the third 26. Run r32's
+clean second part took 1 hour 30 minutes in all, from 34,403 violations.
