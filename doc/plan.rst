@@ -756,6 +756,11 @@ cannot repair (108 violations after 46 passes, run r32). With the range
 at M4 to M7 the trunk lay mostly on M4 and M5 (run r31). On M6 and M7 it
 reads 308.7 ps of insertion and 51.0 ps of skew at SS on global routes
 (run r32), and 312.1 ps and 50.2 ps at three times the width (run r33).
+With the default spacing no rule was dropped, and the routed block of the
+repaired RTL reads 327.2 ps and 52.5 ps at SS (run r34). On that block six
+pins in the northwest quarter (four branch buffers and the two arm
+buffers) read up to 62.9 ps of slew at SS, against 56.3 ps on global
+routes, so the tree still misses the slew limit there.
 
 A gate whose flops lie in more than one square, or number more than 32, is
 split into copies by place. Each copy takes both the functional and the

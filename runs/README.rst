@@ -319,16 +319,16 @@ with the clock tree propagated. Runs use 8 threads.
      - clock 312.1 ps and 50.2 ps at SS, 226.8 ps and 44.4 ps at FF, 4 clock pins over 60 ps (74.8 ps at SS); hold buffers 5.40% of cell area
    * - r34
      - 4c8376e (the eight repairs), flow of 88013a8
-     - first layout of the repaired RTL, trunk rule at three times the width and the default spacing, through global routing (no rule dropped, targets check passes at SS and FF); detailed routing and sign-off running when this table was written
-     - +19.02 (global-route estimate)
-     - not read
-     - +18.04 (global-route estimate)
+     - first layout of the repaired RTL, trunk rule at three times the width and the default spacing: global routing (no rule dropped, targets check passes), detailed routing clean after 8 passes, ECO (no change), whole sign-off (SIGNOFF FAIL, 26 passed, drc failed on 2 V1.S.2 markers); targets check fails on 6 clock pins
+     - +22.40 at SS (sign-off)
      - 0
-     - not run
-     - 25,368 um2 of synthesised cells; clock 310.0 ps and 54.4 ps at SS, 217.9 ps and 38.6 ps at FF, no clock pin over 60 ps (56.3 ps at SS); hold buffers 5.46% of cell area
+     - +4.96 at FF (sign-off)
+     - 0
+     - 0 router violations; 2 DRC markers (V1.S.2)
+     - 122,521 cells, 17,632 um2 of cells; clock 327.2 ps and 52.5 ps at SS, 246.3 ps and 49.1 ps at FF, 6 clock pins over 60 ps (62.9 ps at SS, 65.3 ps at FF)
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
-``dmap`` rows come from the release 1.2 attempt (run r32, SIGNOFF FAIL on
-drc), whose ECO changed nothing. Release 1.1's (run r28) were setup
+``dmap`` rows come from run r34 (SIGNOFF FAIL on drc), whose ECO changed
+nothing. Release 1.1's (run r28) were setup
 +26.86 ps, hold +9.88 ps, 17,253 um2 of cells and 134.9 mW. Its ``dmap-eco`` rows come
 from run r24 (release 1.0), whose ECO changed the database.

@@ -89,3 +89,80 @@ stage, the ECO and sign-off from that database. Detailed routing took
 
 The first two passes took 48 and 50 minutes and the third 26. Run r32's
 clean second part took 1 hour 30 minutes in all, from 34,403 violations.
+
+Sign-off
+--------
+
+The ECO stage found nothing to change on sign-off's parasitics (setup
++22.40 ps at SS, hold +4.96 ps at FF), so sign-off judged the final
+database under ``signoff/dmap.toml``. It failed on ``drc`` alone::
+
+   FAIL  drc          3 of 4 items passed, 3103 s
+           fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (150.29, 106.55) in dmap, (8.10, 174.79) in dmap; stock blocks have none
+   SIGNOFF FAIL dmap (not signed off): 26 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The detailed router reported no violation, so the two V1 pairs are a rule
+that its own checks do not see. The nets at the two markers have not been
+read yet.
+
+The project's reset and scan checks passed on the routed netlist (8 chains
+shifted and flushed). ``make check-targets`` with sign-off's SPEF failed on
+clock slew alone::
+
+   Clock insertion at slow, every flop and SRAM (SRAMs estimated): 327.2 ps, limit 350 ps, PASS
+   Clock skew at slow, every flop and SRAM (SRAMs estimated): 52.5 ps, limit 80 ps, PASS
+   Clock-path slew of core_clk at slow in func: 19239 pins, worst 62.9 ps at clock_northwest_2_4/A, limit 60 ps, 6 over, FAIL
+   Clock insertion at fast, every flop and SRAM (SRAMs estimated): 246.3 ps, limit 350 ps, PASS
+   Clock skew at fast, every flop and SRAM (SRAMs estimated): 49.1 ps, limit 80 ps, PASS
+   Clock-path slew of core_clk at fast in func: 19239 pins, worst 65.3 ps at clock_northwest_2_4/A, limit 60 ps, 6 over, FAIL
+
+The six pins are the inputs of the four branch buffers
+``clock_northwest_2_4`` to ``clock_northwest_2_7`` and of the two northwest
+arm buffers, the same in ``shift``. On global routes the worst clock pin
+read 56.3 ps at SS, so the routed wires of that part of the northwest
+quarter's tree came out longer or on thinner layers than their guides.
+They have not been read yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r32 (earlier RTL)
+     - r34
+   * - setup, worst corner (ps)
+     - +19.75
+     - +22.40 at SS
+   * - hold, worst corner (ps)
+     - +2.82
+     - +4.96 at FF
+   * - insertion at SS / FF (ps)
+     - 323.0 / 240.2
+     - 327.2 / 246.3
+   * - skew at SS / FF (ps)
+     - 59.7 / 49.9
+     - 52.5 / 49.1
+   * - clock pins over 60 ps
+     - 8 (63.9 ps at SS)
+     - 6 (62.9 ps at SS, 65.3 ps at FF)
+   * - standard cells, cell area
+     - 120,537, 17,357 um2
+     - 122,521, 17,632 um2
+   * - power (sign-off)
+     - 136.5 mW
+     - 137.3 mW
+   * - sign-off
+     - SIGNOFF FAIL on drc (97 markers)
+     - SIGNOFF FAIL on drc (2 markers)
+
+Every other check of sign-off passed on this block, bench (16 of 16),
+gatesim (24 of 24), coverage, mutants, equivalence, crossings, slack,
+electrical, routing, IR drop (1.87%, an estimate) and LVS included. The
+mutant check caught 27 of 30 and 18 of 20, with the survivors of commit
+e89e019 (1, 24, 26, 94 and 106).
+
+Not run: ``make handoff`` (views, clock report, timing notes, views check
+and trial top), since the block is not signed off. Next: read the two V1
+pairs and the six clock nets on the routed database, and mend them by a
+scripted ECO on it (rerouting the nets at the markers, and sizing or
+rerouting the northwest arm and branch nets), then sign off again. The
+SRAM figures are estimates.

@@ -1,22 +1,23 @@
 name,figure,value
-dmap,bench_cycles,16464
+dmap,bench_cycles,16544
 dmap,bench_sf1_peak_symbols_per_cycle,1
 dmap,bench_sf1_symbols_per_cycle,1
+dmap,bench_sf2_copies_per_cycle,2
 dmap,bench_sf5_copies_per_cycle,2
-dmap,cell_area_um2,17356.8
+dmap,cell_area_um2,17632.1
 dmap,core_area_um2,71159.7
 dmap,die_area_um2,71738.3
 dmap,excepted_endpoints,5640
 dmap,exceptions,20
-dmap,hold_slack_ns,0.002823
+dmap,hold_slack_ns,0.004959
 dmap,max_delays_ns,1
 dmap,period_ns,1
-dmap,power_mw,136.512
-dmap,setup_slack_ns,0.019753
+dmap,power_mw,137.345
+dmap,setup_slack_ns,0.022397
 dmap,sf1_output_share,1
-dmap,synth_cells,106570
-dmap,timed_endpoints,68792
-dmap,wire_length_um,894658
+dmap,synth_cells,108577
+dmap,timed_endpoints,69498
+dmap,wire_length_um,910824
 dmap-eco,bench_cycles,16464
 dmap-eco,bench_sf1_peak_symbols_per_cycle,1
 dmap-eco,bench_sf1_symbols_per_cycle,1

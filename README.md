@@ -15,30 +15,34 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 ## Status
 
-**The RTL changed after the last layout.** Eight faults were found by driving
-the block at its ports and are repaired in the RTL of commit 4c8376e: the
-8PSK labels of points 2 and 6, a pair of copies split at issue, the idle
+**The design is not signed off.** Eight faults were found by driving the
+block at its ports and are repaired in the RTL of commit 4c8376e: the 8PSK
+labels of points 2 and 6, a pair of copies split at issue, the idle
 time-out after a long quiet and under a stream of early copies, input
 throughput with carriers sharing both streams, `STATUS.CORE_RESET` across
 overlapping resets, counter reads after an APB reset, and the counter
 snapshot across a core reset. Each has a test in the bench that fails on the
-earlier RTL (`tb/README.rst`). On this RTL sign-off's `design` and `bench`
-checks pass (16 of 16 bench items) and coverage reaches 100% of lines and
-99.6% of branches (sign-off's checks on commit 4c8376e). The mutant check
-passes with 27 of 30 and 18 of 20 caught (commit e89e019); the survivors
-that the repairs brought, 24 and 106, change only the cycle of a release
-read, which the specification leaves free. No layout of this RTL is routed
-yet: its run (r34) had finished placement (setup +0.064 ps after the
-placement repair), the clock stage and the slew step, and was in global
-routing when this README was written, so no row of the table below comes
-from the present RTL.
+earlier RTL (`tb/README.rst`).
 
-Release 1.1 (run r28) ends in **SIGNOFF PASS**, with both modes at SS, TT
-and FF, but the design is **not signed off**: the project's targets check
-misses clock insertion at SS (373.0 ps against 350 ps), so `make signoff`
-exits with an error. The figures below come from release 1.1, with the RTL
-of 3272251 and the flow of 3baa0a6, unless a row names another run
-(`runs/`).
+The first layout of this RTL (run r34, flow of commit 88013a8, built by
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout into an empty
+build folder on 8 threads) ends in **SIGNOFF FAIL** on `drc` alone: 2
+markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
+end-caps), which the detailed router did not report. The other 26 checks
+pass, bench (16 of 16), gatesim (24 of 24), coverage, mutants, slack,
+electrical, IR drop and LVS included, and so do the reset and scan checks.
+`make check-targets` meets clock insertion (327.2 ps at SS) and skew
+(52.5 ps) but finds 6 clock pins in the northwest quarter over 60 ps of
+slew (62.9 ps at SS, 65.3 ps at FF). Both misses are for a scripted ECO on
+the routed database, and the hand-off views were not rebuilt. The table
+below comes from run r34 unless a row names another run. The layout
+picture is run r34's routed block.
+
+Release 1.1 (run r28, RTL of 3272251, flow of 3baa0a6) is the last block
+that ended in **SIGNOFF PASS**, with both modes at SS, TT and FF, but the
+project's targets check missed clock insertion at SS on it (373.0 ps
+against 350 ps), and its RTL has the eight faults above. Its views are the
+last hand-off views.
 
 Release 1.1 is `make signoff SIGNOFF_ARGS=--record` into an empty build
 folder on 8 threads, in two parts. A clean checkout of commit 3baa0a6 built
@@ -65,12 +69,11 @@ break the deck's rule that a width may not be an even multiple of the
 minimum (M6.W.3 and M7.W.3, 97 markers), and `make check-targets` finds 8
 clock pins over 60 ps (63.9 ps at SS). Clock insertion and skew meet their
 targets on that routed block: 323.0 ps and 59.7 ps at SS, 240.2 ps and
-49.9 ps at FF (sign-off's SPEF, SRAM pins estimated). `runs/signoff.csv`
-holds that run's figures, and the hand-off views were not rebuilt. Its
-first part showed that double-width trunk wires on M2 to M5 stall detailed
-routing (108 rectangles-only violations), so the trunk now routes on M6 and
-M7. The table below keeps release 1.1's figures, the last signed-off
-views, apart from the rows that name run r32.
+49.9 ps at FF (sign-off's SPEF, SRAM pins estimated). Its first part
+showed that double-width trunk wires on M2 to M5 stall detailed routing
+(108 rectangles-only violations), so the trunk now routes on M6 and M7 at
+three times the minimum width with the default spacing (runs r33 and
+r34).
 
 Release 1.0 (run r24, commit 17bb79d) ended in SIGNOFF FAIL on
 `electrical`: 509 pins at SS were over Liberty's 320 ps of slew, all on
@@ -90,26 +93,26 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup +26.86 ps at SS, +208.0 ps at TT, +254.4 ps at FF (sign-off) | r28 |
-| hold | 0 | +9.88 ps at FF, worst of both modes (sign-off) | r28 |
-| scan shift | 100 MHz | setup +119.9 ps at SS, hold met (sign-off, mode `shift`) | r28 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r28, bench `workload` |
-| throughput at spreading factor 5 | 1.95 copies per cycle | 2.0 | r28, bench `sf5` |
-| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r28, bench `forward` |
-| utilization of the L at RTL freeze | 52% | 49.4% as placed; 53.3% routed (r28), for information | r09 |
-| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,626 routed, 106,570 synthesised | r28 |
-| SLVT share | at most 35% of cells | 7.7% | r28 |
-| hold buffers | under 10% of cell area | 5.94% | r28 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 373.0 ps at SS, 253.1 ps at FF (routed); 323.0 ps and 240.2 ps in run r32 (routed, not signed off) | r28, r32 |
-| clock skew, same set | 80 ps | 75.4 ps at SS, 52.2 ps at FF (routed); 59.7 ps and 49.9 ps in run r32 | r28, r32 |
-| clock slew | 60 ps | no tree pin over at SS or FF in either mode, worst 56.1 ps at SS (routed); 52.0 ps at TT (sign-off) | r28 |
-| signal slew | Liberty's limits | no pin over at any corner; worst 264.7 ps at SS, 248.3 ps at TT, 247.3 ps at FF (sign-off) | r28 |
-| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r28 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r28 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r28 |
-| routing | no overflow, no DRC | no overflow, no router violation, no DRC violation in sign-off | r28 |
-| static IR drop | 3% per rail | 1.87% on VDD, 1.60% on VSS (estimate) | r28 |
-| LVS | clean | clean | r28 |
+| clock, `core_clk` | 1.0 GHz | setup +22.40 ps at SS, +171.6 ps at TT, +230.5 ps at FF (sign-off) | r34 |
+| hold | 0 | +4.96 ps at FF, worst of both modes (sign-off) | r34 |
+| scan shift | 100 MHz | setup +159.9 ps at SS, hold met (sign-off, mode `shift`) | r34 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r34, bench `workload` |
+| throughput at spreading factors 5 and 2 | 1.95 copies per cycle | 2.0 at both | r34, bench `sf5` |
+| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r34, bench `forward` |
+| utilization of the L at RTL freeze | 52% | 49.4% as placed, for information | r09 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,521 routed, 108,577 synthesised | r34 |
+| SLVT share | at most 35% of cells | 7.1% | r34 |
+| hold buffers | under 10% of cell area | 5.46% | r34 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 327.2 ps at SS, 246.3 ps at FF (routed, not signed off) | r34 |
+| clock skew, same set | 80 ps | 52.5 ps at SS, 49.1 ps at FF (routed) | r34 |
+| clock slew | 60 ps | **missed**: 6 pins over in both modes, worst 62.9 ps at SS and 65.3 ps at FF (routed) | r34 |
+| signal slew | Liberty's limits | no pin over at any corner (sign-off `electrical`) | r34 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r34 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r34 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r34 |
+| routing | no overflow, no DRC | no overflow, no router violation; **2 DRC markers** (V1.S.2) in sign-off | r34 |
+| static IR drop | 3% per rail | 1.87% at worst (estimate) | r34 |
+| LVS | clean | clean | r34 |
 
 Clock figures over every flop and SRAM and the clock slew come from `make
 check-targets`, on the routed block with sign-off's SPEF of each corner and
@@ -121,9 +124,8 @@ findings C1, C3, C4, C5, C6 and C8), the Murphi models of the combine buffer
 bars, `LLR_LANES` (1, from the first synthesis, run r01), the constraints
 for `func` and `shift`, the RTL (frozen), the utilization target (at RTL
 freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
-clock skew over every flop and SRAM (runs r20, r24, r25, r27 and r28), the
-clock slew (runs r24, r25, r27 and r28), the signal slew (runs r27 and
-r28), and the flow from RTL to GDS with its ECO stage (`make signoff`). In
+clock skew over every flop and SRAM (runs r20 to r28, r32 and r34), the
+signal slew (runs r27, r28 and r34), and the flow from RTL to GDS with its ECO stage (`make signoff`). In
 release 1.1 every sign-off check passes: lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
 macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, slack,
@@ -146,23 +148,19 @@ agree with the flat block to within 0.7 ps at 5 fF and 20 fF, and
 Open, each with its figure in `signoff/pending` where a project script
 judges it:
 
-* Clock insertion: 373.0 ps at SS on release 1.1 (run r28), against 350 ps,
-  after four trees. The fifth, the designed trunk, meets it on the routed
-  block of run r32 (323.0 ps), but that run is not signed off, so the row
-  stays.
-* Run r32's sign-off fails `drc` on M6.W.3 and M7.W.3: the trunk rule's
-  double width on M6 and M7 is an even multiple of the minimum width. The
-  rule now has three times the width. At twice the spacing that rule made
-  the global router drop it from two trunk nets and move the root's west
-  wire to M4, where the western node buffers read 74.8 ps of slew at SS on
-  global routes (run r33), so it keeps the default spacing. Run r34 is the
-  first with it, and no routed block with the new rule exists yet.
-* Clock slew: 8 branch buffers under `clock_southeast_1` see 63.9 ps at SS
-  on run r32's routed block, against 60 ps (53.7 ps on global routes). An
-  arm under more than four branch buffers now has a second arm buffer. Not
-  yet measured on a routed block.
-* The RTL repairs of commit 4c8376e have no layout yet (run r34 in
-  progress), so every layout figure in the table comes from earlier RTL.
+* Sign-off's `drc` on run r34: 2 markers of V1.S.2 at (150.29, 106.55) and
+  (8.10, 174.79) um, which the detailed router did not report. The nets
+  there have not been read yet. The fix is to be a scripted ECO on the
+  routed database.
+* Clock slew on run r34's routed block: the inputs of the branch buffers
+  `clock_northwest_2_4` to `clock_northwest_2_7` and of the two northwest
+  arm buffers read up to 62.9 ps at SS and 65.3 ps at FF, against 60 ps,
+  where global routes read 56.3 ps at worst. Their routed wires have not
+  been read yet.
+* Clock insertion: 373.0 ps at SS on release 1.1 (run r28), the last
+  signed-off block, against 350 ps. The designed trunk meets it on the
+  routed block of run r34 (327.2 ps), but that run is not signed off, so
+  the row stays.
 * Throughput with carriers sharing both streams is measured by the bench
   only for the traffic that the interface names (neither carrier more than
   8 indices ahead). Scratch simulations of the repaired RTL outside the
@@ -170,15 +168,16 @@ judges it:
   carriers swap streams on every beat, below 1.95 and outside the stated
   figure. Traffic with more drift between the carriers was not measured on
   the repaired RTL.
-* The bench's twelve runs took 41.5 to 45 s together on a loaded machine
-  after the new tests (29.1 s on a quiet one before them), against the
+* The bench's twelve runs took 37.3 s of simulation in run r34's sign-off
+  (beside a CI run), and 41.5 to 45 s in earlier loaded runs, against the
   40 s that sign-off asks for. Not measured on a quiet machine.
 * The snapshot's stability across a core reset is not visible at the ports
   in a zero-delay simulation, so its test is the assertion `a_snapshot_held`
   in `dmap.sv`, which watches the register side's synchronised acknowledge
   and not the core's acknowledge itself.
-* Run r32's sign-off hold slack is +2.82 ps (setup +19.75 ps), against
-  +9.88 ps in release 1.1. It passes, but its path has not been read.
+* Run r34's sign-off hold slack is +4.96 ps at FF (+2.82 ps in run r32),
+  against +9.88 ps in release 1.1. It passes, but its path has not been
+  read.
 * Port registers at the edge: fixed in the flow (runs r29 to r31), where
   the port rule of the floorplan check passes. The release 1.1 block still
   has `llr_data` drivers up to 155 um from their pins, so at SS its
@@ -186,8 +185,9 @@ judges it:
 * One reference arrival for the top: the integration notes, integration
   SDC and timing models are to give the arrival of the register that
   `at_mean_arrival` picks, at each corner, as the point to which the top
-  balances the equalizer and decoder. They still give the insertion, and
-  this waits for the release 1.2 views (design review, T3).
+  balances the equalizer and decoder. `make views` and `make check-views`
+  now do so, but no views have been written from a block with the present
+  flow (design review, T3).
 * The block has about twice the requirements' 50,000 cells. Every unit's
   arithmetic came out above its budget (run r01); the planned size is
   corrected to the one-lane synthesis.
