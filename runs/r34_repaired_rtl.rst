@@ -102,8 +102,13 @@ database under ``signoff/dmap.toml``. It failed on ``drc`` alone::
    SIGNOFF FAIL dmap (not signed off): 26 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The detailed router reported no violation, so the two V1 pairs are a rule
-that its own checks do not see. The nets at the two markers have not been
-read yet.
+that its own checks do not see. A listing of the cells at the two markers
+on the final database shows an ``ICGx8DC`` at each, beside a cell in the
+next row: at (150.29, 106.55) the gate
+``u_config.gen_table[0].gen_slot[8].u_gate.u_icg`` under an ``AND2x2`` that
+starts at x = 150.282 um, and at (8.10, 174.79) the corner between the
+gates of ``gen_entry[0]`` and ``gen_entry[5]`` of stream 0's issue queue in
+two rows. Which nets own the two cuts has not been read.
 
 The project's reset and scan checks passed on the routed netlist (8 chains
 shifted and flushed). ``make check-targets`` with sign-off's SPEF failed on
@@ -121,7 +126,17 @@ The six pins are the inputs of the four branch buffers
 arm buffers, the same in ``shift``. On global routes the worst clock pin
 read 56.3 ps at SS, so the routed wires of that part of the northwest
 quarter's tree came out longer or on thinner layers than their guides.
-They have not been read yet.
+A listing of the nets on the final database shows why. The northwest
+arm buffers stand stacked at x = 46.3 um, where the clock stage moved them
+out of a bank's keep-out (as in run r33), and the second arm buffer of arm
+2 was placed four rows above them, at (46.3, 202.5) um, and not beside the
+four branch buffers that it drives at (100.4, 168.5 to 169.3) um. Its net
+therefore runs about 54 um east and 34 um south to four BUFx24 inputs.
+The arm buffers' own input net runs from the node buffer at
+(67.0, 133.7) um about 67 um north and 21 um west. Both nets carry the
+trunk rule. The next change to the clock stage is to place a second arm
+buffer at the centre of the branch buffers that it drives, and to read the
+stacked arm buffers' place again with it.
 
 .. list-table::
    :header-rows: 1

@@ -149,14 +149,16 @@ Open, each with its figure in `signoff/pending` where a project script
 judges it:
 
 * Sign-off's `drc` on run r34: 2 markers of V1.S.2 at (150.29, 106.55) and
-  (8.10, 174.79) um, which the detailed router did not report. The nets
-  there have not been read yet. The fix is to be a scripted ECO on the
+  (8.10, 174.79) um, which the detailed router did not report. Each lies
+  at an `ICGx8DC` beside a cell of the next row. The fix is to be a scripted ECO on the
   routed database.
 * Clock slew on run r34's routed block: the inputs of the branch buffers
   `clock_northwest_2_4` to `clock_northwest_2_7` and of the two northwest
   arm buffers read up to 62.9 ps at SS and 65.3 ps at FF, against 60 ps,
-  where global routes read 56.3 ps at worst. Their routed wires have not
-  been read yet.
+  where global routes read 56.3 ps at worst. The arm buffers stand stacked
+  at x = 46.3 um out of a bank's keep-out, and the second arm buffer of arm
+  2 stands beside them, about 88 um of wire from the branch buffers that it
+  drives (run r34 record).
 * Clock insertion: 373.0 ps at SS on release 1.1 (run r28), the last
   signed-off block, against 350 ps. The designed trunk meets it on the
   routed block of run r34 (327.2 ps), but that run is not signed off, so
