@@ -26,15 +26,17 @@ earlier RTL (`tb/README.rst`).
 
 The first layout of this RTL (run r34, flow of commit 88013a8, built by
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout into an empty
-build folder on 8 threads) ends in **SIGNOFF FAIL** on `drc` alone: 2
+build folder on 8 threads, in two sessions, the second from global
+routing on) ends in **SIGNOFF FAIL** on `drc` alone: 2
 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
 end-caps), which the detailed router did not report. The other 26 checks
 pass, bench (16 of 16), gatesim (24 of 24), coverage, mutants, slack,
 electrical, IR drop and LVS included, and so do the reset and scan checks.
 `make check-targets` meets clock insertion (327.2 ps at SS) and skew
 (52.5 ps) but finds 6 clock pins in the northwest quarter over 60 ps of
-slew (62.9 ps at SS, 65.3 ps at FF). Both misses are for a scripted ECO on
-the routed database, and the hand-off views were not rebuilt. The table
+slew (62.9 ps at SS, 65.3 ps at FF). The DRC markers are for a scripted
+ECO on the routed database, and the clock slew for a change to the clock
+stage's second arm buffers. The hand-off views were not rebuilt. The table
 below comes from run r34 unless a row names another run. The layout
 picture is run r34's routed block.
 
