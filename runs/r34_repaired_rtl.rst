@@ -67,8 +67,6 @@ routes, in ``func``:
 Every target of the check passes at both corners, so detailed routing
 started from this database.
 
-The SRAM figures are estimates.
-
 Detailed routing
 ----------------
 
@@ -124,9 +122,9 @@ clock slew alone::
 The six pins are the inputs of the four branch buffers
 ``clock_northwest_2_4`` to ``clock_northwest_2_7`` and of the two northwest
 arm buffers, the same in ``shift``. On global routes the worst clock pin
-read 56.3 ps at SS, so the routed wires of that part of the northwest
-quarter's tree came out longer or on thinner layers than their guides.
-A listing of the nets on the final database shows why. The northwest
+read 56.3 ps at SS. How the routed wires of these nets differ from their
+global routes (length or layer) has not been read. A listing of the nets
+on the final database shows that they are long. The northwest
 arm buffers stand stacked at x = 46.3 um, where the clock stage moved them
 out of a bank's keep-out (as in run r33), and the second arm buffer of arm
 2 was placed four rows above them, at (46.3, 202.5) um, and not beside the
@@ -176,8 +174,7 @@ mutant check caught 27 of 30 and 18 of 20, with the survivors of commit
 e89e019 (1, 24, 26, 94 and 106).
 
 Not run: ``make handoff`` (views, clock report, timing notes, views check
-and trial top), since the block is not signed off. Next: read the two V1
-pairs and the six clock nets on the routed database, and mend them by a
-scripted ECO on it (rerouting the nets at the markers, and sizing or
-rerouting the northwest arm and branch nets), then sign off again. The
-SRAM figures are estimates.
+and trial top), since the block is not signed off. Next: read the nets
+that own the two V1 cuts and reroute them by a scripted ECO on the routed
+database, change the clock stage's placement of the second arm buffers,
+and sign off again. The SRAM figures are estimates.

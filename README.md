@@ -27,8 +27,7 @@ earlier RTL (`tb/README.rst`).
 The first layout of this RTL (run r34, flow of commit 88013a8, built by
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout into an empty
 build folder on 8 threads, in two sessions, the second from global
-routing on) ends in **SIGNOFF FAIL** on `drc` alone: 2
-markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
+routing on) ends in **SIGNOFF FAIL** on `drc` alone: 2 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
 end-caps), which the detailed router did not report. The other 26 checks
 pass, bench (16 of 16), gatesim (24 of 24), coverage, mutants, slack,
 electrical, IR drop and LVS included, and so do the reset and scan checks.
@@ -126,8 +125,9 @@ findings C1, C3, C4, C5, C6 and C8), the Murphi models of the combine buffer
 bars, `LLR_LANES` (1, from the first synthesis, run r01), the constraints
 for `func` and `shift`, the RTL (frozen), the utilization target (at RTL
 freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
-clock skew over every flop and SRAM (runs r20 to r28, r32 and r34), the
-signal slew (runs r27, r28 and r34), and the flow from RTL to GDS with its ECO stage (`make signoff`). In
+clock skew over every flop and SRAM (runs r20, r24, r25, r27, r28, r32
+and r34), the signal slew (runs r27, r28 and r34), and the flow from RTL to
+GDS with its ECO stage (`make signoff`). In
 release 1.1 every sign-off check passes: lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
 macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, slack,
@@ -152,8 +152,8 @@ judges it:
 
 * Sign-off's `drc` on run r34: 2 markers of V1.S.2 at (150.29, 106.55) and
   (8.10, 174.79) um, which the detailed router did not report. Each lies
-  at an `ICGx8DC` beside a cell of the next row. The fix is to be a scripted ECO on the
-  routed database.
+  at an `ICGx8DC` beside a cell of the next row. The fix is to be a
+  scripted ECO on the routed database.
 * Clock slew on run r34's routed block: the inputs of the branch buffers
   `clock_northwest_2_4` to `clock_northwest_2_7` and of the two northwest
   arm buffers read up to 62.9 ps at SS and 65.3 ps at FF, against 60 ps,
