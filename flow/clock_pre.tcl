@@ -124,8 +124,31 @@ set net [clock_buffer $trunk_master clock_pin_buffer $port_net $pin_x [expr {$::
 set net [clock_buffer $trunk_master clock_pin_repeater $net $pin_x $quarter]
 set root_net [clock_buffer $trunk_master clock_root $net [expr {$half - 2 * $row}] [expr {$half - 2 * $row}]]
 
+# Where an arm buffer stands: at the quarter's centre, or, where a bank
+# covers the centre, halfway along the wire from its node to its branch
+# point, going east or west first. The western quarters' centres lie in
+# their bank groups, and free_point had moved their arm buffers 21 um west
+# of the centre, which stretched the node nets and the eastern arms' nets to
+# about 88 um; six of their clock pins read up to 62.9 ps of slew at SS on
+# the routed block (run r34). Halfway, no trunk net is longer than a stage of
+# the H (67 um), and the arms to the sub-quarters nearer the node carry half
+# the wire of the others.
+proc arm_point {cx cy node_x node_y bx by} {
+    lassign [free_point [expr {int($cx)}] [expr {int($cy)}]] free_x
+    if {$free_x == int($cx)} {
+        return [list $cx $cy]
+    }
+    set run_x [expr {abs($bx - $node_x)}]
+    set half_way [expr {($run_x + abs($by - $node_y)) / 2}]
+    if {$half_way <= $run_x} {
+        return [list [expr {$node_x + ($bx > $node_x ? $half_way : -$half_way)}] $node_y]
+    }
+    set rise [expr {$half_way - $run_x}]
+    return [list $bx [expr {$node_y + ($by > $node_y ? $rise : -$rise)}]]
+}
+
 # One buffer at the node and one at the centre for each half of a quarter's
-# H, and one at the centre for each of its four arms
+# H, and one for each of its four arms
 set branches {}
 foreach {quarter_name node_x node_y cx cy} [list \
         northwest $quarter $half $quarter [expr {3 * $quarter}] \
@@ -136,10 +159,11 @@ foreach {quarter_name node_x node_y cx cy} [list \
         set node_net [clock_buffer $trunk_master clock_node_${quarter_name}_$side $root_net \
             $node_x [expr {$node_y + ($dx + 1) / 2 * $row}]]
         foreach dy {-1 1} {
-            set centre_net [clock_buffer $trunk_master clock_${quarter_name}_arm_$branch $node_net \
-                $cx [expr {$cy + $branch * $row}]]
             set bx [expr {$cx + $dx * $eighth}]
             set by [expr {$cy + $dy * $eighth}]
+            lassign [arm_point $cx $cy $node_x $node_y $bx $by] ax ay
+            set centre_net [clock_buffer $trunk_master clock_${quarter_name}_arm_$branch $node_net \
+                $ax [expr {$ay + $branch * $row}]]
             foreach tx {-1 1} {
                 foreach ty {-1 1} {
                     set x [expr {$bx + $tx * $sixteenth}]
