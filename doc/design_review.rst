@@ -279,7 +279,8 @@ release 1.1 gave cases T1 to T5, and the plan was fixed before the work.
        remainder.
      - ``make check-targets`` after global routing: 366.0 ps at SS in run
        r29, 333.3 ps in r30, 321.7 ps with skew 59.3 ps in r31, 308.7 ps
-       in r32, 312.1 ps in r33 and 310.0 ps in r34; on the routed block
+       in r32, 312.1 ps in r33, 310.0 ps in r34 and 293.6 ps with skew
+       39.7 ps in r35; on the routed block
        323.0 ps with skew 59.7 ps in r32 and 327.2 ps with skew 52.5 ps in
        r34, neither signed off
    * - T3

@@ -722,7 +722,9 @@ ungated flops stand at that seventh level. The table gives each level.
        quarter's H
    * - quarter centres
      - 12
-     - at the centre of each quarter of the box, one for each arm of its H
+     - at the centre of each quarter of the box, one for each arm of its H,
+       or, where a bank covers that centre, halfway along the wire from the
+       node to the arm's branch point
    * - branches
      - one for each group of at most eight taps (45)
      - at the centre of each sub-quarter, 335 um of wire from the pin
@@ -760,7 +762,14 @@ With the default spacing no rule was dropped, and the routed block of the
 repaired RTL reads 327.2 ps and 52.5 ps at SS (run r34). On that block six
 pins in the northwest quarter (four branch buffers and the two arm
 buffers) read up to 62.9 ps of slew at SS, against 56.3 ps on global
-routes, so the tree still misses the slew limit there.
+routes. The centres of both western quarters lie inside their bank groups,
+and those arm buffers had been moved 21 um west, out of the banks'
+keep-out, which stretched their nets to about 88 um. Where a bank covers a
+quarter's centre, each arm buffer now stands halfway along the wire from
+its node to its branch point instead, so no trunk net is longer than a
+67 um stage of the H. On global routes that tree reads 293.6 ps of
+insertion, 39.7 ps of skew and 53.7 ps of clock slew at worst at SS
+(run r35).
 
 A gate whose flops lie in more than one square, or number more than 32, is
 split into copies by place. Each copy takes both the functional and the

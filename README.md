@@ -34,10 +34,18 @@ electrical, IR drop and LVS included, and so do the reset and scan checks.
 `make check-targets` meets clock insertion (327.2 ps at SS) and skew
 (52.5 ps) but finds 6 clock pins in the northwest quarter over 60 ps of
 slew (62.9 ps at SS, 65.3 ps at FF). The DRC markers are for a scripted
-ECO on the routed database, and the clock slew for a change to the clock
-stage's second arm buffers. The hand-off views were not rebuilt. The table
+ECO on the routed database. The hand-off views were not rebuilt. The table
 below comes from run r34 unless a row names another run. The layout
 picture is run r34's routed block.
+
+For the clock slew, the clock stage now places the arm buffers of the two
+western quarters, whose centres lie inside the bank groups, halfway along
+the wire from their node to their branch point (commit 2ca5f1c). A second
+layout of the same RTL with that flow (run r35, clean checkout, empty
+build folder, 8 threads) passes `make check-targets` on global routes at
+both corners: 293.6 ps of insertion, 39.7 ps of skew and 53.7 ps of clock
+slew at worst at SS, against 310.0, 54.4 and 56.3 ps in run r34.
+Its detailed routing was started. Run r35 has not been through the ECO stage or sign-off.
 
 Release 1.1 (run r28, RTL of 3272251, flow of 3baa0a6) is the last block
 that ended in **SIGNOFF PASS**, with both modes at SS, TT and FF, but the
