@@ -168,7 +168,9 @@ judges it:
   where global routes read 56.3 ps at worst. The arm buffers stand stacked
   at x = 46.3 um out of a bank's keep-out, and the second arm buffer of arm
   2 stands beside them, about 88 um of wire from the branch buffers that it
-  drives (run r34 record).
+  drives (run r34 record). Run r35 places those arm buffers halfway
+  between node and branch point, and reads 53.7 ps at worst on global
+  routes; its routed block has not been read.
 * Clock insertion: 373.0 ps at SS on release 1.1 (run r28), the last
   signed-off block, against 350 ps. The designed trunk meets it on the
   routed block of run r34 (327.2 ps), but that run is not signed off, so
