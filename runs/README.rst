@@ -328,13 +328,13 @@ with the clock tree propagated. Runs use 8 threads.
      - 122,521 cells, 17,632 um2 of cells; clock 327.2 ps and 52.5 ps at SS, 246.3 ps and 49.1 ps at FF, 6 clock pins over 60 ps (62.9 ps at SS, 65.3 ps at FF)
    * - r35
      - 4c8376e, flow of 2ca5f1c
-     - western arm buffers halfway from node to branch point: global routing (no rule dropped, targets check passes at both corners), then detailed routing started
+     - western arm buffers halfway from node to branch point: global routing (no rule dropped, targets check passes at both corners), detailed routing clean, final stage; no ECO or sign-off yet
      - +19.11 (global-route estimate)
      - not read
      - +18.03 (global-route estimate)
      - 0
-     - not run
-     - 121,950 cells; clock 293.6 ps and 39.7 ps at SS, 203.8 ps and 26.4 ps at FF on global routes, no clock pin over 60 ps (53.7 ps at SS); hold buffers 5.28% of cell area
+     - 0 router violations; sign-off's drc not run
+     - 121,950 cells; clock 293.6 ps and 39.7 ps at SS, 203.8 ps and 26.4 ps at FF on global routes, no clock pin over 60 ps (53.7 ps at SS); routed with the final stage's SPEF 308.5 ps and 44.3 ps at SS, 57.3 ps of clock slew at SS and 59.1 ps at FF; hold buffers 5.28% of cell area
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
 ``dmap`` rows come from run r34 (SIGNOFF FAIL on drc), whose ECO changed

@@ -90,13 +90,41 @@ routing started from this database.
 Detailed routing
 ----------------
 
-Detailed routing was started from this database on 8 threads. Its first
-pass ended with 33,148 violations (33,476 in run r34).
+``make final`` then ran detailed routing and the final stage. Detailed
+routing took 2 hours 34 minutes (40.8 GB peak) and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 33148.
+   [INFO DRT-0199]   Number of violations = 4896.
+   [INFO DRT-0199]   Number of violations = 3632.
+   ...
+   [INFO DRT-0199]   Number of violations = 36.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length on LAYER M6 = 58725 um.
+   Total wire length on LAYER M7 = 13709 um.
+
+``scripts/check_targets.tcl`` on ``6_final.odb`` in ``func``, with the
+final stage's own SPEF (one extraction, read at both corners), passed::
+
+   Clock insertion at slow, every flop and SRAM (SRAMs estimated): 308.5 ps, limit 350 ps, PASS
+   Clock skew at slow, every flop and SRAM (SRAMs estimated): 44.3 ps, limit 80 ps, PASS
+   Clock-path slew of core_clk at slow in func: 19099 pins, worst 57.3 ps at clock_tap_1_3_13/A, limit 60 ps, 0 over, PASS
+   Clock insertion at fast, every flop and SRAM (SRAMs estimated): 225.2 ps, limit 350 ps, PASS
+   Clock skew at fast, every flop and SRAM (SRAMs estimated): 36.6 ps, limit 80 ps, PASS
+   Clock-path slew of core_clk at fast in func: 19099 pins, worst 59.1 ps at clock_tap_1_3_13/A, limit 60 ps, 0 over, PASS
+
+No trunk pin is among the worst now. The worst pin, a tap buffer's input,
+is 0.9 ps under the limit at FF, so the margin is thin. These figures are
+not sign-off's: ``make check-targets`` reads sign-off's SPEF of each
+corner, which needs the ECO stage's extraction, and run r34's routed
+block read 62.9 ps there against 56.3 ps on global routes.
 
 Not run
 -------
 
-Sign-off, the ECO stage, the reset and scan checks and ``make handoff``
-were not run on this block. Whether the two V1.S.2 markers of run r34, or
+Sign-off, the ECO stage with its extraction, ``make check-targets`` on
+sign-off's SPEF, the slew check in ``shift``, the reset and scan checks and
+``make handoff`` were not run on this block, for lack of time in the
+session. The next step is ``make signoff SIGNOFF_ARGS=--record`` from the
+final database, whose stage keys a checkout of this flow finds unchanged. Whether the two V1.S.2 markers of run r34, or
 others like them, appear on this layout is therefore not known. The SRAM
 figures are estimates.

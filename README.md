@@ -45,7 +45,10 @@ layout of the same RTL with that flow (run r35, clean checkout, empty
 build folder, 8 threads) passes `make check-targets` on global routes at
 both corners: 293.6 ps of insertion, 39.7 ps of skew and 53.7 ps of clock
 slew at worst at SS, against 310.0, 54.4 and 56.3 ps in run r34.
-Its detailed routing was started. Run r35 has not been through the ECO stage or sign-off.
+Its detailed routing ended clean, and with the final stage's own SPEF the
+routed block reads 308.5 ps of insertion, 44.3 ps of skew and 57.3 ps of
+clock slew at worst at SS (59.1 ps at FF, on a tap buffer). Run r35 has
+not been through the ECO stage, sign-off's extraction or sign-off.
 
 Release 1.1 (run r28, RTL of 3272251, flow of 3baa0a6) is the last block
 that ended in **SIGNOFF PASS**, with both modes at SS, TT and FF, but the
@@ -170,7 +173,8 @@ judges it:
   2 stands beside them, about 88 um of wire from the branch buffers that it
   drives (run r34 record). Run r35 places those arm buffers halfway
   between node and branch point, and reads 53.7 ps at worst on global
-  routes; its routed block has not been read.
+  routes and 59.1 ps at FF on its routed block with the final stage's
+  SPEF (not sign-off's).
 * Clock insertion: 373.0 ps at SS on release 1.1 (run r28), the last
   signed-off block, against 350 ps. The designed trunk meets it on the
   routed block of run r34 (327.2 ps), but that run is not signed off, so
