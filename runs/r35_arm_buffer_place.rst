@@ -15,8 +15,8 @@ along the wire from its node to its branch point, going east or west first
 (commit 2ca5f1c). In the western quarters the arms to the two sub-quarters
 next to the band between the bank groups then carry 33 um of wire on each
 side, and the arms to the outer sub-quarters 67 um. On the clock stage's
-database no node or arm buffer of the trunk has a load farther than 67 um
-away. The southeastern quarter, whose centre is free, is unchanged.
+database no node or arm buffer of the trunk has a load farther than about
+67 um away (read from the cells' corners). The southeastern quarter, whose centre is free, is unchanged.
 
 Run r35 was built with the RTL of commit 4c8376e, as run r34, and the flow
 of commit 2ca5f1c, from a clean checkout into an empty build folder on 8
@@ -81,11 +81,13 @@ passed at both corners and in both modes::
      - 7.0%
      - 7.0%
 
-The worst clock pin is no longer a trunk pin, and no trunk net is longer
-than a stage of the H. Insertion fell by 16.4 ps, since no path takes the
-21 um detour any longer, and skew by 14.7 ps. The arms to the inner
-sub-quarters have half the wire of the others, and skew still fell. Every target of the check passes at both corners, so detailed
-routing started from this database.
+The worst clock pin on global routes is a flop's clock pin, not a trunk
+buffer's. Insertion fell by 16.4 ps and skew by 14.7 ps. The latest sink
+now lies in the southeastern quarter, whose trunk did not change, so why
+insertion fell there has not been read. The arms to the inner sub-quarters
+have half the wire of the others, and skew still fell. Every target of the
+check passes at both corners, so detailed routing started from this
+database.
 
 Detailed routing
 ----------------
