@@ -192,13 +192,26 @@ def run_sf5():
         sc.wait_out()
         first += count
 
+    # Skews of up to 38. Carriers 3 and 4 are 16 indices apart, so their copies of one step need the
+    # same bank. The window opens after 1,500 beats, the copies of 600 symbols, and must reach 1.95
+    # copies per cycle.
+    count = 2600
+    lists = [[copy for index in range(first, first + count) for copy in symbol_copies(sc, tx, index)]
+             for tx in carriers]
+    copies = merge_by_rate(lists, [38, 0, 26, 18, 2])
+    sc.pack(copies[:3000])
+    sc.mark(MARK_SF5_WINDOW, window, 5, threshold=1950)
+    sc.pack(copies[3000:])
+    sc.wait_out()
+    first += count
+
     # Two carriers share both streams. Each index goes to either carrier, which sends all its copies
     # back to back, and each copy of a beat is the next one of either carrier. The window opens after
     # 600 beats and must reach 1.95 copies per cycle.
     shared = [Transmitter(c, 10.0, rng, frame_length=1440) for c in (5, 6)]
     for tx in shared:
         tx.frame_start()
-    for phase, spread, count, kind in ((5, 5, 1920, MARK_SF5_WINDOW), (6, 2, 4800, MARK_SF2_WINDOW)):
+    for phase, spread, count, kind in ((6, 5, 1920, MARK_SF5_WINDOW), (7, 2, 4800, MARK_SF2_WINDOW)):
         if spread != config.spreading_factor():
             sc.commit_now(config.copy(spread=spread))
         copies = shared_streams(sc, shared, first, count, spread)

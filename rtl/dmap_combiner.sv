@@ -3,7 +3,9 @@
 // Each copy stream has a short issue queue, bypassed while empty, so a head
 // that waits for its bank does not hold up the other stream. Both copies of a
 // beat on one index (copy_pair) enter one queue as one entry and issue as one
-// operation, so the queues can never part them. An operation reads its word
+// operation, so the queues can never part them. Either entry behind a head
+// may issue ahead of it while the head waits, or beside it on the other
+// stream's lane when that lane would stay idle. An operation reads its word
 // at the end of FLY and writes the sum at WB, three cycles later; every sum
 // stays in a three-deep history, and an operation whose slot is still in
 // flight skips its read and takes the newest sum from there.
@@ -177,6 +179,11 @@ module dmap_combiner
   logic [1:0][$clog2(QUEUE_DEPTH):0] queue_count;
   copy_t [1:0] incoming;
   copy_t [1:0] queue_head;
+  copy_t [1:0] queue_second;
+  copy_t [1:0] queue_third;
+  logic [1:0] queue_pop_second;
+  logic [1:0] queue_pop_third;
+  logic [1:0][1:0] behind_valid;
   copy_t [1:0] candidate;
   logic [1:0] candidate_valid;
   logic [1:0] consumed;
@@ -220,6 +227,8 @@ module dmap_combiner
     assign candidate[q] = queue_not_empty[q] ? queue_head[q] : incoming[q];
     assign queue_push[q] = accept[q] && (queue_not_empty[q] || !consumed[q]);
     assign queue_pop[q] = queue_not_empty[q] && consumed[q];
+    assign behind_valid[q][0] = (queue_count[q] > 4'd1);
+    assign behind_valid[q][1] = (queue_count[q] > 4'd2);
 
     dmap_combiner_queue #(
       .DEPTH(QUEUE_DEPTH),
@@ -231,8 +240,12 @@ module dmap_combiner
       .push(queue_push[q]),
       .push_data(incoming[q]),
       .pop(queue_pop[q]),
+      .pop_second(queue_pop_second[q]),
+      .pop_third(queue_pop_third[q]),
       .not_empty(queue_not_empty[q]),
       .head_data(queue_head[q]),
+      .second_data(queue_second[q]),
+      .third_data(queue_third[q]),
       .count(queue_count[q]),
       .full_next(queue_full_next[q])
     );
@@ -249,10 +262,11 @@ module dmap_combiner
   // ---------------------------------------------------------------------
   // ISS: window check and in-flight match
 
-  // Every check below is made twice per stream, on the queue head and on the
-  // incoming copy, and the queue's not_empty flag only picks the result at
-  // the end. The flag then stays off the compare logic, which is the longest
-  // path into the bank controls.
+  // Every check below is made on the queue head and on the incoming copy of
+  // each stream, and the queue's not_empty flag only picks the result at the
+  // end. The flag then stays off the compare logic, which is the longest path
+  // into the bank controls. The two entries behind the head are checked
+  // alongside.
   logic pointer_valid;
   logic [15:0] pointer;
   logic [15:0] base;
@@ -272,22 +286,25 @@ module dmap_combiner
 
   assign base_high_next = base[15:4] + 12'd1;
 
-  copy_t [1:0][1:0] choice;
-  logic [1:0][1:0] choice_window;
-  logic [1:0][1:0] choice_late;
-  logic [1:0][1:0] choice_early;
-  logic [1:0][1:0] choice_far;
-  logic [1:0][1:0] choice_admit;
-  logic [1:0][1:0] choice_closed;
-  logic [1:0][1:0] choice_busy;
-  logic [1:0][1:0][4:0] choice_depth;
-  logic [1:0][1:0][SOURCES-1:0] choice_hit;
+  copy_t [1:0][3:0] choice;
+  logic [1:0][3:0] choice_window;
+  logic [1:0][3:0] choice_late;
+  logic [1:0][3:0] choice_early;
+  logic [1:0][3:0] choice_far;
+  logic [1:0][3:0] choice_admit;
+  logic [1:0][3:0] choice_closed;
+  logic [1:0][3:0] choice_reading;
+  logic [1:0][3:0] choice_busy;
+  logic [1:0][3:0][4:0] choice_depth;
+  logic [1:0][3:0][SOURCES-1:0] choice_hit;
 
   for (genvar q = 0; q < 2; q++) begin : gen_choice
     assign choice[q][0] = queue_head[q];
     assign choice[q][1] = incoming[q];
+    assign choice[q][2] = queue_second[q];
+    assign choice[q][3] = queue_third[q];
 
-    for (genvar c = 0; c < 2; c++) begin : gen_check
+    for (genvar c = 0; c < 4; c++) begin : gen_check
       logic [15:0] index;
       logic [BANKS-1:0] bank;
       logic is_near;
@@ -333,6 +350,7 @@ module dmap_combiner
       assign rob_closed = choice_window[q][c] && ((entry_closed & bank) != '0);
       assign choice_admit[q][c] = is_near && !slot_pending && !rob_reading && !rob_closed;
       assign choice_closed[q][c] = is_near && !slot_pending && !rob_reading && rob_closed;
+      assign choice_reading[q][c] = is_near && !slot_pending && rob_reading;
       assign choice_busy[q][c] = ((write_reserved & bank) != '0);
       assign choice_depth[q][c] = (distance_low >= 12'd15) ? 5'd16 : 5'(distance_low[3:0]) + 5'd1;
 
@@ -349,6 +367,7 @@ module dmap_combiner
   logic [1:0] is_far;
   logic [1:0] near_admit;
   logic [1:0] near_late;
+  logic [1:0] near_reading;
   logic [1:0] bank_busy;
   logic [1:0][4:0] far_depth;
   logic [1:0][SOURCES-1:0] hit;
@@ -356,15 +375,16 @@ module dmap_combiner
   logic [1:0] issue_skip;
 
   for (genvar q = 0; q < 2; q++) begin : gen_select
-    logic pick;
+    logic [1:0] pick;
 
-    assign pick = !queue_not_empty[q];
+    assign pick = {1'b0, !queue_not_empty[q]};
     assign in_window[q] = choice_window[q][pick];
     assign is_late[q] = choice_late[q][pick];
     assign is_early[q] = choice_early[q][pick];
     assign is_far[q] = choice_far[q][pick];
     assign near_admit[q] = choice_admit[q][pick];
     assign near_late[q] = choice_closed[q][pick];
+    assign near_reading[q] = choice_reading[q][pick];
     assign bank_busy[q] = choice_busy[q][pick];
     assign far_depth[q] = choice_depth[q][pick];
     assign hit[q] = choice_hit[q][pick];
@@ -373,6 +393,35 @@ module dmap_combiner
     assign issue_source[q][1:0] = hit[q][1:0];
     assign issue_source[q][3:2] = (hit[q][1:0] == '0) ? hit[q][3:2] : 2'b00;
     assign issue_source[q][5:4] = (hit[q][3:0] == '0) ? hit[q][5:4] : 2'b00;
+  end
+
+  // the two entries behind each head, b = 0 for the second and 1 for the
+  // third; neither may pass an entry ahead of it on its bank
+  copy_t [1:0][1:0] behind;
+  logic [1:0][1:0] behind_window;
+  logic [1:0][1:0] behind_skip;
+  logic [1:0][1:0][SOURCES-1:0] behind_hit;
+  logic [1:0][1:0][SOURCES-1:0] behind_source;
+  logic [1:0][1:0] behind_admit;
+
+  for (genvar q = 0; q < 2; q++) begin : gen_behind
+    logic [1:0] clear_ahead;
+
+    assign clear_ahead[0] = (queue_second[q].index[3:0] != queue_head[q].index[3:0]);
+    assign clear_ahead[1] = (queue_third[q].index[3:0] != queue_head[q].index[3:0])
+                            && (queue_third[q].index[3:0] != queue_second[q].index[3:0]);
+
+    for (genvar b = 0; b < 2; b++) begin : gen_entry
+      assign behind[q][b] = choice[q][b + 2];
+      assign behind_window[q][b] = choice_window[q][b + 2];
+      assign behind_hit[q][b] = choice_hit[q][b + 2];
+      assign behind_skip[q][b] = (behind_hit[q][b] != '0);
+      assign behind_source[q][b][1:0] = behind_hit[q][b][1:0];
+      assign behind_source[q][b][3:2] = (behind_hit[q][b][1:0] == '0) ? behind_hit[q][b][3:2] : 2'b00;
+      assign behind_source[q][b][5:4] = (behind_hit[q][b][3:0] == '0) ? behind_hit[q][b][5:4] : 2'b00;
+      assign behind_admit[q][b] = behind_valid[q][b] && choice_admit[q][b + 2] && clear_ahead[b]
+                                  && (behind_skip[q][b] || !choice_busy[q][b + 2]);
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -384,6 +433,13 @@ module dmap_combiner
   logic same_bank;
   logic [1:0] port_free;
   logic [1:0] wants_load;
+  logic [1:0] issue_head;
+  logic [1:0] blocked;
+  logic [1:0] own_go;
+  logic [1:0] own_third;
+  logic [1:0] take_go;
+  logic [1:0] take_third;
+  logic [1:0] self_join;
   logic [1:0] issue;
   logic [1:0] drop_late;
   logic [1:0] drop_early;
@@ -455,10 +511,121 @@ module dmap_combiner
   assign conflict = ready[0] && ready[1] && same_bank;
   assign second_wins = (issue_skip[1] && !issue_skip[0])
                        || ((issue_skip[1] == issue_skip[0]) && (queue_count[1] > queue_count[0]));
-  assign issue[0] = ready[0] && !(conflict && second_wins);
-  assign issue[1] = ready[1] && !(conflict && !second_wins);
-  assign consumed[0] = issue[0] || drop_late[0] || drop_early[0];
-  assign consumed[1] = joined ? consumed[0] : (issue[1] || drop_late[1] || drop_early[1]);
+
+  // A stream whose queue is two or more entries longer issues its head and
+  // the entry behind it while the other head waits a cycle. Without this the
+  // queue of a stream whose heads often wait keeps growing, because the
+  // other stream issues its second entries, until it fills.
+  logic [1:0] longer;
+  logic [1:0] yield;
+
+  assign longer[0] = (queue_count[0] > queue_count[1] + 4'd1);
+  assign longer[1] = (queue_count[1] > queue_count[0] + 4'd1);
+  assign yield[0] = ready[0] && ready[1] && !same_bank && longer[1] && behind_admit[1][0] && !load_second;
+  assign yield[1] = ready[0] && ready[1] && !same_bank && longer[0] && behind_admit[0][0];
+
+  assign issue_head[0] = ready[0] && !(conflict && second_wins) && !yield[0];
+  assign issue_head[1] = ready[1] && !(conflict && !second_wins) && !yield[1];
+  assign consumed[0] = issue_head[0] || drop_late[0] || drop_early[0];
+  assign consumed[1] = joined ? consumed[0] : (issue_head[1] || drop_late[1] || drop_early[1]);
+
+  // A head that waits for a bank, or for a release read of its slot, would
+  // cost its stream an issue slot, which the stream cannot make up while a
+  // copy arrives on it in every cycle. So the first entry behind it that is
+  // admitted on another free bank issues in its place. When only one lane
+  // carries a head, that head's stream also issues such an entry on the idle
+  // lane (stream 0's on lane 1, stream 1's on lane 0). An entry never passes
+  // one on its own bank, so each slot still takes its copies in order. A
+  // load moves the pointer, so nothing else issues with it.
+  logic [1:0][1:0] meets_head;
+  logic [1:0][1:0] meets_behind;
+  logic [1:0][1:0] own_ok;
+  logic [1:0][1:0] take_ok;
+
+  for (genvar b = 0; b < 2; b++) begin : gen_meets
+    assign meets_head[0][b] = (behind[0][b].index[3:0] == candidate[1].index[3:0]);
+    assign meets_head[1][b] = (behind[1][b].index[3:0] == candidate[0].index[3:0]);
+    for (genvar c = 0; c < 2; c++) begin : gen_cross
+      assign meets_behind[b][c] = (behind[0][b].index[3:0] == behind[1][c].index[3:0]);
+    end
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : gen_blocked
+    assign blocked[q] = candidate_valid[q] && (near_admit[q] || near_reading[q]) && !issue_head[q] && !yield[q]
+                        && !load_first;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : gen_own
+    assign own_ok[0][b] = blocked[0] && behind_admit[0][b] && !(issue_head[1] && meets_head[0][b]);
+    assign own_ok[1][b] = blocked[1] && behind_admit[1][b] && !(issue_head[0] && meets_head[1][b])
+                          && !(own_go[0] && meets_behind[own_third[0]][b]);
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : gen_own_pick
+    assign own_go[q] = own_ok[q][0] || own_ok[q][1];
+    assign own_third[q] = !own_ok[q][0];
+  end
+
+  // An entry on the head's index, both single copies, goes with the head as
+  // one operation, like a joined pair. Lane 0's second operand then belongs
+  // to a joined pair, and the third entry stays.
+  for (genvar q = 0; q < 2; q++) begin : gen_self_join
+    assign self_join[q] = issue_head[q] && !joined && !load_first && !load_second && behind_valid[q][0]
+                          && !queue_head[q].pair && !queue_second[q].pair
+                          && (queue_second[q].index == queue_head[q].index);
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : gen_take
+    assign take_ok[0][b] = issue_head[0] && !issue_head[1] && !own_go[1] && !load_first && behind_admit[0][b]
+                           && !(b == 1 && self_join[0]);
+    assign take_ok[1][b] = issue_head[1] && !issue_head[0] && !own_go[0] && !load_first && !load_second
+                           && behind_admit[1][b] && !(b == 1 && self_join[1]);
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : gen_take_pick
+    assign take_go[q] = take_ok[q][0] || take_ok[q][1];
+    assign take_third[q] = !take_ok[q][0];
+    assign queue_pop_second[q] = (own_go[q] && !own_third[q]) || (take_go[q] && !take_third[q]) || self_join[q];
+    assign queue_pop_third[q] = (own_go[q] && own_third[q]) || (take_go[q] && take_third[q]);
+  end
+
+  // operation on each lane
+  copy_t [1:0] lane_op;
+  logic [1:0] lane_skip;
+  logic [1:0][SOURCES-1:0] lane_source;
+  logic [1:0][SOURCES-1:0] lane_hit;
+  logic [1:0] lane_pair;
+  logic [1:0] lane_window;
+
+  // lane l carries its head, an entry behind it, or one behind the other
+  // stream's head
+  for (genvar l = 0; l < 2; l++) begin : gen_lane_op
+    localparam int O = 1 - l;
+    logic behind_stream;
+    logic behind_entry;
+
+    assign issue[l] = issue_head[l] || own_go[l] || take_go[O];
+    assign behind_stream = take_go[O] ? 1'(O) : 1'(l);
+    assign behind_entry = take_go[O] ? take_third[O] : own_third[l];
+
+    always_comb begin
+      if (own_go[l] || take_go[O]) begin
+        lane_op[l] = behind[behind_stream][behind_entry];
+        lane_skip[l] = behind_skip[behind_stream][behind_entry];
+        lane_source[l] = behind_source[behind_stream][behind_entry];
+        lane_hit[l] = behind_hit[behind_stream][behind_entry];
+        lane_pair[l] = behind[behind_stream][behind_entry].pair;
+        lane_window[l] = behind_window[behind_stream][behind_entry];
+      end else begin
+        lane_op[l] = candidate[l];
+        lane_skip[l] = issue_skip[l];
+        lane_source[l] = issue_source[l];
+        lane_hit[l] = hit[l];
+        lane_pair[l] = issue_pair[l] || self_join[l];
+        lane_window[l] = in_window[l];
+      end
+    end
+  end
 
   // late and early events
   logic [1:0] late_next;
@@ -491,8 +658,8 @@ module dmap_combiner
   logic [1:0] superseded_fly;
   logic [1:0] superseded_read;
 
-  assign superseded_fly = ({2{issue[0]}} & hit[0][1:0]) | ({2{issue[1]}} & hit[1][1:0]);
-  assign superseded_read = ({2{issue[0]}} & hit[0][3:2]) | ({2{issue[1]}} & hit[1][3:2]);
+  assign superseded_fly = ({2{issue[0]}} & lane_hit[0][1:0]) | ({2{issue[1]}} & lane_hit[1][1:0]);
+  assign superseded_read = ({2{issue[0]}} & lane_hit[0][3:2]) | ({2{issue[1]}} & lane_hit[1][3:2]);
 
   // ---------------------------------------------------------------------
   // FLY: operation registers; the bank sees its registered inputs
@@ -541,13 +708,13 @@ module dmap_combiner
     logic [7:0] fly_second_weight_reg;
 
     always_ff @(posedge fly_clock) begin
-      fly_index_reg <= candidate[l].index;
-      fly_skip_reg <= issue_skip[l];
-      fly_source_reg <= issue_source[l];
-      fly_first_i_reg <= candidate[l].product_i;
-      fly_first_q_reg <= candidate[l].product_q;
-      fly_first_weight_reg <= candidate[l].weight;
-      fly_pair_reg <= issue_pair[l];
+      fly_index_reg <= lane_op[l].index;
+      fly_skip_reg <= lane_skip[l];
+      fly_source_reg <= lane_source[l];
+      fly_first_i_reg <= lane_op[l].product_i;
+      fly_first_q_reg <= lane_op[l].product_q;
+      fly_first_weight_reg <= lane_op[l].weight;
+      fly_pair_reg <= lane_pair[l];
       fly_second_i_reg <= '0;
       fly_second_q_reg <= '0;
       fly_second_weight_reg <= '0;
@@ -555,6 +722,11 @@ module dmap_combiner
         fly_second_i_reg <= candidate[1].product_i[PRODUCT_BITS-1:0];
         fly_second_q_reg <= candidate[1].product_q[PRODUCT_BITS-1:0];
         fly_second_weight_reg <= candidate[1].weight[7:0];
+      end
+      if (self_join[l]) begin
+        fly_second_i_reg <= queue_second[l].product_i[PRODUCT_BITS-1:0];
+        fly_second_q_reg <= queue_second[l].product_q[PRODUCT_BITS-1:0];
+        fly_second_weight_reg <= queue_second[l].weight[7:0];
       end
     end
 
@@ -783,17 +955,20 @@ module dmap_combiner
   logic [1:0][BANKS-1:0] ready_bank;
   logic [BANKS-1:0] first_on_bank;
   logic [BANKS-1:0] second_on_bank;
+  logic [1:0][BANKS-1:0] behind_bank;
 
   for (genvar l = 0; l < 2; l++) begin : gen_issue_bank
-    assign issue_bank[l] = issue[l] ? candidate[l].bank : '0;
-    assign ready_bank[l] = ready[l] ? candidate[l].bank : '0;
+    assign issue_bank[l] = issue[l] ? lane_op[l].bank : '0;
+    assign ready_bank[l] = (ready[l] && !yield[l]) ? candidate[l].bank : '0;
+    assign behind_bank[l] = (own_go[l] || take_go[1 - l]) ? lane_op[l].bank : '0;
   end
 
   // A bank with a ready operation always issues one of them, so the bank
   // side is decided from ready and second_wins, a step ahead of issue.
-  assign issue_any = ready_bank[0] | ready_bank[1];
-  assign first_on_bank = ready_bank[0] & ~(ready_bank[1] & {BANKS{second_wins}});
-  assign second_on_bank = ready_bank[1] & ~first_on_bank;
+  // An entry from behind a head takes a bank that no issuing head is on.
+  assign issue_any = ready_bank[0] | ready_bank[1] | behind_bank[0] | behind_bank[1];
+  assign first_on_bank = (ready_bank[0] & ~(ready_bank[1] & {BANKS{second_wins}})) | behind_bank[0];
+  assign second_on_bank = (ready_bank[1] & ~(ready_bank[0] & {BANKS{!second_wins}})) | behind_bank[1];
 
   // Slots in flight among the release entries. Entry k holds the index with
   // low bits k in [base, base + 15], so its word is base[11:4] or the next.
@@ -888,15 +1063,15 @@ module dmap_combiner
       select_next = open_select;
       address_next = open_address;
       if (!bank_taken && first_on_bank[k]) begin
-        enable_next = !issue_skip[0];
+        enable_next = !lane_skip[0];
         write_next = 1'b0;
         select_next = 2'b00;
-        address_next = candidate[0].index[11:4];
+        address_next = lane_op[0].index[11:4];
       end else if (!bank_taken && second_on_bank[k]) begin
-        enable_next = !issue_skip[1];
+        enable_next = !lane_skip[1];
         write_next = 1'b0;
         select_next = 2'b00;
-        address_next = candidate[1].index[11:4];
+        address_next = lane_op[1].index[11:4];
       end
     end
 
@@ -976,7 +1151,7 @@ module dmap_combiner
     a_acc_latency: assert property (@(posedge clock) disable iff (reset)
       acc_valid[l] == $past(issue[l], 3));
     a_acc_index: assert property (@(posedge clock) disable iff (reset)
-      !acc_valid[l] || (acc_index[l] == $past(candidate[l].index, 3)));
+      !acc_valid[l] || (acc_index[l] == $past(lane_op[l].index, 3)));
     a_sum_kept: assert property (@(posedge clock) disable iff (reset)
       (sum_valid[l] == $past(acc_valid[l])) && (older_valid[l] == $past(sum_valid[l]))
       && (oldest_valid[l] == $past(older_valid[l])));
@@ -990,8 +1165,8 @@ module dmap_combiner
   end
 
   a_write_first: assert property (@(posedge clock) disable iff (reset)
-    ((issue_bank[0] & ~{BANKS{issue_skip[0]}}) & write_reserved) == '0
-    && ((issue_bank[1] & ~{BANKS{issue_skip[1]}}) & write_reserved) == '0);
+    ((issue_bank[0] & ~{BANKS{lane_skip[0]}}) & write_reserved) == '0
+    && ((issue_bank[1] & ~{BANKS{lane_skip[1]}}) & write_reserved) == '0);
   a_one_bank: assert property (@(posedge clock) disable iff (reset)
     (issue_bank[0] & issue_bank[1]) == '0);
   a_bank_issue: assert property (@(posedge clock) disable iff (reset)
@@ -1024,6 +1199,29 @@ module dmap_combiner
   assign head_dropped[1] = joined ? head_dropped[0] : (drop_late[1] || drop_early[1]);
   assign head_waiting = candidate_valid & ~head_dropped;
 
+  // Each stream's newest admitted copy, for the release's poll guard. A
+  // lane's operation belongs to its own stream unless it carries the other
+  // stream's second entry, and a pair belongs to both.
+  logic [1:0] lane_stream;
+  logic [1:0][1:0] stream_owns;
+  logic [1:0] stream_admit;
+  logic [1:0][15:0] stream_index;
+
+  assign lane_stream[0] = take_go[1];
+  assign lane_stream[1] = !take_go[0];
+
+  for (genvar q = 0; q < 2; q++) begin : gen_stream_front
+    for (genvar l = 0; l < 2; l++) begin : gen_lane
+      assign stream_owns[q][l] = issue[l] && lane_window[l] && ((lane_stream[l] == 1'(q)) || lane_pair[l]);
+    end
+    assign stream_admit[q] = (stream_owns[q] != '0);
+  end
+
+  assign stream_index[0] = (stream_owns[0][1] && (take_go[0] || !stream_owns[0][0]))
+                           ? lane_op[1].index : lane_op[0].index;
+  assign stream_index[1] = (stream_owns[1][0] && (take_go[1] || !stream_owns[1][1]))
+                           ? lane_op[0].index : lane_op[1].index;
+
   dmap_release u_release (
     .clock(clock),
     .reset(reset),
@@ -1040,12 +1238,10 @@ module dmap_combiner
     .load_index(load_index),
     .load_index_next(load_index_next),
     .admit_valid(issue),
-    .admit_index({candidate[1].index, candidate[0].index}),
-    .admit_window(in_window),
-    .stream_admit({(issue[1] && in_window[1]) || (issue_pair[0] && issue[0] && in_window[0]),
-                   (issue[0] && in_window[0]) || (issue_pair[1] && issue[1] && in_window[1])}),
-    .stream_index({issue[1] ? candidate[1].index : candidate[0].index,
-                   issue[0] ? candidate[0].index : candidate[1].index}),
+    .admit_index({lane_op[1].index, lane_op[0].index}),
+    .admit_window(lane_window),
+    .stream_admit(stream_admit),
+    .stream_index(stream_index),
     .sum_valid(sum_valid),
     .sum_index(sum_index),
     .sum_count({sum_word[1].count, sum_word[0].count}),

@@ -1,4 +1,5 @@
-// Issue queue of one copy stream; the combiner bypasses it while it is empty
+// Issue queue of one copy stream; the combiner bypasses it while it is empty,
+// and may take either of the two entries behind the head out of order
 module dmap_combiner_queue #(
   parameter int DEPTH = 8,
   parameter int WIDTH = 64
@@ -9,8 +10,12 @@ module dmap_combiner_queue #(
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
+  input  logic pop_second,
+  input  logic pop_third,
   output logic not_empty,
   output logic [WIDTH-1:0] head_data,
+  output logic [WIDTH-1:0] second_data,
+  output logic [WIDTH-1:0] third_data,
   output logic [$clog2(DEPTH):0] count,
   output logic full_next
 );
@@ -22,20 +27,36 @@ module dmap_combiner_queue #(
   logic [POINTER_BITS:0] count_next;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
 
-  // Count and flags are decoded from the current count, and push and pop,
-  // which arrive late from the issue decision, only select among them.
+  // Count and flags are decoded from the current count, and push and the
+  // pops, which arrive late from the issue decision, only select among them.
+  // At most two of the first three entries leave in one cycle.
+  logic none_leave;
+  logic one_leaves;
+  logic two_leave;
   logic grow;
   logic shrink;
+  logic shrink_two;
+  logic steady;
   logic empty_next;
 
-  assign grow = push && !pop;
-  assign shrink = pop && !push;
-  assign count_next = grow ? (count + 1'b1) : (shrink ? (count - 1'b1) : count);
-  assign full_next = ((count == (POINTER_BITS + 1)'(DEPTH)) && !grow && !shrink)
+  assign none_leave = !pop && !pop_second && !pop_third;
+  assign two_leave = (pop && pop_second) || (pop && pop_third) || (pop_second && pop_third);
+  assign one_leaves = !none_leave && !two_leave;
+  assign grow = push && none_leave;
+  assign shrink = (!push && one_leaves) || (push && two_leave);
+  assign shrink_two = !push && two_leave;
+  assign steady = !grow && !shrink && !shrink_two;
+  assign count_next = grow ? (count + 1'b1)
+                      : (shrink ? (count - 1'b1) : (shrink_two ? (count - (POINTER_BITS + 1)'(2)) : count));
+  assign full_next = ((count == (POINTER_BITS + 1)'(DEPTH)) && steady)
                      || ((count == (POINTER_BITS + 1)'(DEPTH - 1)) && grow);
-  assign empty_next = ((count == '0) && !grow && !shrink)
-                      || ((count == (POINTER_BITS + 1)'(1)) && shrink);
+  assign empty_next = ((count == '0) && steady)
+                      || ((count == (POINTER_BITS + 1)'(1)) && shrink)
+                      || ((count == (POINTER_BITS + 1)'(2)) && shrink_two);
 
+  // The first three entries are read from their own registers only, so
+  // when an entry leaves from behind the head, the storage gives up the
+  // head's slot instead and the pointer moves on as if the head had left.
   always_ff @(posedge clock) begin
     if (reset) begin
       read_pointer <= '0;
@@ -44,7 +65,9 @@ module dmap_combiner_queue #(
       not_empty <= 1'b0;
     end else begin
       not_empty <= !empty_next;
-      if (pop) begin
+      if (two_leave) begin
+        read_pointer <= read_pointer + POINTER_BITS'(2);
+      end else if (one_leaves) begin
         read_pointer <= read_pointer + 1'b1;
       end
       if (push) begin
@@ -79,26 +102,44 @@ module dmap_combiner_queue #(
     assign entry[i] = entry_reg;
   end
 
-  // The head sits in its own register, so the issue stage sees a flop
-  // rather than a read mux behind the pointer. Its data select looks at the
-  // count only, not at the late pop: with one entry or none the head can
-  // only be loaded from the push.
-  logic head_load;
-  logic head_clock;
+  // The head and the two entries behind it sit in their own registers, so
+  // the issue stage sees flops rather than a read mux behind the pointer.
+  // Each register holds its entry whenever the count reaches it. The data
+  // selects look at the count only, and the late pops pick among them.
+  logic [WIDTH-1:0] first_in;
+  logic [WIDTH-1:0] second_in;
+  logic [WIDTH-1:0] third_in;
+  logic [WIDTH-1:0] fourth_in;
+  logic [WIDTH-1:0] fifth_in;
   logic [WIDTH-1:0] head_next;
+  logic [WIDTH-1:0] second_next;
+  logic [WIDTH-1:0] third_next;
+  logic front_load;
+  logic front_clock;
 
-  assign head_load = pop || (push && !not_empty);
-  assign head_next = (count > (POINTER_BITS + 1)'(1)) ? entry[read_pointer + 1'b1] : push_data;
+  assign first_in = not_empty ? head_data : push_data;
+  assign second_in = (count > (POINTER_BITS + 1)'(1)) ? second_data : push_data;
+  assign third_in = (count > (POINTER_BITS + 1)'(2)) ? third_data : push_data;
+  assign fourth_in = (count > (POINTER_BITS + 1)'(3)) ? entry[read_pointer + POINTER_BITS'(3)] : push_data;
+  assign fifth_in = (count > (POINTER_BITS + 1)'(4)) ? entry[read_pointer + POINTER_BITS'(4)] : push_data;
 
-  dmap_clock_gate u_head_gate (
+  assign head_next = pop ? (pop_second ? third_in : second_in) : first_in;
+  assign second_next = (pop && pop_second) ? fourth_in
+                       : ((pop || pop_second) ? (pop_third ? fourth_in : third_in) : second_in);
+  assign third_next = two_leave ? fifth_in : (one_leaves ? fourth_in : third_in);
+  assign front_load = push || !none_leave;
+
+  dmap_clock_gate u_front_gate (
     .clock(clock),
-    .enable(head_load),
+    .enable(front_load),
     .test_enable(test_enable),
-    .gated_clock(head_clock)
+    .gated_clock(front_clock)
   );
 
-  always_ff @(posedge head_clock) begin
+  always_ff @(posedge front_clock) begin
     head_data <= head_next;
+    second_data <= second_next;
+    third_data <= third_next;
   end
 
 endmodule
