@@ -192,18 +192,22 @@ def run_sf5():
         sc.wait_out()
         first += count
 
-    # Skews of up to 38. Carriers 3 and 4 are 16 indices apart, so their copies of one step need the
-    # same bank. The window opens after 1,500 beats, the copies of 600 symbols, and must reach 1.95
-    # copies per cycle.
+    # Skews of up to 38, each window opening after 1,500 beats (the copies of 600 symbols) and held to
+    # 1.95 copies per cycle. In the first set the copies of carriers 3 and 4 in one step are 16
+    # indices apart, so they need one bank. In the second, carriers 0 and 3 send the same index in
+    # every step, so two heads often join on one index and wait while entries behind them issue. In
+    # the third most copies of a step fall on three banks, so the entry behind a waiting head is
+    # often on the head's bank.
     count = 2600
-    lists = [[copy for index in range(first, first + count) for copy in symbol_copies(sc, tx, index)]
-             for tx in carriers]
-    copies = merge_by_rate(lists, [38, 0, 26, 18, 2])
-    sc.pack(copies[:3000])
-    sc.mark(MARK_SF5_WINDOW, window, 5, threshold=1950)
-    sc.pack(copies[3000:])
-    sc.wait_out()
-    first += count
+    for phase, skews in ((5, (38, 0, 26, 18, 2)), (6, (7, 0, 38, 7, 33)), (7, (0, 34, 17, 38, 1))):
+        lists = [[copy for index in range(first, first + count) for copy in symbol_copies(sc, tx, index)]
+                 for tx in carriers]
+        copies = merge_by_rate(lists, list(skews))
+        sc.pack(copies[:3000])
+        sc.mark(MARK_SF5_WINDOW, window, phase, threshold=1950)
+        sc.pack(copies[3000:])
+        sc.wait_out()
+        first += count
 
     # Two carriers share both streams. Each index goes to either carrier, which sends all its copies
     # back to back, and each copy of a beat is the next one of either carrier. The window opens after
@@ -211,7 +215,7 @@ def run_sf5():
     shared = [Transmitter(c, 10.0, rng, frame_length=1440) for c in (5, 6)]
     for tx in shared:
         tx.frame_start()
-    for phase, spread, count, kind in ((6, 5, 1920, MARK_SF5_WINDOW), (7, 2, 4800, MARK_SF2_WINDOW)):
+    for phase, spread, count, kind in ((8, 5, 1920, MARK_SF5_WINDOW), (9, 2, 4800, MARK_SF2_WINDOW)):
         if spread != config.spreading_factor():
             sc.commit_now(config.copy(spread=spread))
         copies = shared_streams(sc, shared, first, count, spread)

@@ -596,6 +596,7 @@ module dmap_combiner
   logic [1:0][SOURCES-1:0] lane_hit;
   logic [1:0] lane_pair;
   logic [1:0] lane_window;
+  logic [1:0] lane_head;
 
   // lane l carries its head, an entry behind it, or one behind the other
   // stream's head
@@ -605,11 +606,12 @@ module dmap_combiner
     logic behind_entry;
 
     assign issue[l] = issue_head[l] || own_go[l] || take_go[O];
+    assign lane_head[l] = !own_go[l] && !take_go[O];
     assign behind_stream = take_go[O] ? 1'(O) : 1'(l);
     assign behind_entry = take_go[O] ? take_third[O] : own_third[l];
 
     always_comb begin
-      if (own_go[l] || take_go[O]) begin
+      if (!lane_head[l]) begin
         lane_op[l] = behind[behind_stream][behind_entry];
         lane_skip[l] = behind_skip[behind_stream][behind_entry];
         lane_source[l] = behind_source[behind_stream][behind_entry];
@@ -718,7 +720,8 @@ module dmap_combiner
       fly_second_i_reg <= '0;
       fly_second_q_reg <= '0;
       fly_second_weight_reg <= '0;
-      if (l == 0 && joined) begin
+      // Joined heads may wait while lane 0 carries an entry from behind.
+      if (l == 0 && joined && lane_head[0]) begin
         fly_second_i_reg <= candidate[1].product_i[PRODUCT_BITS-1:0];
         fly_second_q_reg <= candidate[1].product_q[PRODUCT_BITS-1:0];
         fly_second_weight_reg <= candidate[1].weight[7:0];
