@@ -24,10 +24,16 @@ foreach inst [$block getInsts] {
 # of the L. The side is a multiple of 2.16 um, so that the inner corner falls
 # on a row and on the M4 track grid.
 set l_area [expr {($cell_area + $macro_area) * 100.0 / $::env(DIE_UTILIZATION)}]
-set side [format %.3f [expr {ceil(sqrt($l_area * 4.0 / 3.0) / 2.16) * 2.16}]]
-set half [format %.3f [expr {$side / 2.0}]]
+set sized_side [expr {ceil(sqrt($l_area * 4.0 / 3.0) / 2.16) * 2.16}]
 puts [format "Die: cells %.0f um2, SRAM %.0f um2, L %.0f um2 at %s%%, side %.2f um" \
-    $cell_area $macro_area $l_area $::env(DIE_UTILIZATION) $side]
+    $cell_area $macro_area $l_area $::env(DIE_UTILIZATION) $sized_side]
+
+# The outline is a locked limit since the RTL freeze, so a larger netlist
+# fills the same square (the issue-stage repair would size it at 272.16 um).
+set side [format %.3f [expr {min($sized_side, $::env(DIE_SIDE_LIMIT))}]]
+set half [format %.3f [expr {$side / 2.0}]]
+puts [format "Die: side %.2f um, L filled %.1f%% by cells and SRAMs" \
+    $side [expr {($cell_area + $macro_area) * 100.0 / (0.75 * $side * $side)}]]
 
 set outline [list 0 0 $side 0 $side $half $half $half $half $side 0 $side]
 set ::env(DIE_AREA) $outline

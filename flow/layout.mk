@@ -11,6 +11,7 @@ export PDN_TCL = $(DMAP_FLOW_DIR)/pdn.tcl
 # the target of 52%, so that port buffers and placement repair (two points on
 # a trial run) still leave the placed design under 52%
 export DIE_UTILIZATION = 50
+export DIE_SIDE_LIMIT = 267.84
 
 # Placement
 export PLACE_DENSITY = 0.50
