@@ -197,9 +197,12 @@ def run_sf5():
     # indices apart, so they need one bank. In the second, carriers 0 and 3 send the same index in
     # every step, so two heads often join on one index and wait while entries behind them issue. In
     # the third most copies of a step fall on three banks, so the entry behind a waiting head is
-    # often on the head's bank.
+    # often on the head's bank. The last three come from a sweep of random sets; each needs a stream
+    # to issue entries from behind its head on the other lane, or from behind a waiting head.
     count = 2600
-    for phase, skews in ((5, (38, 0, 26, 18, 2)), (6, (7, 0, 38, 7, 33)), (7, (0, 34, 17, 38, 1))):
+    fixed_skews = ((38, 0, 26, 18, 2), (7, 0, 38, 7, 33), (0, 34, 17, 38, 1),
+                   (15, 33, 17, 38, 0), (0, 38, 7, 22, 37), (7, 38, 0, 21, 23))
+    for phase, skews in enumerate(fixed_skews, start=5):
         lists = [[copy for index in range(first, first + count) for copy in symbol_copies(sc, tx, index)]
                  for tx in carriers]
         copies = merge_by_rate(lists, list(skews))
@@ -215,7 +218,7 @@ def run_sf5():
     shared = [Transmitter(c, 10.0, rng, frame_length=1440) for c in (5, 6)]
     for tx in shared:
         tx.frame_start()
-    for phase, spread, count, kind in ((8, 5, 1920, MARK_SF5_WINDOW), (9, 2, 4800, MARK_SF2_WINDOW)):
+    for phase, spread, count, kind in ((11, 5, 1920, MARK_SF5_WINDOW), (12, 2, 4800, MARK_SF2_WINDOW)):
         if spread != config.spreading_factor():
             sc.commit_now(config.copy(spread=spread))
         copies = shared_streams(sc, shared, first, count, spread)

@@ -15,40 +15,42 @@ The specification is `doc/plan.rst`, the ports and collisions are in
 
 ## Status
 
-**The design is not signed off.** Eight faults were found by driving the
-block at its ports and are repaired in the RTL of commit 4c8376e: the 8PSK
-labels of points 2 and 6, a pair of copies split at issue, the idle
+**The design is not signed off.** Nine faults were found by driving the
+block at its ports. Eight are repaired in the RTL of commit 4c8376e: the
+8PSK labels of points 2 and 6, a pair of copies split at issue, the idle
 time-out after a long quiet and under a stream of early copies, input
 throughput with carriers sharing both streams, `STATUS.CORE_RESET` across
 overlapping resets, counter reads after an APB reset, and the counter
-snapshot across a core reset. Each has a test in the bench that fails on the
-earlier RTL (`tb/README.rst`).
+snapshot across a core reset. The ninth, input throughput at SF 5 from
+five carriers at fixed skews (1.667 copies per cycle at skews 38, 0, 26,
+18 and 2), is repaired in the issue stage of commits a01484d and c048b6e:
+a head that waits for its bank lets an entry behind it issue in its place
+(specification, Bank load). Each fault has a test in the bench that fails
+on the earlier RTL (`tb/README.rst`). With the RTL of c048b6e the bench
+passes all twelve runs, and every SF 5 and SF 2 window reads 2.0000 copies
+per cycle (`make test` at c048b6e). No layout carries the ninth repair yet.
 
-The first layout of this RTL (run r34, flow of commit 88013a8, built by
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout into an empty
-build folder on 8 threads, in two sessions, the second from global
-routing on) ends in **SIGNOFF FAIL** on `drc` alone: 2 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
-end-caps), which the detailed router did not report. The other 26 checks
-pass, bench (16 of 16), gatesim (24 of 24), coverage, mutants, slack,
-electrical, IR drop and LVS included, and so do the reset and scan checks.
-`make check-targets` meets clock insertion (327.2 ps at SS) and skew
-(52.5 ps) but finds 6 clock pins in the northwest quarter over 60 ps of
-slew (62.9 ps at SS, 65.3 ps at FF). The DRC markers are for a scripted
-ECO on the routed database. The hand-off views were not rebuilt. The table
-below comes from run r34 unless a row names another run. The layout
-picture is run r34's routed block.
+The last layout, run r35 (RTL of 4c8376e, flow of commit 2ca5f1c, clean
+checkout, empty build folder, 8 threads, `make grt`, `make final`, then
+`make signoff SIGNOFF_ARGS=--record` from a checkout of 983cbf9 with the
+same stage keys), ends in **SIGNOFF FAIL**: `electrical` fails on 4
+signal pins at 320.7 ps of slew at SS against Liberty's 320 ps, and `drc`
+is open on 2 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts
+with M2 end-caps), which the detailed router did not report. The other 25
+checks pass, and so do the reset and scan checks. `make check-targets` on
+sign-off's SPEF passes in both modes at both corners: clock insertion
+308.5 ps, skew 44.3 ps and clock slew 57.3 ps at SS, and 59.1 ps of clock
+slew at FF. The table below comes from run r35 unless a row names another
+run. The layout picture is run r34's routed block. The hand-off views
+were not rebuilt.
 
-For the clock slew, the clock stage now places the arm buffers of the two
-western quarters, whose centres lie inside the bank groups, halfway along
-the wire from their node to their branch point (commit 2ca5f1c). A second
-layout of the same RTL with that flow (run r35, clean checkout, empty
-build folder, 8 threads) passes `make check-targets` on global routes at
-both corners: 293.6 ps of insertion, 39.7 ps of skew and 53.7 ps of clock
-slew at worst at SS, against 310.0, 54.4 and 56.3 ps in run r34.
-Its detailed routing ended clean, and with the final stage's own SPEF the
-routed block reads 308.5 ps of insertion, 44.3 ps of skew and 57.3 ps of
-clock slew at worst at SS (59.1 ps at FF, on a tap buffer). Run r35 has
-not been through the ECO stage, sign-off's extraction or sign-off.
+Run r34 (the same RTL, flow of commit 88013a8) ended in SIGNOFF FAIL on
+`drc` alone, with the same kind of V1.S.2 markers, one of them at the same
+point, (150.29, 106.55) um. Its clock slew missed the target on 6 pins
+(62.9 ps at SS, 65.3 ps at FF), which run r35's clock stage closed by
+placing the arm buffers of the two western quarters, whose centres lie
+inside the bank groups, halfway along the wire from their node to their
+branch point (commit 2ca5f1c).
 
 Release 1.1 (run r28, RTL of 3272251, flow of 3baa0a6) is the last block
 that ended in **SIGNOFF PASS**, with both modes at SS, TT and FF, but the
@@ -94,7 +96,7 @@ size again. A second sizing pass at global routing, with 25% of slew
 margin, closed it (runs r25 to r27).
 
 **RTL freeze.** The RTL was frozen at commit 3272251 and reopened for the
-eight repairs above, each with a failing test as its reason. Later RTL
+nine repairs above, each with a failing test as its reason. Later RTL
 changes need the same. The ECO stage (`make eco`) is part of the flow and
 runs on every layout, the new one included; no earlier ECO patch or metal
 change exists outside it. The die is an L in
@@ -105,26 +107,26 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup +22.40 ps at SS, +171.6 ps at TT, +230.5 ps at FF (sign-off) | r34 |
-| hold | 0 | +4.96 ps at FF, worst of both modes (sign-off) | r34 |
-| scan shift | 100 MHz | setup +159.9 ps at SS, hold met (sign-off, mode `shift`) | r34 |
-| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | r34, bench `workload` |
-| throughput at spreading factors 5 and 2 | 1.95 copies per cycle | 2.0 at both | r34, bench `sf5` |
-| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | r34, bench `forward` |
+| clock, `core_clk` | 1.0 GHz | setup +14.7 ps at SS, +192.8 ps at TT, +247.7 ps at FF (sign-off) | r35 |
+| hold | 0 | +10.4 ps at FF, worst of both modes (sign-off) | r35 |
+| scan shift | 100 MHz | setup +170.7 ps at SS, hold met (sign-off, mode `shift`) | r35 |
+| throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | bench `workload`, RTL of c048b6e (`make test`) |
+| throughput at spreading factors 5 and 2 | 1.95 copies per cycle | 2.0 at both, lowest of eleven SF 5 windows | bench `sf5`, RTL of c048b6e (`make test`) |
+| accumulate latency | at most 7 cycles | 6, held by assertions in `dmap_combiner` | bench `forward`, RTL of c048b6e (`make test`) |
 | utilization of the L at RTL freeze | 52% | 49.4% as placed, for information | r09 |
-| cells | about 50,000 estimated; about 107,000 planned with one lane | 122,521 routed, 108,577 synthesised | r34 |
-| SLVT share | at most 35% of cells | 7.1% | r34 |
-| hold buffers | under 10% of cell area | 5.46% | r34 |
-| clock insertion, every `core_clk` flop and SRAM | 350 ps | 327.2 ps at SS, 246.3 ps at FF (routed, not signed off) | r34 |
-| clock skew, same set | 80 ps | 52.5 ps at SS, 49.1 ps at FF (routed) | r34 |
-| clock slew | 60 ps | **missed**: 6 pins over in both modes, worst 62.9 ps at SS and 65.3 ps at FF (routed) | r34 |
-| signal slew | Liberty's limits | no pin over at any corner (sign-off `electrical`) | r34 |
-| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r34 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r34 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r34 |
-| routing | no overflow, no DRC | no overflow, no router violation; **2 DRC markers** (V1.S.2) in sign-off | r34 |
-| static IR drop | 3% per rail | 1.87% at worst (estimate) | r34 |
-| LVS | clean | clean | r34 |
+| cells | about 50,000 estimated; about 107,000 planned with one lane | 121,951 routed, 108,577 synthesised | r35 |
+| SLVT share | at most 35% of cells | 7.0% | r35 |
+| hold buffers | under 10% of cell area | 5.28% | r35 |
+| clock insertion, every `core_clk` flop and SRAM | 350 ps | 308.5 ps at SS, 225.2 ps at FF (routed, sign-off's SPEF) | r35 |
+| clock skew, same set | 80 ps | 44.3 ps at SS, 36.6 ps at FF (routed) | r35 |
+| clock slew | 60 ps | 57.3 ps at SS, 59.1 ps at FF, both modes (routed) | r35 |
+| signal slew | Liberty's limits | **missed**: 4 pins at 320.7 ps at SS against 320 ps, both modes (sign-off `electrical`) | r35 |
+| testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r35 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r35 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r35 |
+| routing | no overflow, no DRC | no overflow, no router violation; **2 DRC markers** (V1.S.2) in sign-off | r35 |
+| static IR drop | 3% per rail | 1.87% at worst (estimate) | r35 |
+| LVS | clean | clean | r35 |
 
 Clock figures over every flop and SRAM and the clock slew come from `make
 check-targets`, on the routed block with sign-off's SPEF of each corner and
@@ -161,31 +163,35 @@ agree with the flat block to within 0.7 ps at 5 fF and 20 fF, and
 Open, each with its figure in `signoff/pending` where a project script
 judges it:
 
-* Sign-off's `drc` on run r34: 2 markers of V1.S.2 at (150.29, 106.55) and
-  (8.10, 174.79) um, which the detailed router did not report. Each lies
-  at an `ICGx8DC` beside a cell of the next row. The fix is to be a
-  scripted ECO on the routed database.
-* Clock slew on run r34's routed block: the inputs of the branch buffers
-  `clock_northwest_2_4` to `clock_northwest_2_7` and of the two northwest
-  arm buffers read up to 62.9 ps at SS and 65.3 ps at FF, against 60 ps,
-  where global routes read 56.3 ps at worst. The arm buffers stand stacked
-  at x = 46.3 um out of a bank's keep-out, and the second arm buffer of arm
-  2 stands beside them, about 88 um of wire from the branch buffers that it
-  drives (run r34 record). Run r35 places those arm buffers halfway
-  between node and branch point, and reads 53.7 ps at worst on global
-  routes and 59.1 ps at FF on its routed block with the final stage's
-  SPEF (not sign-off's).
+* Sign-off's `drc` on run r35: 2 markers of V1.S.2 at (93.63, 155.69) and
+  (150.29, 106.55) um, which the detailed router did not report. Run r34
+  had one at the second point too, and each of r34's lies at an `ICGx8DC`
+  beside a cell of the next row. The fix is to be a scripted ECO on the
+  routed database.
+* Signal slew on run r35: 4 pins at 320.7 ps at SS against Liberty's 320 ps
+  (`_161586_/A1`, `_161024_/B2` and two more), where run r34 had none over.
+  Their nets have not been read.
+* Clock slew: run r35 passes with 0.9 ps to spare at FF (59.1 ps on a tap
+  buffer's input), so the row stays open until the layout of the repaired
+  RTL passes too.
+* The issue-stage repair (commits a01484d and c048b6e) has no layout yet.
+  Run r36, its first, was started from a clean checkout of c048b6e.
+* Throughput at fixed skews: the bench holds eight SF 5 windows to the
+  figure, four of them at skews of up to 38. A scratch sweep of random
+  skew sets with `model/skew_sweep.py`, outside CI, is recorded in
+  `runs/r36_issue_stage.rst`. It covers a sample of the skew sets, not all
+  of them.
 * Clock insertion: 373.0 ps at SS on release 1.1 (run r28), the last
   signed-off block, against 350 ps. The designed trunk meets it on the
   routed block of run r34 (327.2 ps), but that run is not signed off, so
   the row stays.
 * Throughput with carriers sharing both streams is measured by the bench
   only for the traffic that the interface names (neither carrier more than
-  8 indices ahead). Scratch simulations of the repaired RTL outside the
+  8 indices ahead). Scratch simulations of the RTL of 4c8376e outside the
   bench read 1.932 to 1.942 copies per cycle at SF 2 (four seeds) when the
   carriers swap streams on every beat, below 1.95 and outside the stated
-  figure. Traffic with more drift between the carriers was not measured on
-  the repaired RTL.
+  figure. That traffic was not measured on the RTL of c048b6e, and traffic
+  with more drift between the carriers was not measured on either.
 * The bench's twelve runs took 37.3 s of simulation in run r34's sign-off
   (beside a CI run), and 41.5 to 45 s in earlier loaded runs, against the
   40 s that sign-off asks for. Not measured on a quiet machine.
