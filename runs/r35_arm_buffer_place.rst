@@ -120,13 +120,40 @@ not sign-off's: ``make check-targets`` reads sign-off's SPEF of each
 corner, which needs the ECO stage's extraction, and run r34's routed
 block read 62.9 ps there against 56.3 ps on global routes.
 
+Sign-off
+--------
+
+A later session ran ``make signoff SIGNOFF_ARGS=--record`` on the same
+build folder from a checkout of commit 983cbf9, whose stage keys to the
+final stage equal those of this run, on 8 threads. The ECO stage, sign-off
+and the project's own checks took 1 hour 21 minutes. Sign-off ends in
+SIGNOFF FAIL on ``electrical``, with ``drc`` open, and 25 checks pass::
+
+   FAIL  electrical   11 of 13 items passed, 834 s
+           fail slew/func/SS: 4 pins over; worst _161586_/A1 0.3207 ns (at most 0.32), _161024_/B2 0.3207 ns (at most 0.32)
+           fail slew/shift/SS: 4 pins over; worst _161586_/A1 0.3207 ns (at most 0.32), _161024_/B2 0.3207 ns (at most 0.32)
+   OPEN  drc          3 of 4 items passed, 3279 s
+           fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances ... : 23nm' at (93.63, 155.69) in dmap, (150.29, 106.55) in dmap
+   SIGNOFF FAIL dmap (not signed off): 25 passed; failed: electrical; open: drc
+
+Four signal pins read 320.7 ps of slew at SS against Liberty's 320 ps. Run
+r34 had none over. Their nets have not been read. One of the two V1.S.2
+markers lies at the same point as in run r34, (150.29, 106.55) um, so it
+comes back with the same cells and is not a chance of the router. Setup
+slack is +14.7 ps and hold slack +10.4 ps (sign-off figures, written to
+``runs/signoff.csv``). The reset and scan checks pass, and ``make
+check-targets`` on sign-off's SPEF of each corner passes in both modes with
+the figures above (308.5 ps, 44.3 ps, 57.3 ps at SS and 225.2 ps, 36.6 ps,
+59.1 ps at FF), so sign-off's extraction reads the clock slew as the final
+stage's did. The SRAM figures are estimates.
+
+This block carries the RTL of commit 4c8376e, which the issue-stage repair
+of commit a01484d replaces, so it will not be handed off. Its two failures
+are for the flow to meet on the next layout.
+
 Not run
 -------
 
-Sign-off, the ECO stage with its extraction, ``make check-targets`` on
-sign-off's SPEF, the slew check in ``shift``, the reset and scan checks and
-``make handoff`` were not run on this block, for lack of time in the
-session. The next step is ``make signoff SIGNOFF_ARGS=--record`` from the
-final database, whose stage keys a checkout of this flow finds unchanged. Whether the two V1.S.2 markers of run r34, or
-others like them, appear on this layout is therefore not known. The SRAM
-figures are estimates.
+``make handoff`` and the routed picture were not made, since this block
+will not be handed off. The nets of the four pins over the slew limit and
+the cells at the V1.S.2 markers have not been read.
