@@ -137,8 +137,9 @@ copies may come from different carriers and may carry the same index. Inputs
 of a lane whose ``sym_valid`` bit is low are ignored. The source may change or
 withdraw a copy while ``sym_ready`` is low. ``sym_ready`` may fall in any cycle,
 and two more beats after the one in which it falls are never needed, because
-the input has a skid buffer of two beats behind its registered ready. Copies
-taken in different cycles on different streams may be issued in either order.
+the input has a skid buffer of two beats behind its registered ready. The
+copies of one index that a stream takes are issued in the order taken. Any
+other two copies may be issued in either order.
 
 At spreading factor 1 and without contention the block takes copies of
 ``OUT`` new symbols per cycle. At factor 5 it takes at least 1.95 copies per

@@ -289,7 +289,9 @@ enters one issue queue as one entry, the queue that was shorter in the cycle
 before, and issues as one operation with the sum of both (pair merge). No
 queue state can part the two copies, and pairs load both streams alike. Two
 single copies of one index from different beats that meet at the heads of
-the two queues are also issued as one operation.
+the two queues are also issued as one operation, and so are a head and the
+entry behind it on one index. How the issue stage keeps both lanes busy is
+described under Bank load.
 
 After a core reset the combiner writes all 4,096 words empty, one word per
 bank per cycle (256 cycles), before ``sym_ready`` rises.
@@ -926,18 +928,29 @@ At spreading factor 1 each symbol costs four bank accesses: the accumulate's
 read and write, the release read and the clear. One lane takes one symbol per
 cycle, so the 16 banks are 25% busy. At spreading factor 5 the input's two
 copies per cycle cost four accesses and their 0.4 symbols two more, 38% in
-all. The look-ahead of 16 and the per-stream issue queues of eight keep
-conflicts off the critical rate (testbench runs ``workload`` and ``sf5``).
+all. The banks have room for that load, so what keeps conflicts off the rate
+is the issue stage, which fills both lanes in nearly every cycle even while
+a head waits (testbench runs ``workload`` and ``sf5``).
 
 A copy waits at issue for a busy bank, for the other stream on its bank, or
 for a release read of its own slot. With the input at two copies per cycle
-the queues stay nearly full, so a wait costs an input cycle unless the
-stream has spare issue slots. Two things keep the waits rare when carriers
-share both streams and the copies of a symbol come a few cycles apart. The
-release reads a word only once its count says it is finished, apart from
-one poll, so the next copy of an unfinished symbol does not meet a read.
-Pairs go to the shorter queue, and each one frees an issue slot on its
-stream.
+the queues stay nearly full and copies arrive on both streams in every
+cycle, so an issue slot that a lane leaves empty is lost input. A waiting
+head therefore does not hold its lane. The first of the two entries behind
+it that is admitted on another free bank issues in its place, and when only
+one head issues, its stream also issues such an entry on the idle lane. An
+entry never passes one on its own bank, so the copies of a slot still issue
+in the order in which each stream took them. When the waits fall mostly on
+one stream, that stream's queue grows, so a queue two or more entries
+longer than the other issues two entries while the other head waits a
+cycle. Pairs, two heads on one index, and a head with the entry behind it
+on its index each issue as one operation and free an issue slot.
+
+With five carriers at fixed skews the same waits come back in every step,
+and with carriers sharing both streams the copies of a symbol come a few
+cycles apart. The release reads a word only once its count says it is
+finished, apart from one poll, so the next copy of an unfinished symbol
+seldom meets a read.
 
 Read and hold budgets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -993,6 +1006,11 @@ fixed from that placement, and the bounding box is now a locked limit of
 buffers of repair add cells on the same outline, and the routed block of run
 r11 filled 52.1% of the L. That figure is given beside the target and is not
 held to it.
+
+The flow still sizes the box by the formula, but never past the locked
+267.84 um (``DIE_SIDE_LIMIT``). The issue stage's repair brought
+``A_cells`` to 16,303 um2, which would size a 272.16 um box, so that netlist
+fills the L to 51.2% at sizing (run r36).
 
 Floorplan
 ~~~~~~~~~

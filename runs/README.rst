@@ -328,16 +328,25 @@ with the clock tree propagated. Runs use 8 threads.
      - 122,521 cells, 17,632 um2 of cells; clock 327.2 ps and 52.5 ps at SS, 246.3 ps and 49.1 ps at FF, 6 clock pins over 60 ps (62.9 ps at SS, 65.3 ps at FF)
    * - r35
      - 4c8376e, flow of 2ca5f1c
-     - western arm buffers halfway from node to branch point: global routing (no rule dropped, targets check passes at both corners), detailed routing clean, final stage; no ECO or sign-off yet
-     - +19.11 (global-route estimate)
-     - not read
-     - +18.03 (global-route estimate)
+     - western arm buffers halfway from node to branch point: global routing (no rule dropped, targets check passes at both corners), detailed routing clean, ECO (no change), whole sign-off (SIGNOFF FAIL, 25 passed, electrical failed on 4 pins at 320.7 ps, drc open on 2 V1.S.2 markers); targets check passes in both modes
+     - +14.7 (sign-off, worst corner)
      - 0
-     - 0 router violations; sign-off's drc not run
-     - 121,950 cells; clock 293.6 ps and 39.7 ps at SS, 203.8 ps and 26.4 ps at FF on global routes, no clock pin over 60 ps (53.7 ps at SS); routed with the final stage's SPEF 308.5 ps and 44.3 ps at SS, 57.3 ps of clock slew at SS and 59.1 ps at FF; hold buffers 5.28% of cell area
+     - +10.4 (sign-off, worst corner)
+     - 0
+     - 0 router violations; 2 DRC markers (V1.S.2)
+     - 121,950 cells; clock 293.6 ps and 39.7 ps at SS, 203.8 ps and 26.4 ps at FF on global routes, no clock pin over 60 ps (53.7 ps at SS); routed with sign-off's SPEF 308.5 ps and 44.3 ps at SS, 225.2 ps and 36.6 ps at FF, 57.3 ps of clock slew at SS and 59.1 ps at FF; hold buffers 5.28% of cell area
+   * - r36
+     - c048b6e (issue stage), flow of 929893d
+     - synthesis, floorplan at the locked outline, placement with its repair; stopped, since the issue decision misses setup by far
+     - -334.6 after placement's repair (-462.4 before)
+     - -208.3
+     - not read
+     - not run
+     - not run
+     - 16,303 um2 of cells after the scan swap; L 51.2% full at sizing
 
 ``signoff.csv`` holds the figures that sign-off recorded, one row each. Its
-``dmap`` rows come from run r34 (SIGNOFF FAIL on drc), whose ECO changed
-nothing. Release 1.1's (run r28) were setup
+``dmap`` rows come from run r35 (SIGNOFF FAIL on electrical, drc open),
+whose ECO changed nothing. Release 1.1's (run r28) were setup
 +26.86 ps, hold +9.88 ps, 17,253 um2 of cells and 134.9 mW. Its ``dmap-eco`` rows come
 from run r24 (release 1.0), whose ECO changed the database.

@@ -28,7 +28,15 @@ a head that waits for its bank lets an entry behind it issue in its place
 (specification, Bank load). Each fault has a test in the bench that fails
 on the earlier RTL (`tb/README.rst`). With the RTL of c048b6e the bench
 passes all twelve runs, and every SF 5 and SF 2 window reads 2.0000 copies
-per cycle (`make test` at c048b6e). No layout carries the ninth repair yet.
+per cycle (`make test` at d11a352).
+
+**The ninth repair slows the clock as written, so it is not closed.** Its
+first layout, run r36 (flow of commit 929893d, stopped after placement),
+misses setup by 334.6 ps after placement's repair, on paths from the queue
+heads through the issue decision to the bank controls, the queues and the
+release (run r36 record). Run r35 had 65.4 ps to repair at the same point
+and met it. The issue decision has to be restructured before the layout
+goes on.
 
 The last layout, run r35 (RTL of 4c8376e, flow of commit 2ca5f1c, clean
 checkout, empty build folder, 8 threads, `make grt`, `make final`, then
@@ -174,8 +182,14 @@ judges it:
 * Clock slew: run r35 passes with 0.9 ps to spare at FF (59.1 ps on a tap
   buffer's input), so the row stays open until the layout of the repaired
   RTL passes too.
-* The issue-stage repair (commits a01484d and c048b6e) has no layout yet.
-  Run r36, its first, was started from a clean checkout of c048b6e.
+* Timing of the issue-stage repair (commits a01484d and c048b6e): -334.6
+  ps after placement's repair in run r36, 1,182 endpoints, all behind the
+  issue decision. The block cannot be laid out until the decision is
+  restructured (run r36 record).
+* Five control mutants in the new issue logic survive (`make mutants` at
+  d11a352, 14 of 20 caught, at the bar of 70%): each stands one entry
+  behind a head in for the other, and no skew set tried misses 1.95 copies
+  per cycle with them (run r36 record).
 * Throughput at fixed skews: the bench holds eight SF 5 windows to the
   figure, four of them at skews of up to 38. A scratch sweep of random
   skew sets with `model/skew_sweep.py`, outside CI, is recorded in
@@ -192,9 +206,11 @@ judges it:
   carriers swap streams on every beat, below 1.95 and outside the stated
   figure. That traffic was not measured on the RTL of c048b6e, and traffic
   with more drift between the carriers was not measured on either.
-* The bench's twelve runs took 37.3 s of simulation in run r34's sign-off
-  (beside a CI run), and 41.5 to 45 s in earlier loaded runs, against the
-  40 s that sign-off asks for. Not measured on a quiet machine.
+* The bench's twelve runs took 36.9 s of simulation in `make test` at
+  c048b6e, beside a layout run and a sweep, and 24.9 s in run r35's
+  sign-off, against the 40 s that sign-off asks for. The sf5 run grew from
+  30,934 cycles (r35) to 50,514 (c048b6e) and 70,174 (d11a352). Not
+  measured on a quiet machine, nor at d11a352.
 * The snapshot's stability across a core reset is not visible at the ports
   in a zero-delay simulation, so its test is the assertion `a_snapshot_held`
   in `dmap.sv`, which watches the register side's synchronised acknowledge
