@@ -558,7 +558,7 @@ module dmap_combiner
   for (genvar b = 0; b < 2; b++) begin : gen_own
     assign own_ok[0][b] = blocked[0] && behind_admit[0][b] && !(issue_head[1] && meets_head[0][b]);
     assign own_ok[1][b] = blocked[1] && behind_admit[1][b] && !(issue_head[0] && meets_head[1][b])
-                          && !(own_go[0] && meets_behind[own_third[0]][b]);
+                          && !(own_go[0] && (own_third[0] ? meets_behind[1][b] : meets_behind[0][b]));
   end
 
   for (genvar q = 0; q < 2; q++) begin : gen_own_pick
@@ -602,23 +602,45 @@ module dmap_combiner
   // stream's head
   for (genvar l = 0; l < 2; l++) begin : gen_lane_op
     localparam int O = 1 - l;
-    logic behind_stream;
-    logic behind_entry;
+    logic [1:0] entry;
 
     assign issue[l] = issue_head[l] || own_go[l] || take_go[O];
     assign lane_head[l] = !own_go[l] && !take_go[O];
-    assign behind_stream = take_go[O] ? 1'(O) : 1'(l);
-    assign behind_entry = take_go[O] ? take_third[O] : own_third[l];
+    assign entry = {take_go[O], take_go[O] ? take_third[O] : own_third[l]};
 
     always_comb begin
-      if (!lane_head[l]) begin
-        lane_op[l] = behind[behind_stream][behind_entry];
-        lane_skip[l] = behind_skip[behind_stream][behind_entry];
-        lane_source[l] = behind_source[behind_stream][behind_entry];
-        lane_hit[l] = behind_hit[behind_stream][behind_entry];
-        lane_pair[l] = behind[behind_stream][behind_entry].pair;
-        lane_window[l] = behind_window[behind_stream][behind_entry];
-      end else begin
+      case (entry)
+        2'b00: begin
+          lane_op[l] = behind[l][0];
+          lane_skip[l] = behind_skip[l][0];
+          lane_source[l] = behind_source[l][0];
+          lane_hit[l] = behind_hit[l][0];
+          lane_window[l] = behind_window[l][0];
+        end
+        2'b01: begin
+          lane_op[l] = behind[l][1];
+          lane_skip[l] = behind_skip[l][1];
+          lane_source[l] = behind_source[l][1];
+          lane_hit[l] = behind_hit[l][1];
+          lane_window[l] = behind_window[l][1];
+        end
+        2'b10: begin
+          lane_op[l] = behind[O][0];
+          lane_skip[l] = behind_skip[O][0];
+          lane_source[l] = behind_source[O][0];
+          lane_hit[l] = behind_hit[O][0];
+          lane_window[l] = behind_window[O][0];
+        end
+        default: begin
+          lane_op[l] = behind[O][1];
+          lane_skip[l] = behind_skip[O][1];
+          lane_source[l] = behind_source[O][1];
+          lane_hit[l] = behind_hit[O][1];
+          lane_window[l] = behind_window[O][1];
+        end
+      endcase
+      lane_pair[l] = lane_op[l].pair;
+      if (lane_head[l]) begin
         lane_op[l] = candidate[l];
         lane_skip[l] = issue_skip[l];
         lane_source[l] = issue_source[l];
