@@ -123,12 +123,28 @@ about 400 ps earlier.
 
 So the repair holds the throughput but, as written, slows the clock, which
 the repair must not do. The decision has to be restructured before the
-layout can go on. The cases of one head, both or none issuing are exclusive,
-so each entry's issue can be an AND of its case and early terms, and the
-bank controls and the release's inputs can be AND-OR selects from those
-issue terms instead of the lane's operation multiplexer. The compare with
-the other head can be made for both of its choices (queue head and incoming
-copy) and picked late, as the head checks already are.
+layout can go on.
+
+A scratch restructure, not committed, wrote each entry's issue as an AND of
+its case (only the first head issues, only the second, neither) and terms
+ready before the heads' decision, drove the bank address and enable by
+AND-OR selects from those terms instead of the lane's operation
+multiplexer, and compared with the other head for both of its choices,
+picked late. Its per-cycle issue, pops and bank controls equalled those of
+c048b6e on eleven runs. Synthesised and placed the same way, it read
+-524.5 ps before placement's repair, against -462.4 ps here, so that
+rewrite alone does not shorten the path. The release's inputs (the newest
+index, stream fronts and entry state) still follow the lane's operation
+multiplexer in both, and the decision itself waits for the heads' checks.
+The next attempt should move work off that cycle, for instance by choosing
+the entries behind each head a cycle ahead, and must keep the accumulate
+latency of 6 cycles.
+
+The reset check (Icarus) did not compile the RTL of c048b6e, since two
+selects used a variable index into the arrays of entries. Commit 0d5f928
+writes them with constant indices. Its per-cycle issue, pops and bank
+controls equal those of c048b6e on the ``sf5``, ``forward``, ``workload``
+and ``windows`` runs, so the figures above hold for it.
 
 Not run
 -------

@@ -28,7 +28,9 @@ a head that waits for its bank lets an entry behind it issue in its place
 (specification, Bank load). Each fault has a test in the bench that fails
 on the earlier RTL (`tb/README.rst`). With the RTL of c048b6e the bench
 passes all twelve runs, and every SF 5 and SF 2 window reads 2.0000 copies
-per cycle (`make test` at d11a352).
+per cycle (`make test` at c048b6e, Verilator at d11a352). Commit 0d5f928
+rewrites two selects that Icarus could not elaborate, with the same
+per-cycle issue and bank controls (run r36 record).
 
 **The ninth repair slows the clock as written, so it is not closed.** Its
 first layout, run r36 (flow of commit 929893d, stopped after placement),
