@@ -117,7 +117,7 @@ now a locked limit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, `core_clk` | 1.0 GHz | setup +14.7 ps at SS, +192.8 ps at TT, +247.7 ps at FF (sign-off) | r35 |
+| clock, `core_clk` | 1.0 GHz | setup +14.7 ps at SS, +192.8 ps at TT, +247.7 ps at FF (sign-off, RTL of 4c8376e); **missed** with the issue-stage repair, -334.6 ps after placement's repair (placement estimate) | r35; r36 |
 | hold | 0 | +10.4 ps at FF, worst of both modes (sign-off) | r35 |
 | scan shift | 100 MHz | setup +170.7 ps at SS, hold met (sign-off, mode `shift`) | r35 |
 | throughput at spreading factor 1 | 97.5% of one symbol per cycle | 1.0 symbols per cycle (100%) | bench `workload`, RTL of c048b6e (`make test`) |
@@ -132,8 +132,8 @@ now a locked limit.
 | clock slew | 60 ps | 57.3 ps at SS, 59.1 ps at FF, both modes (routed) | r35 |
 | signal slew | Liberty's limits | **missed**: 4 pins at 320.7 ps at SS against 320 ps, both modes (sign-off `electrical`) | r35 |
 | testbench | 16 items | 16 of 16 pass on the RTL, 24 of 24 gate-level runs on the synthesised and routed netlists | r35 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r35 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r35 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI at 0d5f928 (RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 (at the bar) | CI at 0d5f928 (RTL) |
 | routing | no overflow, no DRC | no overflow, no router violation; **2 DRC markers** (V1.S.2) in sign-off | r35 |
 | static IR drop | 3% per rail | 1.87% at worst (estimate) | r35 |
 | LVS | clean | clean | r35 |
@@ -146,7 +146,7 @@ Closed: the specification and interface, the review tables (the closure
 findings C1, C3, C4, C5, C6 and C8), the Murphi models of the combine buffer
 (`make model`), the reference model and the bench, coverage and the mutant
 bars, `LLR_LANES` (1, from the first synthesis, run r01), the constraints
-for `func` and `shift`, the RTL (frozen), the utilization target (at RTL
+for `func` and `shift`, the RTL (frozen, but for the issue-stage repair, which is open), the utilization target (at RTL
 freeze), the clock stage's hold repair (its pass limit, runs r16 and r18),
 clock skew over every flop and SRAM (runs r20, r24, r25, r27, r28, r32
 and r34), the signal slew (runs r27, r28 and r34), and the flow from RTL to
@@ -189,7 +189,7 @@ judges it:
   issue decision. The block cannot be laid out until the decision is
   restructured (run r36 record).
 * Five control mutants in the new issue logic survive (`make mutants` at
-  d11a352, 14 of 20 caught, at the bar of 70%): each stands one entry
+  d11a352 and in CI at 0d5f928, 14 of 20 caught, at the bar of 70%): each stands one entry
   behind a head in for the other, and no skew set tried misses 1.95 copies
   per cycle with them (run r36 record).
 * Throughput at fixed skews: the bench holds eight SF 5 windows to the
@@ -208,11 +208,10 @@ judges it:
   carriers swap streams on every beat, below 1.95 and outside the stated
   figure. That traffic was not measured on the RTL of c048b6e, and traffic
   with more drift between the carriers was not measured on either.
-* The bench's twelve runs took 36.9 s of simulation in `make test` at
-  c048b6e, beside a layout run and a sweep, and 24.9 s in run r35's
+* The bench's twelve runs took 38.2 s of simulation in CI's `make test`
+  at 0d5f928 (eight sessions side by side) and 24.9 s in run r35's
   sign-off, against the 40 s that sign-off asks for. The sf5 run grew from
-  30,934 cycles (r35) to 50,514 (c048b6e) and 70,174 (d11a352). Not
-  measured on a quiet machine, nor at d11a352.
+  30,934 cycles (r35) to 70,174. Not measured on a quiet machine.
 * The snapshot's stability across a core reset is not visible at the ports
   in a zero-delay simulation, so its test is the assertion `a_snapshot_held`
   in `dmap.sv`, which watches the register side's synchronised acknowledge
